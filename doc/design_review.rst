@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each
+row gives a failing case that was worked through the plan, its severity, the
+fix now in the specification, and the test or run that covers it. Bench runs
+are named by their ``+test=`` argument, models by their file in the model
+folder. Rows R10 to R14 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lookup A inserts digest X into bank 1 row 17 and registers its image at
+       edge 4. Lookup C on the same row issues two slots later, but its queue
+       match was taken at edge 2 and it compared only with the operation one
+       ahead, so it decided on the old row and overwrote X.
+     - high
+     - Every row match is made inside the decide cycle from registered
+       addresses against the decide register and every queue entry, the
+       youngest image wins, and an image stays visible until it is written.
+     - pipeline model (distances one to four); bench run ``hazards``
+   * - R2
+     - With ``res_ready`` low for 1,000 cycles at line rate, about 417 delay
+       records found the result FIFO full after their entries were freed.
+     - high
+     - Issue holds result-FIFO credits for every record its operation can
+       produce, so back-pressure stops issue, then the grant, and fills the
+       partitions' record FIFOs, which count drops.
+     - bench run ``backpressure``
+   * - R3
+     - A four-image write queue held a place from issue to write (about 4.3
+       cycles), capping issue near 0.8 per cycle.
+     - high
+     - Eight row images, one write per half per cycle to a bank with no read,
+       credits counted from issue.
+     - bench runs ``burst`` and ``workload``
+   * - R4
+     - A stash reserve for every undecided lookup let a lookup issue only with
+       the stash empty, 0.75 per cycle with one entry held.
+     - medium
+     - No reserve. An insert that finds no free stash slot is refused and
+       counted. Relocation takes priority from two held entries. The
+       specification states the fill (50%) up to which the targets hold with
+       no overflow.
+     - bench runs ``workload`` (overflow count zero) and ``hazards`` (full
+       stash)
+   * - R5
+     - With the ports idle and X in the stash, three consecutive relocation
+       steps all took X and wrote it into two ways. A lookup that freed X
+       while its step was in flight saw X written back.
+     - medium
+     - A step marks its slot as moving from issue to decide, the next step
+       takes the oldest unmarked slot, and a step whose entry was freed writes
+       nothing.
+     - message and pipeline models; bench run ``hazards``
+   * - R6
+     - An aging step of two buckets could need two row writes and four loss
+       records in one slot.
+     - medium
+     - One bucket per aging step (2,048 steps a sweep), holding two result
+       credits.
+     - bench run ``aging`` (a bucket whose two ways have expired)
+   * - R7
+     - Lane 6 was reset with its pointers at 11 (Gray 1110). The write pointer
+       fell to 0 with three bits changing and the core re-read entries 3 to 7.
+       With ``rx_clk_6`` stopped, a core reset left a stale pointer and the
+       port never realigned.
+     - medium
+     - The lane reset is also synchronized into ``clk_core`` and resets the
+       read side, the pointer synchronizer and alignment. The write side is
+       released after the core side, the Gray bus is ignored until a
+       reset-done flag crosses, and a watchdog marks a lane down after 26
+       core cycles without a pointer step.
+     - bench run ``resets``
+   * - R8
+     - The buffer storage, written on ``rx_clk_N`` and read on ``clk_core``,
+       had no exception. Edges 2 ps apart would fail about 8,400 endpoints by
+       their whole delay.
+     - medium
+     - The storage read is a listed crossing bounded at 1.0 ns with
+       ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``.
+       An entry is written no later than the edge that advances its pointer.
+     - sign-off checks ``crossings`` and ``constrained``; the Gray bus report
+   * - R9
+     - A row of eight macros with 10 um channels and a centre gap was about
+       360 um wide. At 1.6:1 the top reached only 44% utilization.
+     - medium
+     - Facing pairs share one 14 um channel with no centre gap, so the row is
+       about 322 um. The outline is sized from the first synthesis, and the
+       aspect may move within 1.5 to 1.7.
+     - floorplan check in CI
+   * - R10
+     - After back-pressure a partition's FIFO held records A, B and C with
+       ``rec_ready`` high. The top captured A but granted another port. Its
+       registered ``rec_ready`` reached the partition two cycles later, when B
+       and C were already sent to a single record register, and were lost
+       uncounted. Waiting for ready per record instead gave 0.2 records per
+       cycle per port, 0.8 in total.
+     - high
+     - ``rec_ready`` is a credit-return pulse. Each port has two record places
+       at the top, and a partition sends only while it holds a credit.
+     - bench runs ``burst`` and ``backpressure``
+   * - R11
+     - The stash was full with E in slot 2. Step S marked slot 2. A lookup
+       freed E, and a later insert evicted V into slot 2, the only free one.
+       S then decided on V's slot with E's alternate row and either wrote V
+       into a bucket that neither of V's hashes selects or restored E.
+     - medium
+     - A moving slot is not allocated to an evicted entry until its step has
+       decided, even when its entry was freed. The step tests the slot's
+       valid bit and writes nothing when it is clear.
+     - pipeline model; bench run ``hazards``
+   * - R12
+     - A tap reported digest D twice. The plan had no rule for a repeat from
+       the same tap, so D could be held twice, and a later sighting from
+       another tap hit two ways in one decide cycle.
+     - medium
+     - A same-tap repeat leaves the held entry unchanged and is counted in
+       ``REPEATS``. A digest is never held twice, so at most one compare hits.
+     - message model; bench run ``repeat``
+   * - R13
+     - The aging scanner had no defined current time. Comparing with the
+       newest record timestamp stops aging when the links go quiet, and one
+       timestamp far ahead expires the whole table.
+     - medium
+     - Age is counted by a free-running 7-bit epoch counter on ``clk_core``,
+       stored at insertion. With a window of at most 120 epochs and a sweep of
+       at most one epoch the stored epoch cannot wrap.
+     - bench run ``aging`` (quiet links)
+   * - R14
+     - The record boundary in the word stream was undefined. A framer that
+       counted words from alignment stayed one word out of phase after a bad
+       sync header, and the port delivered nothing until reset.
+     - medium
+     - The framer hunts for a good CRC at every word and needs two good
+       records three words apart to enter sync. Four bad records in a row
+       return it to hunt.
+     - bench run ``lanes`` (lost word)

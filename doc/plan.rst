@@ -1,0 +1,478 @@
+Digest matching table
+=====================
+
+The digest matching table matches digest records from four 40GBASE-R tap links.
+Each link arrives as four lanes, each on its own recovered clock, and a port
+partition turns it into a stream of checked 192-bit records. The top hashes
+every record into a two-choice cuckoo table of 4,096 entries held in eight
+SRAMs. A sighting of a digest that is already held from another tap produces a
+128-bit delay record on the result stream and frees the entry. A first sighting
+is inserted. Entries that outlive the aging window are reported as loss.
+
+The block has two levels. The port partition ``dmt_port`` is hardened once and
+placed four times (``u_port0`` to ``u_port3``). The top ``dmt_top`` holds the
+table, the SRAMs, the register port and the four partition instances. Port
+``u_portP`` takes the top's lanes 4P to 4P+3 as its lanes 0 to 3. Ports and
+registers are specified in *Digest matching table: interface*.
+
+Rates and sizes
+---------------
+
+A lane runs at 10.3125 Gb/s and delivers 32 bits per ``rx_clk`` cycle at
+322.27 MHz. One 66-bit block therefore takes 6.4 ns, and a lane delivers
+156.25 M blocks/s. A port delivers four times that, 625 M 64-bit words/s. A
+record is three words, so a port delivers 208.3 M records/s and four ports
+deliver 0.833 records per 1.0 ns core cycle. The framer takes one word per core
+cycle, which is enough at 0.625 words per cycle.
+
+The timing constraints use a 3.102 ns lane period, which is 322.27 MHz at
++100 ppm.
+
+Elastic buffer depth and skew tolerance
+  Each lane's elastic buffer holds ``EB_DEPTH`` blocks of 66 bits. About four
+  entries are taken by the write-to-read pointer crossing (two core cycles of
+  synchronization, the rx-side capture and the row assembly), and the rest
+  absorb lane-to-lane skew while early lanes are held for deskew. The skew
+  tolerance is therefore about (``EB_DEPTH`` - 4) x 6.4 ns, which is 25 ns at
+  the planned depth of 8 and grows by 6.4 ns for each added entry. Any depth
+  from 6 to 12 is legal. Pointers count modulo 2 x ``EB_DEPTH`` in a cyclic
+  Gray code (below).
+
+Table fill
+  The table holds 4,096 entries and the stash four. The throughput targets hold
+  with no overflow up to a fill of 50% (2,048 entries held). The workload run
+  reaches a fill of about 25% and must show no overflow.
+
+Lane format
+-----------
+
+Bit 0 of ``rx_data_K`` is the earliest bit on the line. A lane carries 66-bit
+blocks. Block bits are numbered in line order. Bits 0 and 1 are the sync
+header, and bits 2 to 65 carry payload bits 0 to 63. A header of 0 then 1
+(block[1:0] = 2'b10) marks a data block, 1 then 0 (block[1:0] = 2'b01) a
+control block. Headers 00 and 11 are invalid.
+
+The transmitter scrambles the payload of every block with the
+self-synchronizing scrambler x^58 + x^39 + 1 (s[i] = d[i] ^ s[i-39] ^
+s[i-58]) over the aggregate stream, block after block, before it deals the
+blocks to lanes 0, 1, 2 and 3 in turn. It then inserts an alignment marker on
+each lane, after every ``AM_SPACING`` blocks of that lane. Markers are not
+scrambled. The register ``AM_SPACING`` resets to 16,383, the standard value,
+and a testbench may shorten it.
+
+An alignment marker is a control block whose payload bytes are {M0, M1, M2,
+BIP3, ~M0, ~M1, ~M2, BIP7}, byte 0 in payload bits 7 to 0. The marker names the
+transmit lane:
+
+=========  ====  ====  ====
+Lane       M0    M1    M2
+=========  ====  ====  ====
+0          0x90  0x76  0x47
+1          0xF0  0xC4  0xE6
+2          0xC5  0x65  0x9B
+3          0xA2  0x79  0x3D
+=========  ====  ====  ====
+
+BIP3 and BIP7 are not checked. A marker is recognized when bytes 0 to 2 equal
+one lane's {M0, M1, M2} and bytes 4 to 6 are their complements.
+
+A descrambled control block whose first payload byte is 0x1E is idle and
+carries no word. Other control blocks are discarded and counted as lane
+errors. A data block carries one 64-bit word, payload bit i in word bit i.
+
+Records
+-------
+
+A record is three words in order.
+
+=====  ========  ===============================================
+Word   Bits      Field
+=====  ========  ===============================================
+0      63:0      digest
+1      63:0      timestamp (ns, the tap's own time base)
+2      5:0       tap
+2      7:6       reserved, sent as zero, ignored
+2      13:8      segment
+2      15:14     reserved, sent as zero, ignored
+2      31:16     length (bytes of the observed packet)
+2      63:32     CRC-32
+=====  ========  ===============================================
+
+The CRC-32 is the Ethernet CRC (reflected polynomial 0xEDB88320, initial value
+0xFFFFFFFF, final inversion) over the 20 bytes of word 0, word 1 and bits 31 to
+0 of word 2, each word least significant byte first. It equals the usual
+``crc32`` of those bytes.
+
+Record delineation
+  The framer keeps the last three words. In the hunt state it checks the CRC at
+  every word. A good CRC sets the word phase, and a second good CRC three words
+  later takes the framer to the sync state, where it checks only at the record
+  boundary. Records are delivered in the sync state only, including the second
+  good record of the hunt. Four consecutive records with a bad CRC return the
+  framer to hunt. A lost or added word therefore costs at most seven records.
+  The first good CRC in hunt and every bad CRC in sync are counted; the record
+  with a bad CRC is dropped.
+
+Timestamp offset
+  The framer adds the port's 64-bit offset (``TS_OFFSET_HI``, ``TS_OFFSET_LO``)
+  to the timestamp, modulo 2^64, before the record leaves the partition.
+
+Port partition
+--------------
+
+Each lane has a capture register, a 32-to-66 gearbox, block lock and the write
+side of its elastic buffer, all on its own ``rx_clk_K``. Everything after the
+buffers runs on ``clk_core``.
+
+Gearbox and block lock
+  The gearbox shifts the 32-bit words into a 66-bit window and emits a block
+  after every 66 bits. A slip request drops one bit. Block lock follows the
+  usual 64B/66B rule: 64 consecutive valid headers give lock. Out of lock,
+  every invalid header slips one bit and restarts the count. In lock, 16
+  invalid headers within 64 blocks lose lock and slip. Only blocks received in
+  lock are written to the buffer.
+
+Elastic buffer
+  The write side writes each block into the entry that its pointer names and
+  then advances the pointer, so an entry is written no later than the rx edge
+  that advances its pointer. Pointers count modulo 2 x ``EB_DEPTH``. For a
+  depth of D, the pointer value p is coded as the reflected Gray code of
+  (2^(k-1) - D + p), where 2^k is the smallest power of two not below 2D. This
+  sequence is cyclic, so every step, including the wrap, changes one bit. The
+  write pointer crosses to ``clk_core`` through a two-stage synchronizer and
+  the read pointer crosses back the same way. A write into a full buffer is
+  dropped and counted as a lane error. The core side reads an entry at least
+  two core cycles after its pointer has crossed.
+
+Lane watchdog
+  A lane is up when its block lock, synchronized into ``clk_core``, is set and
+  its write pointer has moved within the last 26 core cycles (four block
+  times). A lane that is down holds the port out of alignment.
+
+Alignment, deskew and reorder
+  Each lane looks for markers at the head of its buffer. Two markers of the
+  same lane number ``AM_SPACING`` blocks apart give marker lock, and four
+  consecutive missing or wrong markers at the expected place lose it. When all
+  four lanes are up and in marker lock, each lane's read side stops with a
+  marker at the head of its buffer until all four hold one. From then on the
+  four lanes are read together, one row of four blocks at a time, when all
+  four buffers hold a block. A row of markers is removed. A row in which only
+  some lanes hold a marker, or a lane that goes down, drops alignment and
+  starts again. The row is sent on in the order of the markers' lane numbers,
+  one block per core cycle, so a row takes four cycles and arrives every 6.4
+  cycles at line rate. Four lanes whose markers do not name each lane number
+  once are not aligned, and the condition shows in ``PORT_STATUS``.
+
+Descrambler
+  The descrambler runs over the payload bits of the reordered blocks, 64 per
+  cycle (out[i] = in[i] ^ in[i-39] ^ in[i-58]). It restarts with alignment,
+  so the first block after alignment is descrambled from a cleared history and
+  is normally lost to a bad CRC.
+
+Record FIFO
+  Records wait for the top in a 16-record FIFO. A record that finds the FIFO
+  full is dropped and counted. The FIFO sends a record to the top only while it
+  holds a credit (see *Record transfer*).
+
+Top
+---
+
+Record transfer
+  Each port has two record places at the top. A partition starts with two
+  credits after ``core_rst_n``. It sends a record (``rec_valid`` high for one
+  cycle with ``rec_data``) only while it holds a credit, and spends one. The
+  top returns one credit (``rec_ready`` high for one cycle) each time a record
+  of that port leaves its place. Both ends are registered, so a credit travels
+  in two cycles and a place is refilled three cycles after it empties. ``rec_data``
+  carries the record with the adjusted timestamp in bits 127 to 64, the digest
+  in bits 63 to 0 and word 2 unchanged in bits 191 to 128.
+
+Grant
+  A round-robin grant takes one record per cycle from the four ports' places,
+  starting after the last port served, and only while the table can issue a
+  lookup.
+
+Hashes
+  Each hash gives a bank (bits 9 and 8) and a row (bits 7 to 0). With the digest
+  d split into 10-bit chunks c_k = d[10k+9:10k] for k = 0 to 5 and c_6 =
+  {6'b0, d[63:60]}, h1 is the XOR of c_0 to c_6. h2 is the same fold of d
+  rotated left by 27 bits ({d[36:0], d[63:37]}). Bucket 1 is row h1[7:0] of
+  bank h1[9:8] (half T1, banks 0 to 3). Bucket 2 is row h2[7:0] of bank 4 +
+  h2[9:8] (half T2, banks 4 to 7). The two candidate buckets never share a
+  bank.
+
+Entries
+  Each SRAM row of 256 bits is one bucket of two 128-bit entries, way 0 in bits
+  127 to 0 and way 1 in bits 255 to 128.
+
+  ======  ==============================================
+  Bits    Field
+  ======  ==============================================
+  63:0    digest
+  107:64  timestamp, bits 43 to 0 of the adjusted timestamp
+  113:108 tap
+  119:114 segment
+  126:120 epoch at insertion
+  127     valid
+  ======  ==============================================
+
+  The stash holds four entries of the same format, each with the half (T1 or
+  T2) of the bucket that it last left and its relocation step count.
+
+Match rule
+  A lookup of digest D from tap t searches both buckets, the stash and the
+  entry moving in a relocation step. At most one entry holds D.
+
+  - An entry holds D from another tap: a delay record is emitted and the entry
+    is freed.
+  - An entry holds D from tap t: the entry is left as it is and the lookup is
+    counted as a repeat. A digest is never held twice.
+  - No entry holds D: D is inserted into an empty way, way 0 of bucket 1 first,
+    then way 1, then bucket 2's ways. With both buckets full, D takes way
+    d[0] of bucket 1 and the resident of that way moves to a free stash slot.
+    With no free stash slot the insert is refused and counted as an overflow,
+    and nothing held is lost.
+
+Relocation
+  A stash entry moves to its alternate bucket (the bucket of the other half,
+  by that half's hash of its digest) in relocation steps. A step takes the
+  oldest stash entry that is not already moving and marks its slot as moving
+  from issue to decide. At decide, if the slot's entry has been freed by a
+  lookup in the meantime, the step writes nothing and clears the mark.
+  Otherwise the entry goes to an empty way of the alternate bucket and its slot
+  is freed, or, with the bucket full, it takes way d[1] of that bucket (d being
+  the moving entry's digest) and the resident takes the stash slot, with the
+  slot's step count plus one and the half that it left. An entry evicted by an
+  insert starts with a count of zero. A moving slot is never allocated to an
+  evicted entry until its step has decided, even when its entry has been
+  freed. An entry whose count reaches ``CHAIN_LIMIT`` (reset 16) as it enters
+  the slot is reported as loss (kind 3) and the slot is freed.
+
+Aging
+  Age is kept by a free-running 7-bit epoch counter on ``clk_core``, which
+  advances every ``EPOCH_CYCLES`` cycles (reset 1,048,576, about 1.05 ms, and
+  never less than 4,096). An entry stores the epoch of its insertion. An
+  entry is expired when (epoch - stored epoch) mod 128 is greater than
+  ``WINDOW`` (reset 16 epochs, at most 120). The aging scanner walks the 2,048
+  buckets, one per aging step, and frees every expired entry of the bucket with
+  a loss record (kind 2). A sweep starts at each epoch tick and must end
+  within that epoch. Aging steps take idle slots, and take priority over
+  lookups when the steps left are as many as the cycles left in the epoch
+  minus 64. An entry is therefore reported between ``WINDOW`` + 1 and
+  ``WINDOW`` + 2 epochs after insertion, and the stored epoch cannot wrap,
+  since 120 + 2 < 128. Stash entries are not aged.
+
+Result records
+  Results are 128 bits.
+
+  =======  =====================================================
+  Bits     Field
+  =======  =====================================================
+  63:0     digest
+  107:64   delay (kind 1): new timestamp minus held timestamp, mod 2^44;
+           held timestamp (kinds 2 and 3)
+  113:108  held entry's tap
+  119:114  held entry's segment
+  125:120  new sighting's tap (kind 1), zero otherwise
+  127:126  kind: 1 delay, 2 loss by aging, 3 loss by relocation limit
+  =======  =====================================================
+
+Table clearing
+  After ``core_rst_n`` every row of every bank is written with zeros, 256
+  cycles with all banks in parallel. No record is granted and no step issues
+  during the sweep.
+
+Table pipeline
+--------------
+
+One operation issues per cycle: a lookup from the grant, a relocation step or
+an aging step. Lookups come first. A relocation step takes the slot when no
+lookup can issue, or when two or more stash entries are held. An aging step
+takes an otherwise idle slot, unless its sweep is late (see *Aging*). An
+operation issues only while it holds credits for all it may produce: a
+write-queue place, and result-FIFO places (one for a lookup or relocation step,
+two for an aging step). Credits are taken at issue and returned when the
+write-queue entry is written or the result leaves the FIFO, or at decide for
+what the operation did not use.
+
+======  =======  ===================================================================
+Edge    Stage    Work
+======  =======  ===================================================================
+0       input    a port's record place captures a record from its partition
+1       grant    round-robin grant, record to the issue register
+2       hash     h1 and h2, bank decode, SRAM address registers beside the banks
+3       read     both candidate banks capture the address
+4       decide   row matches, bank select, forwarding, compare with four ways and
+                 the stash, action chosen, new row image and stash registered
+5       result   result record formed, row image enters the write queue
+6       output   north output register
+======  =======  ===================================================================
+
+Lookup latency is six cycles from the record place to the output register,
+within the limit of seven.
+
+Write queue and forwarding
+  The write queue holds eight row images. Each half writes at most one image
+  per cycle, oldest first among those whose bank no read uses in that cycle.
+  Reads never wait. An image stays visible until the SRAM edge that writes it.
+  In the decide cycle the operation's registered 11-bit bank and row
+  addresses are compared with the decide register and every queue entry. A
+  match takes the youngest image in place of the SRAM data. Because every
+  match is made inside the decide cycle, operations one, two and three slots
+  ahead are all seen.
+
+  A decision changes the row image and the stash at one clock edge, so an entry
+  is always in exactly one place (a row or a stash slot), including an entry
+  that is being relocated.
+
+Compare cycle budget
+  At SS, 0.63 V, 100 C: SRAM clock to output 240 ps, read data wire 60 ps,
+  bank select and forwarding 50 ps, 64-bit compare 110 ps, decision and row
+  image 150 ps, setup 25 ps, uncertainty 30 ps and skew 50 ps add to 715 ps of
+  1,000 ps, or about 785 ps with 5% OCV. The forwarding selects come from
+  11-bit compares of registered addresses and settle before the SRAM data
+  arrives.
+
+Clocks
+------
+
+=============================  ==================  ====================  ===========================================
+Clock                          Entry               Frequency             Reaches
+=============================  ==================  ====================  ===========================================
+``clk_core``                   north              1.0 GHz               top logic, SRAMs, partition core logic
+``rx_clk_0`` to ``rx_clk_15``  south, its lane    322.27 MHz, 100 ppm   capture, gearbox, lock, buffer write side
+``reg_clk``                    west               100 MHz               register port
+``scan_clk``                   east               100 MHz               every flop, shift mode only
+=============================  ==================  ====================  ===========================================
+
+All clocks are asynchronous to each other. Setup uncertainty is 30 ps on
+``clk_core``, 90 ps on the lane clocks and 300 ps on ``reg_clk``, and hold
+uncertainty 10 ps on all. Each level selects the clocks of the flops that it
+holds at the clock's entry, in the wrapper ``dmt_clock_mux``. Clock gates use
+the wrapper ``dmt_clock_gate``, whose test enable is ``scan_en``.
+
+Modes
+  ``func`` has ``scan_mode`` = 0 and ``scan_en`` = 0. ``shift`` has
+  ``scan_mode`` = 1 and ``scan_en`` = 1, with only ``scan_clk`` defined.
+
+Clock latency budget
+  ``clk_core`` insertion delay may not exceed 595 ps from the top's pin to any
+  flop or SRAM clock pin. Up to 300 ps is spent from the top's pin to a
+  partition's clock pin and up to 230 ps inside a partition. The top's flops
+  and SRAM pins are balanced to the partitions' arrival within the 100 ps skew
+  limit. Each lane tree is planned at 150 ps of its 350 ps limit, with skew
+  under 80 ps.
+
+Crossings
+  The crossings are the 32 Gray pointer buses (write pointer to the core and
+  read pointer to the lane, for each lane), the buffer storage read by the
+  core side, synchronized lane status, the reset synchronizers and the
+  register handshake with held data. Each crossing is bounded by
+  ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, at
+  800 ps on the Gray buses and 1.0 ns on the buffer storage. Synchronizers use
+  the wrapper ``dmt_sync``.
+
+Resets
+------
+
+Each domain has an active-low reset: ``core_rst_n``, ``reg_rst_n`` and
+``rx_rst_n_0`` to ``rx_rst_n_15``. Assertion is asynchronous and release is
+synchronous, through ``dmt_reset_sync`` in every domain at every level. Other
+flops use the synchronized reset synchronously.
+
+=================  =======  ======================================================================
+Reset              Minimum  Effect
+=================  =======  ======================================================================
+``core_rst_n``     20 ns    all ``clk_core`` logic at both levels, every lane's buffer write side
+                            (held until the core side is out of reset), then the table clearing
+                            sweep of 256 cycles
+``rx_rst_n_N``     20 ns    lane N's write side; in ``clk_core`` its read side, pointer
+                            synchronizer and its port's alignment, descrambler and framer. The
+                            port's record FIFO, registers and counters keep their contents.
+``reg_rst_n``      40 ns    the register port on ``reg_clk`` and the core side of its handshake
+=================  =======  ======================================================================
+
+Each minimum is at least two periods of the slowest clock that the reset must
+clear, plus the synchronizers' two stages. A lane's write side leaves reset only
+after the core side has, and the core ignores the lane's Gray pointer until a
+reset-done flag from the write side has crossed. A lane whose clock has
+stopped stays in reset on the write side, since its reset is asserted without
+a clock, and is marked down by the watchdog. No port accepts a transfer while
+the logic behind it is in reset: ``rec_valid``, ``res_valid`` and ``reg_ack``
+stay low, credits are not returned, and a register request waits until the
+core side is out of reset.
+
+Scan
+----
+
+Chains stay inside one clock domain. Each partition has eight chains: one per
+lane clock and four on ``clk_core``, at ports ``scan_in[7:0]`` and
+``scan_out[7:0]`` (chains 0 to 3 are lanes 0 to 3, chains 4 to 7 are
+``clk_core``). The top adds four ``clk_core`` chains and one ``reg_clk``
+chain. Its ports ``scan_in[36:0]`` and ``scan_out[36:0]`` hold the partitions'
+chains in bits 8P to 8P+7 for ``u_portP``, the top's ``clk_core`` chains in
+bits 32 to 35 and the ``reg_clk`` chain in bit 36. Reset synchronizer flops are
+not scanned, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The die is about 1.6 times as wide as it is tall. The four partitions stand in
+a row along the south edge in lane order, ``u_port0`` at the west, all in R0,
+with channels of at most 12 um. Their south edges lie on the core's south
+edge, so each lane pin of the top sits directly below its partition pin.
+Inside a partition, four lane regions sit along the south edge above their
+pins and hold capture, gearbox, lock and buffer storage. This keeps each lane
+tree small and each Gray path short. Core logic fills the area above them,
+and the record, register, clock and scan pins sit at the middle of the north
+edge.
+
+The SRAMs form one row flush with the north edge, T1 banks 0 to 3 in the west
+half and T2 banks 4 to 7 in the east half. They stand in facing pairs (banks 0
+and 1, 2 and 3, 4 and 5, 6 and 7), the first of each pair in MY and the second
+in R0, so that both pin edges open into one shared channel of about 14 um for
+escapes and hold buffers. The row is about 8 x 33.25 + 4 x 14 = 322 um wide.
+The band between the partitions and the SRAMs holds the record places above
+each partition's record pins, the grant and the hashes, then the decide
+logic, stash, relocation and aging at the centre. The result pins sit at the
+middle of the north edge and are reached over the SRAMs on M5 to M7. The
+register block sits at the west end beside the register pins, and the scan
+pins are on the east edge.
+
+Signals use M1 to M5 in the partitions and M1 to M7 at the top. M8 and M9
+carry only the top's power mesh. A partition's grid ends on M5, where the top
+meets it through M6 and M7 vias.
+
+Utilization is 58% of each partition's core for its standard cells. At the
+top it is 52% for the top's standard cells and the eight SRAMs over the top's
+core outside the partition outlines. The outline is sized from the first
+synthesis: the width from the SRAM row and the partition row, the partition
+heights from 58%, and the band from 52%. Where both utilizations cannot also
+give 1.6:1 exactly, the aspect moves within 1.5 to 1.7.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail, shared as 2% at the top and 1% in a
+partition, because the drops of the two levels add. Each SRAM is taken at
+5 mW. SLVT cells are at most 25% of the cells at each level, and LVT is
+unrestricted.
+
+Verification
+------------
+
+The reference model and two Murphi models (the table's operations as
+messages, and the table pipeline cycle by cycle) come before the table RTL.
+One self-checking top-level testbench, written from this specification,
+serves both levels, the partition where it stands as ``dut.u_port0``. Its
+workload run drives the four ports at line rate and prints the sustained
+records per cycle, the table fill and the overflow count. It also gives the
+activity for power. The burst run prints records per cycle over at least 64
+back-to-back records, and the latency run prints the lookup latency of one
+record without contention, measured by ``LATENCY_LAST``.
+
+The project's own scripts measure what the sign-off command does not: clock
+insertion delay and skew across the hierarchy, Gray bus delay and skew, flat
+timing across the hierarchy, utilization and outline, SLVT share, a scan shift
+through every chain, and a short four-state simulation in which no control
+output is unknown after reset.
