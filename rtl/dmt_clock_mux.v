@@ -1,0 +1,10 @@
+module dmt_clock_mux (
+    input clk_func,
+    input clk_scan,
+    input scan_mode,
+    output clk_out
+);
+
+    assign clk_out = scan_mode ? clk_scan : clk_func;
+
+endmodule
