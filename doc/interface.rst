@@ -86,7 +86,8 @@ partition answers ``cfg_ack`` two cycles after ``cfg_valid``.
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit registers. Bits 15 to 12 of
+Addresses are byte addresses of 32-bit registers. An address whose bits 1
+and 0 are not zero is unmapped. Bits 15 to 12 of
 ``reg_addr`` select the unit: 0 the top, 1 to 4 ports 0 to 3 (``cfg_addr``
 gets bits 11 to 0). RW registers read back what was written. Counters are 32
 bits, saturate at 0xFFFFFFFF, and are cleared by a write of any value. An event
@@ -129,8 +130,8 @@ Address   Name                Type  Reset         Content
 0x004     ``PORT_STATUS``     RO                  bits 3:0 block lock, 7:4 marker lock, 11:8 lane up,
                                                   bit 12 aligned, bit 13 framer in sync, bits 23:16
                                                   transmit lane of physical lanes 0 to 3 (2 bits each)
-0x008     ``AM_SPACING``      RW    16383         blocks between markers on a lane, bits 15:0, at
-                                                  least 16
+0x008     ``AM_SPACING``      RW    16383         blocks between markers on a lane, bits 15:0;
+                                                  values below 16 act as 16
 0x00C     ``TS_OFFSET_LO``    RW    0             timestamp offset, bits 31:0
 0x010     ``TS_OFFSET_HI``    RW    0             timestamp offset, bits 63:32
 0x020     ``RECORDS``         CNT                 records sent to the top

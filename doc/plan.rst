@@ -56,8 +56,8 @@ The transmitter scrambles the payload of every block with the
 self-synchronizing scrambler x^58 + x^39 + 1 (s[i] = d[i] ^ s[i-39] ^
 s[i-58]) over the aggregate stream, block after block, before it deals the
 blocks to lanes 0, 1, 2 and 3 in turn. It then inserts an alignment marker on
-each lane, after every ``AM_SPACING`` blocks of that lane. Markers are not
-scrambled. The register ``AM_SPACING`` resets to 16,383, the standard value,
+each lane, after every ``AM_SPACING`` blocks of that lane, so a lane's
+markers are ``AM_SPACING`` + 1 blocks apart. Markers are not scrambled. The register ``AM_SPACING`` resets to 16,383, the standard value,
 and a testbench may shorten it.
 
 An alignment marker is a control block whose payload bytes are {M0, M1, M2,
@@ -77,8 +77,10 @@ BIP3 and BIP7 are not checked. A marker is recognized when bytes 0 to 2 equal
 one lane's {M0, M1, M2} and bytes 4 to 6 are their complements.
 
 A descrambled control block whose first payload byte is 0x1E is idle and
-carries no word. Other control blocks are discarded and counted as lane
-errors. A data block carries one 64-bit word, payload bit i in word bit i.
+carries no word. Other control blocks, and blocks that arrived with an
+invalid header while the lane was in block lock, are discarded after
+descrambling and counted as lane errors. They are still written to the buffer
+so that marker positions and the descrambler history stay intact. A data block carries one 64-bit word, payload bit i in word bit i.
 
 Records
 -------
@@ -110,8 +112,9 @@ Record delineation
   boundary. Records are delivered in the sync state only, including the second
   good record of the hunt. Four consecutive records with a bad CRC return the
   framer to hunt. A lost or added word therefore costs at most seven records.
-  The first good CRC in hunt and every bad CRC in sync are counted; the record
-  with a bad CRC is dropped.
+  ``CRC_ERRORS`` counts the records lost in delineation: the first good record
+  of a hunt and every record with a bad CRC in sync, which is dropped. The
+  framer is reset by the resets only, not by a loss of alignment.
 
 Timestamp offset
   The framer adds the port's 64-bit offset (``TS_OFFSET_HI``, ``TS_OFFSET_LO``)
@@ -152,21 +155,29 @@ Lane watchdog
 Alignment, deskew and reorder
   Each lane looks for markers at the head of its buffer. Two markers of the
   same lane number ``AM_SPACING`` blocks apart give marker lock, and four
-  consecutive missing or wrong markers at the expected place lose it. When all
-  four lanes are up and in marker lock, each lane's read side stops with a
-  marker at the head of its buffer until all four hold one. From then on the
+  consecutive missing or wrong markers at the expected place lose it.
+  While a lane is in marker lock, a marker away from its expected place is
+  treated as an ordinary control block. A lane that is down loses marker lock,
+  and a reset of any lane clears the marker lock of all four. When all four
+  lanes are up and in marker lock, each lane's read side stops with a marker
+  at the head of its buffer until all four hold one. A lane holds its marker
+  only while all four lanes are within 8 blocks of their next marker, so all
+  four stop at the same marker row, and the deskew range is at most 8 blocks
+  (51 ns), which is no less than the tolerance at any legal depth. From then on the
   four lanes are read together, one row of four blocks at a time, when all
   four buffers hold a block. A row of markers is removed. A row in which only
   some lanes hold a marker, or a lane that goes down, drops alignment and
-  starts again. The row is sent on in the order of the markers' lane numbers,
+  starts again, and each such loss is counted in ``ALIGN_LOSSES`` (a reset
+  is not counted). A row whose markers do not name each lane once is removed
+  and deskew is tried again at the next row. The row is sent on in the order of the markers' lane numbers,
   one block per core cycle, so a row takes four cycles and arrives every 6.4
-  cycles at line rate. Four lanes whose markers do not name each lane number
-  once are not aligned, and the condition shows in ``PORT_STATUS``.
+  cycles at line rate. The transmit lane found on each physical lane shows in
+  ``PORT_STATUS``.
 
 Descrambler
   The descrambler runs over the payload bits of the reordered blocks, 64 per
-  cycle (out[i] = in[i] ^ in[i-39] ^ in[i-58]). It restarts with alignment,
-  so the first block after alignment is descrambled from a cleared history and
+  cycle (out[i] = in[i] ^ in[i-39] ^ in[i-58]). Its history is cleared while
+  the port is not aligned, so the first block after alignment is descrambled from a cleared history and
   is normally lost to a bad CRC.
 
 Record FIFO
@@ -205,16 +216,16 @@ Entries
   Each SRAM row of 256 bits is one bucket of two 128-bit entries, way 0 in bits
   127 to 0 and way 1 in bits 255 to 128.
 
-  ======  ==============================================
-  Bits    Field
-  ======  ==============================================
-  63:0    digest
-  107:64  timestamp, bits 43 to 0 of the adjusted timestamp
-  113:108 tap
-  119:114 segment
-  126:120 epoch at insertion
-  127     valid
-  ======  ==============================================
+  =======  ==============================================
+  Bits     Field
+  =======  ==============================================
+  63:0     digest
+  107:64   timestamp, bits 43 to 0 of the adjusted timestamp
+  113:108  tap
+  119:114  segment
+  126:120  epoch at insertion
+  127      valid
+  =======  ==============================================
 
   The stash holds four entries of the same format, each with the half (T1 or
   T2) of the bucket that it last left and its relocation step count.
@@ -394,8 +405,10 @@ Reset              Minimum  Effect
 
 Each minimum is at least two periods of the slowest clock that the reset must
 clear, plus the synchronizers' two stages. A lane's write side leaves reset only
-after the core side has, and the core ignores the lane's Gray pointer until a
-reset-done flag from the write side has crossed. A lane whose clock has
+after the core side has, (one core cycle later), and the core
+ignores the lane's Gray pointer until it has seen the write side's reset-done
+flag low and then high through its synchronizer. Until then the lane's block
+lock reads 0 in ``PORT_STATUS``. A lane whose clock has
 stopped stays in reset on the write side, since its reset is asserted without
 a clock, and is marked down by the watchdog. No port accepts a transfer while
 the logic behind it is in reset: ``rec_valid``, ``res_valid`` and ``reg_ack``

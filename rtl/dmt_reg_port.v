@@ -135,7 +135,7 @@ module dmt_reg_port (
                     end
                 end
                 DECODE: begin
-                    if (unit == 4'd0) begin
+                    if (unit == 4'd0 && access_addr_q[1:0] == 2'b00) begin
                         top_valid_q <= 1'b1;
                         state_q <= TOP;
                     end else if (|unit_port) begin
