@@ -347,14 +347,14 @@ Compare cycle budget
 Clocks
 ------
 
-=============================  ==================  ====================  ===========================================
-Clock                          Entry               Frequency             Reaches
-=============================  ==================  ====================  ===========================================
-``clk_core``                   north              1.0 GHz               top logic, SRAMs, partition core logic
-``rx_clk_0`` to ``rx_clk_15``  south, its lane    322.27 MHz, 100 ppm   capture, gearbox, lock, buffer write side
-``reg_clk``                    west               100 MHz               register port
-``scan_clk``                   east               100 MHz               every flop, shift mode only
-=============================  ==================  ====================  ===========================================
+=============================  ===============  ===================  =========================================
+Clock                          Entry            Frequency            Reaches
+=============================  ===============  ===================  =========================================
+``clk_core``                   north            1.0 GHz              top logic, SRAMs, partition core logic
+``rx_clk_0`` to ``rx_clk_15``  south, its lane  322.27 MHz, 100 ppm  capture, gearbox, lock, buffer write side
+``reg_clk``                    west             100 MHz              register port
+``scan_clk``                   east             100 MHz              every flop, shift mode only
+=============================  ===============  ===================  =========================================
 
 All clocks are asynchronous to each other. Setup uncertainty is 30 ps on
 ``clk_core``, 90 ps on the lane clocks and 300 ps on ``reg_clk``, and hold
