@@ -1,0 +1,60 @@
+# grid of a layer's tracks across its preferred direction, in microns: {origin step}
+proc track_grid {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set coords [$grid getGridX]
+  } else {
+    set coords [$grid getGridY]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {[lindex $coords 0] / double($dbu)}] \
+              [expr {([lindex $coords 1] - [lindex $coords 0]) / double($dbu)}]]
+}
+
+proc snap_to_track {value layer_name} {
+  lassign [track_grid $layer_name] origin step
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+# pins in the given order along one edge, centred on a point of that edge
+proc place_pin_row {names edge layer center pitch} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set first [expr {$center - ([llength $names] - 1) * $pitch / 2.0}]
+  set index 0
+  foreach name $names {
+    set along [snap_to_track [expr {$first + $index * $pitch}] $layer]
+    switch $edge {
+      south { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
+      north { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+      west  { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
+      east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+proc bus_bits {name width {first 0}} {
+  set bits {}
+  for {set i $first} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# every port has its place before the placer runs
+proc check_pins_placed {} {
+  set missing 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      puts "pin not placed: [$bterm getName]"
+      incr missing
+    }
+  }
+  if {$missing > 0} {
+    error "$missing pins have no place"
+  }
+}

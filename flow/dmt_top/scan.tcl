@@ -1,0 +1,11 @@
+source $::env(FLOW_DIR)/dmt_top/setup.tcl
+load_stage floorplan
+
+# a first placement gives the chains their order
+global_placement -density $::env(PLACE_DENSITY)
+
+scan_build_chains $::env(SCAN_DOMAINS) $::env(SCAN_FIRST_CHAIN) $::env(SCAN_SYNC_FIRST)
+scan_buffer_enable scan_en
+global_connect
+
+save_stage stitched

@@ -1,0 +1,117 @@
+FLOW_BUILD = $(BUILD)/flow
+
+# a failed step leaves no output behind
+.DELETE_ON_ERROR:
+export FLOW_DIR = $(CURDIR)/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export CORNER ?= SS
+export ASAP7_USE_VT = RVT LVT SLVT
+
+PORT_NETLIST ?= $(BUILD)/synth/dmt_port/synth.v
+PORT_SDC ?= constraints/dmt_port.func.sdc
+TOP_NETLIST ?= $(BUILD)/synth/dmt_top/synth.v
+TOP_SDC ?= constraints/dmt_top.func.sdc
+
+PORT_BUILD = $(FLOW_BUILD)/dmt_port
+TOP_BUILD = $(FLOW_BUILD)/dmt_top
+PORT_ENV = NETLIST=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) RESULTS_DIR=$(abspath $(PORT_BUILD))
+TOP_ENV = NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) RESULTS_DIR=$(abspath $(TOP_BUILD)) \
+	PORT_VIEWS=$(abspath $(PORT_BUILD)/views)
+
+-include tools/pnr.mk
+
+COMMON_TCL = flow/common/platform.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/report.tcl
+PORT_SETTINGS = flow/dmt_port/config.mk flow/dmt_port/setup.tcl $(COMMON_TCL)
+TOP_SETTINGS = flow/dmt_top/config.mk flow/dmt_top/setup.tcl $(COMMON_TCL)
+
+.PHONY: floorplan-port place-port views-port floorplan-top place-top
+floorplan-port: $(PORT_BUILD)/floorplan.odb
+place-port: $(PORT_BUILD)/placed.def $(PORT_BUILD)/placed.png
+views-port: $(PORT_BUILD)/views/dmt_port.lef $(PORT_BUILD)/views/dmt_port_SS.lib $(PORT_BUILD)/views/dmt_port_FF.lib
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
+
+# A level is rebuilt when the content of its netlist or constraints changes,
+# or when another netlist or constraints file is named.
+.PHONY: flow-inputs
+record_inputs = mkdir -p $(dir $(1)) && sha256sum $(abspath $(2)) > $(1).new && \
+	{ cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
+$(PORT_BUILD)/inputs.sha: $(PORT_NETLIST) $(PORT_SDC) flow-inputs
+	@$(call record_inputs,$@,$(PORT_NETLIST) $(PORT_SDC))
+
+$(TOP_BUILD)/inputs.sha: $(TOP_NETLIST) $(TOP_SDC) flow-inputs
+	@$(call record_inputs,$@,$(TOP_NETLIST) $(TOP_SDC))
+
+# partition
+$(PORT_BUILD)/floorplan.odb: $(PORT_BUILD)/inputs.sha $(PORT_SETTINGS) flow/dmt_port/floorplan.tcl flow/dmt_port/pdn.tcl
+	$(PORT_ENV) $(call layout_step,dmt_port,flow/dmt_port/floorplan.tcl,$(PORT_BUILD)/logs/floorplan.log)
+
+$(PORT_BUILD)/stitched.odb: $(PORT_BUILD)/floorplan.odb flow/dmt_port/scan.tcl
+	$(PORT_ENV) $(call layout_step,dmt_port,flow/dmt_port/scan.tcl,$(PORT_BUILD)/logs/scan.log)
+
+$(PORT_BUILD)/placed.odb $(PORT_BUILD)/placed.def &: $(PORT_BUILD)/stitched.odb flow/dmt_port/place.tcl
+	$(PORT_ENV) $(call layout_step,dmt_port,flow/dmt_port/place.tcl,$(PORT_BUILD)/logs/place.log)
+
+# each corner's timing view in a session of its own, from constraints without
+# the driving cells, which would otherwise count into every arc
+$(PORT_BUILD)/views/dmt_port.sdc: $(PORT_BUILD)/inputs.sha
+	@mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $(PORT_SDC) > $@
+
+$(PORT_BUILD)/views/dmt_port_%.lib: $(PORT_BUILD)/placed.odb $(PORT_BUILD)/views/dmt_port.sdc flow/dmt_port/views.tcl
+	$(PORT_ENV) CORNER=$* VIEW_SDC=$(abspath $(PORT_BUILD)/views/dmt_port.sdc) \
+	$(call layout_step,dmt_port,flow/dmt_port/views.tcl,$(PORT_BUILD)/logs/views_$*.log)
+
+$(PORT_BUILD)/views/dmt_port.lef: $(PORT_BUILD)/views/dmt_port_SS.lib
+
+# top
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/inputs.sha $(TOP_SETTINGS) flow/dmt_top/floorplan.tcl flow/dmt_top/pdn.tcl \
+		$(PORT_BUILD)/views/dmt_port.lef $(PORT_BUILD)/views/dmt_port_SS.lib
+	$(TOP_ENV) $(call layout_step,dmt_top,flow/dmt_top/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log)
+
+$(TOP_BUILD)/stitched.odb: $(TOP_BUILD)/floorplan.odb flow/dmt_top/scan.tcl
+	$(TOP_ENV) $(call layout_step,dmt_top,flow/dmt_top/scan.tcl,$(TOP_BUILD)/logs/scan.log)
+
+$(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.def &: $(TOP_BUILD)/stitched.odb flow/dmt_top/place.tcl
+	$(TOP_ENV) $(call layout_step,dmt_top,flow/dmt_top/place.tcl,$(TOP_BUILD)/logs/place.log)
+
+# pictures are drawn by OpenROAD from the DEF
+PICTURE = QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+$(PORT_BUILD)/placed.png: $(PORT_BUILD)/placed.def flow/common/picture.tcl
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) $(PICTURE) > $(PORT_BUILD)/logs/picture.log 2>&1
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/common/picture.tcl
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) BLOCK_LEF=$(abspath $(PORT_BUILD)/views/dmt_port.lef) \
+		$(PICTURE) > $(TOP_BUILD)/logs/picture.log 2>&1
+
+# floorplan and scan rules on the placed levels
+CHECK_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+	asap7sc7p5t_28_SL_1x_220121a fakeram7_256x256,--lef $(PLATFORM_DIR)/lef/$(lef).lef)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(CHECK_LEFS)
+FLOORPLAN_CASES = tests/cases/floorplan_bad tests/cases/floorplan_bad_top
+
+.PHONY: check-floorplan check-floorplan-port check-floorplan-top check-floorplan-fails
+check-floorplan: check-floorplan-fails check-floorplan-port check-floorplan-top
+
+check-floorplan-port: $(PORT_BUILD)/placed.def
+	$(CHECK_FLOORPLAN) --def $< --config flow/dmt_port/config.mk --netlist $(PORT_NETLIST)
+
+check-floorplan-top: $(TOP_BUILD)/placed.def
+	$(CHECK_FLOORPLAN) --def $< --config flow/dmt_top/config.mk --netlist $(TOP_NETLIST) \
+		--partition-lef $(PORT_BUILD)/views/dmt_port.lef
+
+# each bad input must fail, and on every rule that it breaks
+check-floorplan-fails:
+	@mkdir -p $(FLOW_BUILD)
+	@for case in $(FLOORPLAN_CASES); do \
+		report=$(FLOW_BUILD)/$$(basename $$case).txt; \
+		$(CHECK_FLOORPLAN) --def $$case/placed.def --config $$case/config.mk --netlist $$case/synth.v \
+			$$(test -f $$case/dmt_port.lef && echo --partition-lef $$case/dmt_port.lef) > $$report; \
+		test $$? -eq 1 || { echo "$$case: the check did not fail"; exit 1; }; \
+		while read rule; do \
+			grep -q "^FAIL $$rule:" $$report || { echo "$$case: no failure of $$rule"; exit 1; }; \
+		done < $$case/expected_failures.txt; \
+		echo "$$case: fails as expected"; \
+	done
