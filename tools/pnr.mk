@@ -1,0 +1,24 @@
+# layout steps run in laypnr, each with its block's settings in the environment
+PNR ?= laypnr
+PNR_CPUS ?= 0-5
+PNR_THREADS ?= 6
+
+# $(call layout_step,BLOCK,SCRIPT,LOG)
+layout_step = $(MAKE) --no-print-directory -f tools/pnr.mk layout-step \
+	BLOCK=$(1) SCRIPT=$(2) LOG=$(3) BUILD=$(BUILD)
+
+# A step stops where a constraint matches nothing or something is dropped or
+# guessed. Inputs without a delay may pass: the resets are asynchronous and
+# bounded by their own exceptions.
+PNR_ALLOW = STA-9760
+
+ifdef BLOCK
+include flow/$(BLOCK)/config.mk
+export THREADS = $(PNR_THREADS)
+
+.PHONY: layout-step
+layout-step:
+	@mkdir -p $(dir $(LOG))
+	STEP_SCRIPT=$(SCRIPT) taskset -c $(PNR_CPUS) $(PNR) -no_init -no_splash -threads $(PNR_THREADS) \
+		--no-guess --allow $(PNR_ALLOW) -log $(LOG) -exit tools/pnr_step.tcl > /dev/null || { tail -n 20 $(LOG); exit 1; }
+endif
