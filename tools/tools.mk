@@ -1,0 +1,72 @@
+# tool commands
+SYNTH := gatesyn
+EQUIV := eqcheck
+SIM := poppy sim
+SIM_FLAGS = --top $(TB_TOP) --seed $(SIM_SEED)
+PNR := laypnr
+export OPENROAD_EXE := $(shell command -v $(PNR))
+STA := sta
+
+SYNTH_THREADS ?= 4
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 3600
+
+# cell libraries of the slow corner, LVT first; the first file sets ps and fF
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(foreach flavour,LVT RVT SLVT, \
+	$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib.gz)) \
+	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_*.lib))
+
+# the platform's list, plus DFFHQx4, which has no scan twin
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+SYNTH_BUILD := $(BUILD)/synth
+PORT_RTL := $(call design_files,designs/dmt_port.json)
+TOP_RTL := $(call design_files,designs/dmt_top.json)
+
+# another buffer depth goes to a folder of its own, as PORT_PARAMETERS=EB_DEPTH=10
+PORT_PARAMETERS ?=
+PORT_SYNTH_DIR ?= $(SYNTH_BUILD)/dmt_port
+TOP_SYNTH_DIR ?= $(SYNTH_BUILD)/dmt_top
+
+.PHONY: synth synth-port synth-top equiv equiv-port equiv-top
+
+synth: synth-port synth-top
+synth-port: $(PORT_SYNTH_DIR)/synth.v
+synth-top: $(TOP_SYNTH_DIR)/synth.v
+equiv: equiv-port equiv-top
+
+run_synthesis = mkdir -p $(3) && \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(3) SYNTH_FILES="$(2)" SYNTH_SDC="$(4)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACROS="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_PARAMETERS="$(7)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }; \
+	grep -h 'FLOW-04[0-2]' $(3)/synth.log; cat $(3)/vt.txt
+
+$(PORT_SYNTH_DIR)/synth.v: $(PORT_RTL) constraints/dmt_port.func.sdc tools/synth.tcl designs/dmt_port.json
+	@$(call run_synthesis,dmt_port,$(PORT_RTL),$(PORT_SYNTH_DIR),constraints/dmt_port.func.sdc,,,$(PORT_PARAMETERS))
+
+# the partition is hardened on its own, so the top sees it as a box
+$(TOP_SYNTH_DIR)/synth.v: $(TOP_RTL) constraints/dmt_top.func.sdc tools/synth.tcl designs/dmt_top.json
+	@$(call run_synthesis,dmt_top,$(TOP_RTL),$(TOP_SYNTH_DIR),constraints/dmt_top.func.sdc,$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port,)
+
+# eqcheck refuses links and inputs in its own folder, so each job runs in the
+# real build folder with its inputs one level down
+run_equivalence = rm -rf $(2)/equiv && mkdir -p $(2)/equiv/in && work=$$(realpath $(2)/equiv) && \
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(4)) $(addprefix --blackbox ,$(5)) \
+		-o $$work/in/ref.v --findings $$work/in/findings.txt $(3) > $$work/ref.log 2>&1 \
+		|| { tail -20 $$work/ref.log; exit 1; }; \
+	cp $(2)/synth.v $$work/in/synth.v && cp -r $(2)/stages $$work/in/stages && \
+	{ cat tools/equiv/$(1).yaml; \
+	  printf "liberty_files: [%s]\n" "$$(echo $(SYNTH_LIBS) $(4) | sed "s/[^ ]*/'&'/g; s/ /, /g")"; \
+	  echo "threads: $(EQUIV_THREADS)"; echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $$work/job.yaml && \
+	cd $$work && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	status=$$?; tail -1 $$work/equiv.log; exit $$status
+
+equiv-port: $(PORT_SYNTH_DIR)/synth.v tools/equiv/dmt_port.yaml
+	@$(call run_equivalence,dmt_port,$(PORT_SYNTH_DIR),$(PORT_RTL),,)
+
+equiv-top: $(TOP_SYNTH_DIR)/synth.v tools/equiv/dmt_top.yaml
+	@$(call run_equivalence,dmt_top,$(TOP_SYNTH_DIR),$(TOP_RTL),$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port)
