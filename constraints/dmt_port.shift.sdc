@@ -1,0 +1,31 @@
+# times in ps, loads in fF
+
+# shift mode: every clock mux passes scan_clk and resets are held released
+set_case_analysis 1 [get_ports scan_mode]
+# shift mode: every flop loads its scan input and clock gates stay open
+set_case_analysis 1 [get_ports scan_en]
+
+# scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# ports: driven and loaded as in functional mode
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# The tester drives and strobes every pin on scan_clk, with a fifth of the
+# period on each side of the chip's pins. The functional clocks are held and
+# reach no flop through the muxes.
+set scan_outside [at_mean_arrival scan_clk]
+set tester_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_mode scan_en}]]
+set_input_delay {*}$scan_outside -min 0 $tester_inputs
+set_input_delay {*}$scan_outside -max 2000 $tester_inputs
+set_output_delay {*}$scan_outside -min 0 [all_outputs]
+set_output_delay {*}$scan_outside -max 2000 [all_outputs]

@@ -1,0 +1,70 @@
+include = ["signoff/dmt_top.limits.toml", "signoff/dmt_top.$partition.toml"]
+design = "designs/dmt_top.json"
+
+# the partition by its layout's views; -D partition=box before they exist
+[vars]
+partition = "views"
+
+[files]
+synth = "build/synth/dmt_top/synth.v"
+def = "build/flow/dmt_top/final.def"
+gds = "build/flow/dmt_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmt_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmt_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# drivers and loads outside the block
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+# scan pins are quiet in functional mode
+[[timing.port]]
+name = ["scan_clk", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# shift mode: the tester drives and strobes every pin on scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_q*", "u_reg_port.done_q*"]
+reason = "four-phase register handshake: request and done cross as levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_*", "u_reg_port.rdata_q*"]
+reason = "held request fields and read data, stable while the synchronized request or done is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n", "rx_rst_n_*"]
+modes = ["func"]
+reason = "resets are asserted without a clock and released through a reset synchronizer in each domain"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains in the layout flow"
