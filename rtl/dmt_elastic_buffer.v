@@ -1,5 +1,5 @@
 module dmt_elastic_buffer #(
-    parameter EB_DEPTH = 8
+    parameter EB_DEPTH = 12
 ) (
     input wr_clk,
     input wr_rst_n,

@@ -1,5 +1,5 @@
 module dmt_port #(
-    parameter EB_DEPTH = 8
+    parameter EB_DEPTH = 12
 ) (
     input rx_clk_0,
     input rx_clk_1,
