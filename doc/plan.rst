@@ -34,8 +34,11 @@ Elastic buffer depth and skew tolerance
   synchronization, the rx-side capture and the row assembly), and the rest
   absorb lane-to-lane skew while early lanes are held for deskew. The skew
   tolerance is therefore about (``EB_DEPTH`` - 4) x 6.4 ns, which is 25 ns at
-  the planned depth of 8 and grows by 6.4 ns for each added entry. Any depth
-  from 6 to 12 is legal. Pointers count modulo 2 x ``EB_DEPTH`` in a cyclic
+  a depth of 8 and grows by 6.4 ns for each added entry. Any depth from 6 to
+  12 is legal. The first synthesis gave 20,576 cells per partition at a depth
+  of 6 and 23,105 at 12, so the depth is set to 12, nearest the planned
+  24,000 cells. The tolerance is then 51 ns, which is also the deskew range
+  (8 blocks). Pointers count modulo 2 x ``EB_DEPTH`` in a cyclic
   Gray code (below).
 
 Table fill
