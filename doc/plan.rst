@@ -259,7 +259,10 @@ Relocation
   slot's step count plus one and the half that it left. An entry evicted by an
   insert starts with a count of zero. A moving slot is never allocated to an
   evicted entry until its step has decided, even when its entry has been
-  freed. An entry whose count reaches ``CHAIN_LIMIT`` (reset 16) as it enters
+  freed, so an insert can be refused while ``TOP_STATUS`` shows fewer than
+  four entries held. A swap keeps the slot's place in the age order, an
+  evicted entry takes the lowest free slot, and a relocated entry takes way 0
+  of the alternate bucket before way 1. An entry whose count reaches ``CHAIN_LIMIT`` (reset 16) as it enters
   the slot is reported as loss (kind 3) and the slot is freed.
 
 Aging
@@ -272,9 +275,15 @@ Aging
   a loss record (kind 2). A sweep starts at each epoch tick and must end
   within that epoch. Aging steps take idle slots, and take priority over
   lookups when the steps left are as many as the cycles left in the epoch
-  minus 64. An entry is therefore reported between ``WINDOW`` + 1 and
-  ``WINDOW`` + 2 epochs after insertion, and the stored epoch cannot wrap,
-  since 120 + 2 < 128. Stash entries are not aged.
+  minus 64. A relocation step whose entry has expired reports it as loss
+  (kind 2) and frees its slot instead of moving it, so an entry that moves
+  into a row behind the scanner is never carried into a row expired. An entry
+  in a row is therefore reported between ``WINDOW`` + 1 and ``WINDOW`` + 2
+  epochs after insertion, and an entry in the stash by its next relocation
+  step after it expires. The stored epoch cannot wrap, since 120 + 2 < 128.
+  Each aging step needs two result places, so while the result stream is
+  held low a sweep can run past the next tick. It then finishes first, the
+  next sweep starts at once, and reports are late by the time lost.
 
 Result records
   Results are 128 bits.
