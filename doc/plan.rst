@@ -268,10 +268,16 @@ Relocation
 Aging
   Age is kept by a free-running 7-bit epoch counter on ``clk_core``, which
   advances every ``EPOCH_CYCLES`` cycles (reset 1,048,576, about 1.05 ms, and
-  never less than 4,096). An entry stores the epoch of its insertion. An
+  never less than 4,096). The epoch runs from the release of ``core_rst_n``, clearing sweep
+  included, and there is no sweep before the first tick. An entry stores the
+  epoch of the decide cycle that inserted it, and expiry is judged with the
+  epoch of the decide cycle. An expired entry that the scanner has not reached
+  yet still matches and gives a delay record. When both ways of a bucket have
+  expired, way 0's loss record comes first. An
   entry is expired when (epoch - stored epoch) mod 128 is greater than
   ``WINDOW`` (reset 16 epochs, at most 120). The aging scanner walks the 2,048
-  buckets, one per aging step, and frees every expired entry of the bucket with
+  buckets in the order half, bank, row (banks 0 to 7, rows 0 to 255), one per
+  aging step, and frees every expired entry of the bucket with
   a loss record (kind 2). A sweep starts at each epoch tick and must end
   within that epoch. Aging steps take idle slots, and take priority over
   lookups when the steps left are as many as the cycles left in the epoch
@@ -317,6 +323,14 @@ write-queue place, and result-FIFO places (one for a lookup or relocation step,
 two for an aging step). Credits are taken at issue and returned when the
 write-queue entry is written or the result leaves the FIFO, or at decide for
 what the operation did not use.
+
+  The issue order is exact. A late aging sweep goes first, then a relocation
+  step when two or more stash entries are held and one of them is not moving,
+  then a lookup, then any relocation step, then an aging step. A relocation
+  step therefore takes the slot when no record is presented or a lookup
+  cannot issue. Unused credits return at edge 5, a write-queue credit at the
+  SRAM edge that writes its image, and a result credit when its record moves
+  to the output register. A returned credit can be used from the next cycle.
 
 ======  =======  ===================================================================
 Edge    Stage    Work
