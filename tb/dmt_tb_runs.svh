@@ -1,0 +1,1158 @@
+  bit run_done = 1'b0;
+  bit account_ports;
+  bit account_drops;
+
+  function automatic void set_ppm(int p, int ppm);
+    port_period[p] = LANE_PERIOD / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  function automatic int skew_bits(int p, real ns);
+    return int'(ns / (port_period[p] / 32.0));
+  endfunction
+
+  function automatic void bench_setup();
+    logic [63:0] name_hash;
+    errors = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 64'd1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    name_hash = 64'hCBF29CE484222325;
+    for (int k = 0; k < test_name.len(); k++)
+      name_hash = (name_hash ^ 64'(test_name[k])) * 64'h100000001B3;
+    rng = new((seed * 64'h9E3779B97F4A7C15) ^ name_hash);
+    core_phase = rand_real() * core_period;
+    reg_phase = rand_real() * REG_PERIOD;
+    scan_phase = rand_real() * SCAN_PERIOD;
+    watchdog_ns = 100000.0;
+    run_done = 1'b0;
+    account_ports = 1'b0;
+    account_drops = 1'b0;
+    link_setup();
+    score_setup();
+    host_setup();
+    traffic_setup();
+    note($sformatf("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
+  endfunction
+
+  function automatic bit known_run(string name);
+    return name inside {"workload", "burst", "latency", "hazards", "aging", "backpressure", "resets", "lanes",
+                        "registers", "repeat"};
+  endfunction
+
+  // checks after the accounting
+  function automatic void after_accounting();
+    case (test_name)
+      "workload": begin
+        note($sformatf("DROPS %0d %0d %0d %0d, OVERFLOWS %0d", port_delta(0, 2), port_delta(1, 2), port_delta(2, 2),
+                       port_delta(3, 2), top_delta(12)));
+        if (top_delta(12) != 0)
+          fail("the workload overflowed the table");
+      end
+      "backpressure":
+        if (tot_vanished[0] + tot_vanished[1] + tot_vanished[2] + tot_vanished[3] == 0)
+          fail("no record was dropped while the result stream was held");
+      "repeat":
+        if (tot_repeat < 8)
+          fail("fewer repeats than sent");
+      "lanes":
+        for (int p = 0; p < 4; p++)
+          if (port_delta(p, 2) != 0)
+            fail($sformatf("port %0d dropped records", p));
+      default: ;
+    endcase
+  endfunction
+
+  task automatic end_run();
+    if (monitor_on) begin
+      final_accounting(account_ports, account_drops);
+      after_accounting();
+    end
+    $display("FIGURE cycles %0d", core_cycle());
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors in run %s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // final accounting
+  task automatic final_accounting(input bit check_ports, input bit vanish_is_drop);
+    quiesce(300.0);
+    snapshot_counters(check_ports);
+    explain_all();
+    check_table_counters();
+    if (check_ports)
+      check_port_counters(vanish_is_drop);
+    check_fill(tot_held);
+    note($sformatf("records %0d, results %0d, inserts %0d, matches %0d, repeats %0d, refused %0d, aged %0d, chain losses %0d, held %0d",
+                   n_sight, n_result, tot_insert, tot_match, tot_repeat, tot_refused, tot_aged, tot_chain, tot_held));
+  endtask
+
+
+  // line-rate workload at a quarter fill
+  task automatic run_workload();
+    logic [31:0] lookups0;
+    logic [31:0] lookups1;
+    logic [31:0] status;
+    real t0;
+    real t1;
+    real rate;
+    watchdog_ns = 50000.0;
+    set_ppm(0, 80);
+    set_ppm(1, -60);
+    set_ppm(2, 30);
+    set_ppm(3, 90);
+    lane_map[1] = '{1, 3, 0, 2};
+    lane_map[3] = '{3, 2, 1, 0};
+    for (int l = 0; l < 16; l++)
+      lane_delay_bits(l, rand_below(120));
+    for (int p = 0; p < 4; p++)
+      am_count[p] = 508;
+    power_up(40.0, 40.0, 60.0);
+    bring_up(4'hF, 512, 1'b1);
+    zero_baseline(0.0);
+
+    pool_target = 1024;
+    repeat_percent = 1;
+    second_percent = 0;
+    run_traffic(4'hF, 1.0, 1024.0 / 0.83);
+    second_percent = 50;
+    fork
+      run_traffic(4'hF, 1.0, 10000.0);
+      begin
+        #(1000.0);
+        reg_read(top_addr(R_LOOKUPS), lookups0);
+        t0 = last_reg_req_rise;
+        #(8000.0);
+        reg_read(top_addr(R_LOOKUPS), lookups1);
+        t1 = last_reg_req_rise;
+        reg_read(top_addr(R_TOP_STATUS), status);
+      end
+    join
+    rate = real'(lookups1 - lookups0) / ((t1 - t0) / core_period);
+    $display("FIGURE sustained_records_per_cycle %0.4f", rate);
+    $display("FIGURE table_fill_entries %0d", status[31:16]);
+    note($sformatf("%0d lookups over %0.0f cycles, table fill %0d entries, stash %0d",
+                   lookups1 - lookups0, (t1 - t0) / core_period, status[31:16], status[6:4]));
+    if (rate < 0.83)
+      fail($sformatf("sustained rate %0.4f records per cycle is below 0.83", rate));
+    if (status[31:16] < 16'd700)
+      fail($sformatf("table fill %0d is far below a quarter", status[31:16]));
+    drain_pool(4'hF, 1.0);
+    account_ports = 1'b1;
+    account_drops = 1'b1;
+  endtask
+
+  // burst from held record fifos
+  task automatic run_burst();
+    int firsts [4][$];
+    int seconds [$];
+    longint first_cycle;
+    longint last_cycle;
+    int found;
+    int r;
+    real rate;
+    watchdog_ns = 20000.0;
+    power_up(40.0, 40.0, 60.0);
+    bring_up(4'hF, 16, 1'b1);
+    zero_baseline(0.0);
+    for (int k = 0; k < 18; k++)
+      for (int p = 0; p < 4; p++)
+        firsts[p].push_back(send_first(p, 0));
+    quiesce(300.0);
+
+    set_ready(2);
+    for (int k = 0; k < 18; k++)
+      for (int p = 0; p < 4; p++)
+        seconds.push_back(send_again(p, firsts[(p + 1) % 4][k], other_tap(sights[firsts[(p + 1) % 4][k]].tap), 0));
+    stall_and_release(300.0);
+    quiesce(300.0);
+
+    found = 0;
+    first_cycle = 0;
+    last_cycle = 0;
+    foreach (seconds[k]) begin
+      if (!res_head.exists(sights[seconds[k]].digest))
+        continue;
+      r = res_head[sights[seconds[k]].digest];
+      if (found == 0 || res_cycle[r] < first_cycle)
+        first_cycle = res_cycle[r];
+      if (found == 0 || res_cycle[r] > last_cycle)
+        last_cycle = res_cycle[r];
+      found++;
+    end
+    if (found < 64)
+      fail($sformatf("only %0d of the burst's delay records arrived", found));
+    rate = real'(found) / real'(last_cycle - first_cycle + 1);
+    $display("FIGURE burst_records_per_cycle %0.4f", rate);
+    note($sformatf("%0d delay records over %0d cycles", found, last_cycle - first_cycle + 1));
+    account_ports = 1'b1;
+    account_drops = 1'b1;
+  endtask
+
+  // single lookup latency
+  task automatic run_latency();
+    int first;
+    int second;
+    int r;
+    logic [31:0] latency;
+    logic [31:0] latency_max;
+    real from_lane;
+    watchdog_ns = 20000.0;
+    power_up(40.0, 40.0, 60.0);
+    bring_up(4'hF, 16, 1'b0);
+    zero_baseline(0.0);
+    for (int k = 0; k < 2; k++) begin
+      first = send_first(k, 0);
+      quiesce(300.0);
+      second = send_again(k + 2, first, other_tap(sights[first].tap), F_TRACE);
+      quiesce(300.0);
+      if (!res_head.exists(sights[second].digest)) begin
+        fail("the matching record gave no delay record");
+        continue;
+      end
+      r = res_head[sights[second].digest];
+      reg_read(top_addr(R_LATENCY_LAST), latency);
+      reg_read(top_addr(R_LATENCY_MAX), latency_max);
+      from_lane = (res_valid_time[r] - sights[second].wire_time) / core_period;
+      note($sformatf("LATENCY_LAST %0d, LATENCY_MAX %0d, last block on the lanes to res_valid %0.1f cycles",
+                     latency, latency_max, from_lane));
+      if (latency[31:8] != 24'd0 || latency[7:0] == 8'd0 || latency[7:0] > 8'd7)
+        fail($sformatf("LATENCY_LAST is %0d", latency));
+      if (latency_max[7:0] < latency[7:0])
+        fail("LATENCY_MAX is below LATENCY_LAST");
+      if (sights[second].wire_time < 0.0 || from_lane <= real'(latency[7:0]))
+        fail("res_valid came no later after the lanes than the table's own latency");
+      if (k == 1)
+        $display("FIGURE lookup_latency_cycles %0d", latency[7:0]);
+    end
+    account_ports = 1'b1;
+    account_drops = 1'b1;
+  endtask
+
+  // a bucket of t1 that no digest sent so far hashes to
+  function automatic int free_bucket();
+    int x;
+    bit taken;
+    do begin
+      x = rand_below(1024);
+      taken = 1'b0;
+      foreach (digest_used[d])
+        if (hash1(d) == 10'(x))
+          taken = 1'b1;
+    end while (taken);
+    return x;
+  endfunction
+
+  // a bucket of t2 that digests of bucket x of t1 can reach, since the two hashes together span 18 bits
+  function automatic int partner_bucket(int x);
+    return int'(hash2(digest_in(x, -1, -1, -1)));
+  endfunction
+
+  // four entries filling bucket x of t1 and bucket y of t2
+  task automatic fill_cycle(input int p, input int x, input int y, output logic [63:0] member [4]);
+    for (int k = 0; k < 4; k++) begin
+      member[k] = digest_in(x, y, -1, -1);
+      void'(send_record(p, member[k], rand_below(60), rand_below(64), 100, tap_time(0), 0));
+    end
+  endtask
+
+  // predicted relocation chain
+  task automatic chain_exact(input int written_limit, input int limit, output logic [63:0] used [$]);
+    logic [63:0] bucket [2][2];
+    logic [63:0] member [4];
+    logic [63:0] evictor;
+    logic [63:0] moving;
+    logic [63:0] resident;
+    logic [63:0] lost;
+    logic [31:0] relocations0;
+    logic [31:0] relocations1;
+    logic [31:0] losses0;
+    logic [31:0] losses1;
+    int half;
+    int count;
+    int steps;
+    int x;
+    int y;
+    bit seen;
+    real t_start;
+    x = rand_below(1024);
+    y = partner_bucket(x);
+    reg_write_to(top_addr(R_CHAIN_LIMIT), 32'(written_limit));
+    fill_cycle(0, x, y, member);
+    quiesce(300.0);
+    reg_read(top_addr(R_RELOCATIONS), relocations0);
+    reg_read(top_addr(R_CHAIN_LOSSES), losses0);
+    bucket[0][0] = member[0];
+    bucket[0][1] = member[1];
+    bucket[1][0] = member[2];
+    bucket[1][1] = member[3];
+    evictor = digest_in(x, y, -1, -1);
+    used = '{member[0], member[1], member[2], member[3], evictor};
+    t_start = $realtime;
+    void'(send_record(1, evictor, rand_below(60), rand_below(64), 100, tap_time(0), 0));
+    moving = bucket[0][evictor[0]];
+    bucket[0][evictor[0]] = evictor;
+    half = 0;
+    count = 0;
+    steps = 0;
+    lost = 64'd0;
+    while (steps < 40) begin
+      steps++;
+      resident = bucket[1 - half][moving[1]];
+      bucket[1 - half][moving[1]] = moving;
+      count++;
+      if (count >= limit) begin
+        lost = resident;
+        break;
+      end
+      moving = resident;
+      half = 1 - half;
+    end
+    quiesce(300.0);
+    reg_read(top_addr(R_RELOCATIONS), relocations1);
+    reg_read(top_addr(R_CHAIN_LOSSES), losses1);
+    if (relocations1 - relocations0 != 32'(steps))
+      fail($sformatf("chain limit %0d: %0d relocation steps, expected %0d", written_limit, relocations1 - relocations0, steps));
+    if (losses1 - losses0 != 32'd1)
+      fail($sformatf("chain limit %0d: CHAIN_LOSSES changed by %0d", written_limit, losses1 - losses0));
+    seen = 1'b0;
+    for (int r = n_result - 1; r >= 0 && res_time[r] > t_start; r--)
+      if (res_word[r][63:0] == lost && res_word[r][127:126] == 2'd3)
+        seen = 1'b1;
+    if (!seen)
+      fail($sformatf("chain limit %0d: no relocation loss for %016h", written_limit, lost));
+  endtask
+
+  // blockers that fill the result fifo
+  task automatic blockers_then(input int per_port);
+    int firsts [4][$];
+    for (int k = 0; k < per_port; k++)
+      for (int p = 0; p < 4; p++)
+        firsts[p].push_back(send_first(p, 0));
+    quiesce(300.0);
+    set_ready(2);
+    for (int k = 0; k < per_port; k++)
+      for (int p = 0; p < 4; p++)
+        void'(send_again(p, firsts[p][k], other_tap(sights[firsts[p][k]].tap), 0));
+  endtask
+
+  // resolution sightings
+  task automatic resolve(input logic [63:0] digests [$]);
+    int p;
+    p = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (digests[k]) begin
+        void'(send_record(p, digests[k], 61 + pass, rand_below(64), 100, tap_time(0), 0));
+        p = (p + 1) % 4;
+        #(8.0);
+      end
+      quiesce(300.0);
+    end
+  endtask
+
+  task automatic run_hazards();
+    logic [63:0] cluster [$];
+    logic [63:0] used [$];
+    logic [63:0] member [4];
+    logic [63:0] members [4][4];
+    logic [63:0] evictor [4];
+    logic [63:0] group [8];
+    logic [63:0] d;
+    logic [31:0] overflows0;
+    logic [31:0] overflows1;
+    int x;
+    int y;
+    int tap_set [4];
+    watchdog_ns = 40000.0;
+    allow_chain_loss = 1'b1;
+    conc_ns = 400.0;
+    power_up(40.0, 40.0, 60.0);
+    bring_up(4'hF, 16, 1'b0);
+    zero_baseline(0.0);
+
+    // inserts and lookups of one row at distances of one to four slots
+    for (int batch = 0; batch < 2; batch++) begin
+      x = rand_below(1024);
+      y = partner_bucket(x);
+      for (int k = 0; k < 8; k++) begin
+        group[k] = digest_in(x, k < 4 ? y : -1, -1, -1);
+        cluster.push_back(group[k]);
+      end
+      for (int k = 0; k < 4; k++)
+        tap_set[k] = rand_below(60);
+      blockers_then(8);
+      for (int round = 0; round < 6; round++)
+        for (int p = 0; p < 4; p++)
+          void'(send_record(p, group[rand_below(batch == 0 ? 4 : 8)], tap_set[rand_below(4)], rand_below(64), 100,
+                            tap_time(0), 0));
+      stall_and_release(200.0);
+      quiesce(300.0);
+    end
+
+    // relocation steps counted exactly; a limit of zero acts as one
+    chain_exact(0, 1, used);
+    cluster = {cluster, used};
+    chain_exact(5, 5, used);
+    cluster = {cluster, used};
+
+    // lookups of digests while they move between two full buckets
+    reg_write_to(top_addr(R_CHAIN_LIMIT), 32'd31);
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int p = 0; p < 4; p++) begin
+        x = rand_below(1024);
+        fill_cycle(p, x, partner_bucket(x), member);
+        members[p] = member;
+        cluster = {cluster, member[0], member[1], member[2], member[3]};
+      end
+      quiesce(300.0);
+      for (int p = 0; p < 4; p++) begin
+        evictor[p] = digest_in(hash1(members[p][0]), hash2(members[p][0]), -1, -1);
+        cluster.push_back(evictor[p]);
+        void'(send_record((p + 1) % 4, evictor[p], rand_below(60), rand_below(64), 100, tap_time(0), 0));
+      end
+      #(30.0 * pass + 1.0);
+      for (int step = 0; step < 5; step++)
+        for (int p = 0; p < 4; p++)
+          void'(send_record((p + 2) % 4, step == 4 ? evictor[p] : members[p][(step + pass) % 4], 60,
+                            rand_below(64), 100, tap_time(0), 0));
+      quiesce(600.0);
+    end
+
+    // a full stash: evicting inserts queue up and leave one per cycle, with lookups of the moving entries
+    reg_read(top_addr(R_OVERFLOWS), overflows0);
+    for (int pass = 0; pass < 2; pass++) begin
+      x = rand_below(1024);
+      y = partner_bucket(x);
+      fill_cycle(0, x, y, member);
+      cluster = {cluster, member[0], member[1], member[2], member[3]};
+      quiesce(300.0);
+      blockers_then(8);
+      for (int round = 0; round < 6; round++)
+        for (int p = 0; p < 4; p++) begin
+          if (round >= 2 && p == 3) begin
+            void'(send_record(p, member[round - 2], 60, rand_below(64), 100, tap_time(0), F_MAY_REFUSE));
+          end else begin
+            d = digest_in(x, y, -1, -1);
+            cluster.push_back(d);
+            void'(send_record(p, d, rand_below(60), rand_below(64), 100, tap_time(0), F_MAY_REFUSE));
+          end
+        end
+      stall_and_release(200.0);
+      quiesce(800.0);
+    end
+    reg_read(top_addr(R_OVERFLOWS), overflows1);
+    note($sformatf("inserts refused with a full stash: %0d", overflows1 - overflows0));
+    if (overflows1 == overflows0)
+      fail("no insert met a full stash");
+
+    reg_write_to(top_addr(R_CHAIN_LIMIT), 32'd1);
+    resolve(cluster);
+    account_ports = 1'b1;
+    account_drops = 1'b1;
+  endtask
+
+  // aging with a short window
+  task automatic run_aging();
+    logic [31:0] epoch0;
+    logic [31:0] epoch1;
+    logic [63:0] pair [2];
+    int pair_first [$];
+    int firsts [$];
+    int quiet [$];
+    real t0;
+    real t1;
+    real t_insert;
+    real t_stop;
+    real epochs;
+    int r0;
+    int r1;
+    int after_stop;
+    watchdog_ns = 40000.0;
+    power_up(40.0, 40.0, 60.0);
+    reg_write_to(top_addr(R_EPOCH_CYCLES), 32'd100);
+    reg_write_to(top_addr(R_WINDOW), 32'd1);
+    allow_aging = 1'b1;
+    aging_window = 1;
+    aging_epoch_ns = 4096.0 * core_period;
+    expect_reg(top_addr(R_EPOCH_CYCLES), 32'hFFFFFFFF, 32'd100, "EPOCH_CYCLES");
+    reg_read(top_addr(R_EPOCH), epoch0);
+    t0 = last_reg_req_rise;
+    bring_up(4'hF, 16, 1'b0);
+    zero_baseline(0.0);
+
+    // singles and bucket pairs
+    t_insert = $realtime;
+    for (int k = 0; k < 24; k++)
+      firsts.push_back(send_first(k % 4, 0));
+    for (int k = 0; k < 4; k++) begin
+      pair[0] = digest_in(free_bucket(), -1, -1, -1);
+      pair[1] = digest_in(int'(hash1(pair[0])), -1, -1, -1);
+      pair_first.push_back(send_record(k, pair[0], rand_below(60), rand_below(64), 100, tap_time(0), 0));
+      pair_first.push_back(send_record(k, pair[1], rand_below(60), rand_below(64), 100, tap_time(0), 0));
+    end
+    #(1000.0);
+    for (int k = 0; k < 8; k++)
+      void'(send_again((k + 1) % 4, firsts[k], other_tap(sights[firsts[k]].tap), 0));
+
+    // lookups racing the aging step of their bucket, and a last batch inserted among them
+    #(t_insert + 0.9 * aging_epoch_ns - $realtime);
+    for (int k = 8; k < 24; k++) begin
+      void'(send_again((k + 2) % 4, firsts[k], other_tap(sights[firsts[k]].tap), 0));
+      if (k == 14)
+        for (int q = 0; q < 8; q++)
+          quiet.push_back(send_first(q % 4, 0));
+      #(aging_epoch_ns * 1.2 / 16.0);
+    end
+    reg_read(top_addr(R_EPOCH), epoch1);
+    t1 = last_reg_req_rise;
+    epochs = (t1 - t0) / (4096.0 * core_period);
+    if (real'((epoch1 - epoch0) & 32'h7F) < epochs - 1.5 || real'((epoch1 - epoch0) & 32'h7F) > epochs + 1.5)
+      fail($sformatf("EPOCH advanced by %0d in %0.1f epochs of 4096 cycles", (epoch1 - epoch0) & 32'h7F, epochs));
+
+    // every lane clock stops; the last batch must still age out
+    wait_links_empty(1000.0);
+    #(200.0);
+    t_stop = $realtime;
+    for (int l = 0; l < 16; l++)
+      lane_run[l] = 1'b0;
+    #(sights[quiet[0]].dealt + 3.0 * aging_epoch_ns + 600.0 - $realtime);
+    after_stop = 0;
+    foreach (quiet[k])
+      if (res_head.exists(sights[quiet[k]].digest) && res_time[res_head[sights[quiet[k]].digest]] > t_stop)
+        after_stop++;
+    note($sformatf("%0d of %0d entries aged out after the lane clocks stopped", after_stop, quiet.size()));
+    if (after_stop == 0)
+      fail("no entry aged out once the links were quiet");
+
+    // both ways of a bucket expire in one step
+    foreach (pair_first[k]) begin
+      if (k % 2 == 1)
+        continue;
+      if (!res_head.exists(sights[pair_first[k]].digest) || !res_head.exists(sights[pair_first[k + 1]].digest)) begin
+        fail("an expired entry of a bucket pair was not reported");
+        continue;
+      end
+      r0 = res_head[sights[pair_first[k]].digest];
+      r1 = res_head[sights[pair_first[k + 1]].digest];
+      if ((r1 - r0 != 1 && r0 - r1 != 1) || res_cycle[r0] - res_cycle[r1] > 4 || res_cycle[r1] - res_cycle[r0] > 4)
+        fail($sformatf("the two expired ways of bucket %03h were reported at cycles %0d and %0d",
+                       hash1(sights[pair_first[k]].digest), res_cycle[r0], res_cycle[r1]));
+    end
+  endtask
+
+  // result stream holds
+  task automatic run_backpressure();
+    int drop_from;
+    int drop_to;
+    watchdog_ns = 40000.0;
+    power_up(40.0, 40.0, 60.0);
+    bring_up(4'hF, 16, 1'b1);
+    zero_baseline(0.0);
+    pool_gap_ns = 1000.0;
+    pool_target = 300;
+
+    ready_mode = 1;
+    ready_percent = 50;
+    run_traffic(4'hF, 0.4, 3000.0);
+    ready_mode = 3;
+    hold_max = 60;
+    run_traffic(4'hF, 0.4, 3000.0);
+    set_ready(2);
+    #(1000.0);
+    set_ready(0);
+    drain_pool(4'hF, 0.5);
+    quiesce(300.0);
+
+    // the record fifos overflow and count what they drop
+    blockers_then(16);
+    drop_from = n_sight;
+    for (int k = 0; k < 60; k++)
+      for (int p = 0; p < 4; p++)
+        void'(send_first(p, F_MAY_VANISH));
+    drop_to = n_sight;
+    wait_links_empty(4000.0);
+    #(500.0);
+    set_ready(0);
+    quiesce(300.0);
+    for (int i = drop_from; i < drop_to; i++) begin
+      void'(send_record(i % 4, sights[i].digest, 61, rand_below(64), 100, tap_time(0), 0));
+      #(RECORD_NS / 2.0);
+    end
+    account_ports = 1'b1;
+    account_drops = 1'b1;
+  endtask
+
+  task automatic run_repeat();
+    logic [63:0] d;
+    int repeats [$];
+    watchdog_ns = 30000.0;
+    conc_ns = 400.0;
+    power_up(40.0, 40.0, 60.0);
+    bring_up(4'hF, 16, 1'b1);
+    zero_baseline(0.0);
+
+    // one digest from two ports in the same cycle at the places
+    blockers_then(8);
+    for (int round = 0; round < 4; round++) begin
+      d = fresh_digest();
+      void'(send_record(0, d, 10, 1, 100, tap_time(10), 0));
+      void'(send_record(1, d, 11, 2, 100, tap_time(11), 0));
+      d = fresh_digest();
+      void'(send_record(2, d, 12, 3, 100, tap_time(12), 0));
+      void'(send_record(3, d, 12, 4, 100, tap_time(12), 0));
+    end
+    stall_and_release(200.0);
+    quiesce(300.0);
+
+    // the same pairs sent at once on a running table
+    for (int k = 0; k < 16; k++) begin
+      d = fresh_digest();
+      void'(send_record(k % 4, d, 20, 1, 100, tap_time(20), 0));
+      void'(send_record((k + 1) % 4, d, 21 + k % 2, 2, 100, tap_time(21), 0));
+      #(RECORD_NS);
+    end
+    quiesce(300.0);
+
+    // a same-tap repeat leaves the held entry as it was
+    for (int k = 0; k < 8; k++)
+      repeats.push_back(send_first(k % 4, 0));
+    #(1000.0);
+    foreach (repeats[k])
+      void'(send_again((k + 2) % 4, repeats[k], sights[repeats[k]].tap, 0));
+    #(1000.0);
+    foreach (repeats[k])
+      void'(send_again((k + 3) % 4, repeats[k], other_tap(sights[repeats[k]].tap), 0));
+    account_ports = 1'b1;
+    account_drops = 1'b1;
+  endtask
+
+  // realignment after a reset
+  task automatic recover(input int port_mask);
+    logic [31:0] status;
+    real t_end;
+    bit all;
+    wait_aligned(port_mask, 8000.0);
+    t_end = $realtime + 4000.0;
+    do begin
+      all = 1'b1;
+      for (int p = 0; p < 4; p++)
+        if (port_mask[p]) begin
+          reg_read(port_addr(p, R_PORT_STATUS), status);
+          if (!status[13])
+            all = 1'b0;
+        end
+    end while (!all && $realtime < t_end);
+    if (!all)
+      fail($sformatf("framers of ports %b did not return to sync", port_mask[3:0]));
+    for (int p = 0; p < 4; p++)
+      if (port_mask[p])
+        vanish_until[p] = $realtime + 500.0;
+  endtask
+
+  task automatic lanes_lost(input int port_mask);
+    mark_recent(port_mask, 1500.0);
+    for (int p = 0; p < 4; p++)
+      if (port_mask[p])
+        vanish_until[p] = 1.0e12;
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] offset_lo;
+    logic [63:0] recent [$];
+    int waiting [$];
+    bit chosen [logic [63:0]];
+    bit done;
+    real last_core_reset;
+    watchdog_ns = 50000.0;
+    pool_gap_ns = 1000.0;
+    pool_target = 200;
+
+    // every reset at its minimum length, together, from random inputs, then an access at once
+    power_up(20.0, 20.0, 40.0);
+    expect_reg(top_addr(R_TOP_ID), 32'hFFFFFFFF, TOP_ID_VALUE, "TOP_ID after the first reset");
+    bring_up(4'hF, 16, 1'b1);
+
+    // register reset alone during accesses, at several offsets into the access
+    fork
+      run_traffic(4'hF, 0.15, 1.0e6);
+      begin
+        for (int k = 0; k < 6; k++) begin
+          expect_abandon = 1'b1;
+          fork
+            reg_access(1'b0, port_addr(k % 4, R_PORT_ID), 32'd0, data, done);
+            begin
+              wait (reg_req === 1'b1);
+              #(3.0 + 13.0 * k);
+              pulse_reg_reset(40.0);
+            end
+          join
+          expect_abandon = 1'b0;
+          if (done && data !== PORT_ID_VALUE)
+            fail($sformatf("a read completed across a register reset returned %08h", data));
+          expect_reg(port_addr(k % 4, R_PORT_ID), 32'hFFFFFFFF, PORT_ID_VALUE, "PORT_ID after a register reset");
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    note("register resets done");
+
+    // records waiting in a port's record fifo are delivered across a reset of one of its lanes
+    blockers_then(12);
+    for (int k = 0; k < 6; k++)
+      waiting.push_back(send_first(1, 0));
+    wait_links_empty(2000.0);
+    #(300.0);
+    pulse_rx_reset(16'h0020, 20.0);
+    reg_read(port_addr(1, R_TS_OFFSET_LO), offset_lo);
+    if (offset_lo !== ts_offset[1][31:0])
+      fail("a lane reset changed TS_OFFSET_LO");
+    expect_reg(port_addr(1, R_AM_SPACING), 32'h0000FFFF, 32'd16, "AM_SPACING after a lane reset");
+    set_ready(0);
+    wait_aligned(4'b0010, 8000.0);
+    prime_ports(4'b0010);
+    foreach (waiting[k])
+      void'(send_again(k % 4, waiting[k], other_tap(sights[waiting[k]].tap), 0));
+
+    // lane resets alone in traffic: a whole port, and a lane with its clock stopped
+    fork
+      run_traffic(4'hF, 0.15, 1.0e6);
+      begin
+        #(200.0);
+        lanes_lost(4'b0100);
+        pulse_rx_reset(16'h0F00, 20.0);
+        recover(4'b0100);
+        lanes_lost(4'b1000);
+        lane_run[12] = 1'b0;
+        #(100.0);
+        pulse_rx_reset(16'h1000, 20.0);
+        #(150.0);
+        lane_run[12] = 1'b1;
+        recover(4'b1000);
+        traffic_stop = 1'b1;
+      end
+    join
+    note("lane resets done");
+
+    // lane resets released at eight offsets across a lane clock cycle
+    fork
+      run_traffic(4'hF, 0.15, 1.0e6);
+      begin
+        #(200.0);
+        lanes_lost(4'hF);
+        for (int p = 0; p < 4; p++) begin
+          rx_rst_n[4 * p + 1] = 1'b0;
+          rx_rst_n[4 * p + 2] = 1'b0;
+        end
+        #(20.0);
+        for (int k = 0; k < 8; k++) begin
+          @(posedge rx_clk[4 * (k % 4) + 1 + k / 4]);
+          #(0.375 * k);
+          rx_rst_n[4 * (k % 4) + 1 + k / 4] = 1'b1;
+        end
+        recover(4'hF);
+        traffic_stop = 1'b1;
+      end
+    join
+    note("lane reset sweep done");
+
+    // core reset alone in traffic, with a request waiting through it and a write during the clearing sweep
+    fork
+      run_traffic(4'hF, 0.15, 1.0e6);
+      begin
+        #(500.0);
+        lanes_lost(4'hF);
+        fork
+          pulse_core_reset(20.0);
+          begin
+            #(8.0);
+            expect_reg(top_addr(R_TOP_ID), 32'hFFFFFFFF, TOP_ID_VALUE, "TOP_ID read through a core reset");
+          end
+        join
+        reg_write_to(top_addr(R_WINDOW), 32'd9);
+        program_ports(4'hF, 16);
+        expect_reg(top_addr(R_WINDOW), 32'h0000007F, 32'd9, "WINDOW written during the clearing sweep");
+        recover(4'hF);
+        traffic_stop = 1'b1;
+      end
+    join
+    note("core reset done");
+
+    // core reset released at each offset of a register access
+    quiesce(300.0);
+    for (int k = 0; k < 10; k++)
+      fork
+        pulse_core_reset(20.0);
+        begin
+          #(10.0 + 1.7 * k);
+          expect_reg(port_addr(k % 4, R_PORT_ID), 32'hFFFFFFFF, PORT_ID_VALUE, "PORT_ID across a core reset");
+        end
+      join
+
+    // a stopped lane clock, then a core reset; the port realigns when the clock returns
+    lane_run[0] = 1'b0;
+    #(200.0);
+    pulse_core_reset(20.0);
+    program_ports(4'hF, 16);
+    #(300.0);
+    lane_run[0] = 1'b1;
+    wait_aligned(4'hF, 8000.0);
+    prime_ports(4'hF);
+    note("core reset sweep and stopped clock done");
+
+    // every reset together at its minimum length in traffic
+    fork
+      run_traffic(4'hF, 0.15, 1.0e6);
+      begin
+        #(400.0);
+        lanes_lost(4'hF);
+        last_core_reset = $realtime;
+        clear_time.push_back($realtime);
+        for (int p = 0; p < 4; p++)
+          ts_offset[p] = 64'd0;
+        fork
+          begin
+            core_rst_n = 1'b0;
+            #(20.0);
+            core_rst_n = 1'b1;
+          end
+          pulse_rx_reset(16'hFFFF, 20.0);
+          pulse_reg_reset(40.0);
+        join
+        expect_reg(top_addr(R_TOP_ID), 32'hFFFFFFFF, TOP_ID_VALUE, "TOP_ID after every reset");
+        program_ports(4'hF, 16);
+        recover(4'hF);
+        #(1000.0);
+        traffic_stop = 1'b1;
+      end
+    join
+    note("all resets done");
+
+    // every digest seen since the last core reset once more, so that what the table holds shows
+    drain_pool(4'hF, 0.5);
+    quiesce(300.0);
+    for (int p = 0; p < 4; p++)
+      vanish_until[p] = 0.0;
+    for (int i = 0; i < n_sight; i++)
+      if (sights[i].pushed > last_core_reset - 2000.0 && (sights[i].flags & F_PRIME) == 0
+          && !chosen.exists(sights[i].digest)) begin
+        chosen[sights[i].digest] = 1'b1;
+        recent.push_back(sights[i].digest);
+      end
+    foreach (recent[k]) begin
+      void'(send_record(k % 4, recent[k], 61, rand_below(64), 100, tap_time(0), 0));
+      if (k % 4 == 3)
+        #(RECORD_NS);
+    end
+    zero_baseline(last_core_reset);
+  endtask
+
+  task automatic expect_port_status(input int p, input logic [31:0] mask, input logic [31:0] value, input string what);
+    expect_reg(port_addr(p, R_PORT_STATUS), mask, value, $sformatf("PORT_STATUS of port %0d %s", p, what));
+  endtask
+
+  task automatic port_counter(input int p, input logic [11:0] offset, output logic [31:0] value);
+    reg_read(port_addr(p, offset), value);
+  endtask
+
+  function automatic logic [7:0] lane_order(int p);
+    return {2'(lane_map[p][3]), 2'(lane_map[p][2]), 2'(lane_map[p][1]), 2'(lane_map[p][0])};
+  endfunction
+
+  task automatic send_seconds(input int p, input int feeder [$], inout int next, input int count, input int flags);
+    for (int k = 0; k < count; k++) begin
+      void'(send_again(p, feeder[next], other_tap(sights[feeder[next]].tap), flags));
+      next++;
+    end
+  endtask
+
+  task automatic run_lanes();
+    logic [31:0] count0;
+    logic [31:0] count1;
+    logic [31:0] lane_errors;
+    logic [31:0] align_losses;
+    int feeder [$];
+    int next;
+    int skewed;
+    bit seen_aligned;
+    watchdog_ns = 40000.0;
+    set_ppm(0, 100);
+    set_ppm(1, -100);
+    set_ppm(2, 50);
+    set_ppm(3, -70);
+
+    // port 0 skewed up to the tolerance, port 1 permuted, port 2 far beyond the tolerance
+    lane_delay_bits(1, skew_bits(0, 24.0));
+    lane_delay_bits(2, skew_bits(0, 12.0));
+    lane_delay_bits(3, skew_bits(0, 6.0));
+    lane_map[1] = '{2, 0, 3, 1};
+    skewed = skew_bits(2, 58.0);
+    lane_delay_bits(9, skewed);
+    power_up(40.0, 40.0, 60.0);
+    for (int p = 0; p < 4; p++)
+      am_spacing_tx[p] = 16;
+    program_ports(4'hF, 16);
+    wait_aligned(4'b1011, 8000.0);
+    expect_port_status(0, 32'h00FF1FFF, {8'd0, lane_order(0), 16'h1FFF}, "with skewed lanes");
+    expect_port_status(1, 32'h00FF1FFF, {8'd0, lane_order(1), 16'h1FFF}, "with permuted lanes");
+    prime_ports(4'b1011);
+    zero_baseline(0.0);
+
+    // the port may align for a moment at each row of markers, but each time it must lose alignment again,
+    // and it never delivers while its buffers overflow
+    port_counter(2, R_LANE_ERRORS, lane_errors);
+    port_counter(2, R_ALIGN_LOSSES, align_losses);
+    for (int k = 0; k < 4; k++)
+      void'(send_first(2, F_MUST_VANISH));
+    seen_aligned = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      port_counter(2, R_PORT_STATUS, count0);
+      if (count0[12])
+        seen_aligned = 1'b1;
+      #(150.0);
+    end
+    expect_reg(port_addr(2, R_RECORDS), 32'hFFFFFFFF, 32'd0, "RECORDS of the port that cannot align");
+    port_counter(2, R_LANE_ERRORS, count0);
+    port_counter(2, R_ALIGN_LOSSES, count1);
+    note($sformatf("port 2 with %0d bits of skew: LANE_ERRORS %0d, ALIGN_LOSSES %0d, aligned when read %0d",
+                   skewed, count0 - lane_errors, count1 - align_losses, seen_aligned));
+    if (count0 == lane_errors)
+      fail("a lane skewed beyond the buffer counted no lane error");
+    if (seen_aligned && count1 == align_losses)
+      fail("a port skewed beyond the tolerance stays aligned while its buffers overflow");
+    lane_advance_bits(9, skewed);
+    #(1000.0);
+    wait_aligned(4'b0100, 8000.0);
+    prime_ports(4'b0100);
+
+    // first sightings through ports 0 to 2, second sightings through port 3
+    for (int k = 0; k < 90; k++)
+      feeder.push_back(send_first(k % 3, 0));
+    quiesce(300.0);
+    next = 0;
+
+    // records with a bad crc are counted and dropped, and the framer stays in sync
+    port_counter(3, R_CRC_ERRORS, count0);
+    send_seconds(3, feeder, next, 4, 0);
+    send_seconds(3, feeder, next, 3, F_BAD_CRC | F_MUST_VANISH);
+    send_seconds(3, feeder, next, 4, 0);
+    quiesce(300.0);
+    port_counter(3, R_CRC_ERRORS, count1);
+    if (count1 - count0 != 32'd3)
+      fail($sformatf("CRC_ERRORS changed by %0d for three bad records", count1 - count0));
+
+    // a control block of another type is a lane error and costs no record
+    port_counter(3, R_LANE_ERRORS, count0);
+    send_seconds(3, feeder, next, 3, 0);
+    push_control(3, 8'h4B);
+    send_seconds(3, feeder, next, 3, 0);
+    quiesce(300.0);
+    port_counter(3, R_LANE_ERRORS, count1);
+    if (count1 - count0 != 32'd1)
+      fail($sformatf("LANE_ERRORS changed by %0d for one unexpected control block", count1 - count0));
+
+    // a lost word and an added word cost at most seven records
+    for (int kind = 0; kind < 2; kind++) begin
+      port_counter(3, R_CRC_ERRORS, count0);
+      send_seconds(3, feeder, next, 3, 0);
+      if (kind == 0) begin
+        send_seconds(3, feeder, next, 1, F_DROP_WORD | F_MUST_VANISH);
+        send_seconds(3, feeder, next, 6, F_MAY_VANISH);
+      end else begin
+        send_seconds(3, feeder, next, 1, F_ADD_WORD);
+        send_seconds(3, feeder, next, 7, F_MAY_VANISH);
+      end
+      send_seconds(3, feeder, next, 6, 0);
+      quiesce(300.0);
+      port_counter(3, R_CRC_ERRORS, count1);
+      if (count1 - count0 < 32'd4 || count1 - count0 > 32'd5)
+        fail($sformatf("CRC_ERRORS changed by %0d for a %s word", count1 - count0, kind == 0 ? "lost" : "added"));
+      expect_port_status(3, 32'h00002000, 32'h00002000, "after a framing slip");
+    end
+
+    // block lock lost on one lane and found again
+    port_counter(3, R_ALIGN_LOSSES, align_losses);
+    port_counter(3, R_LANE_ERRORS, lane_errors);
+    bad_header_left[13] = 24;
+    #(600.0);
+    wait_aligned(4'b1000, 8000.0);
+    prime_ports(4'b1000);
+    send_seconds(3, feeder, next, 6, 0);
+    quiesce(300.0);
+    port_counter(3, R_ALIGN_LOSSES, count1);
+    if (count1 == align_losses)
+      fail("ALIGN_LOSSES did not count the lost block lock");
+    port_counter(3, R_LANE_ERRORS, count1);
+    if (count1 == lane_errors)
+      fail("LANE_ERRORS did not count the lost block lock");
+
+    // two physical lanes naming one transmit lane keep the port out of alignment
+    lane_map[1] = '{2, 2, 3, 1};
+    #(1200.0);
+    expect_port_status(1, 32'h00FF1000, {8'd0, lane_order(1), 16'h0000}, "with a transmit lane on two lanes");
+    send_seconds(1, feeder, next, 3, F_MUST_VANISH);
+    #(500.0);
+    lane_map[1] = '{2, 0, 3, 1};
+    wait_aligned(4'b0010, 8000.0);
+    prime_ports(4'b0010);
+
+    // remaining second sightings
+    while (next < feeder.size()) begin
+      send_seconds(next % 4, feeder, next, 1, 0);
+      #(RECORD_NS);
+    end
+    account_ports = 1'b1;
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [11:0] top_rw [3];
+    logic [31:0] top_mask [3];
+    logic [11:0] port_rw [3];
+    logic [31:0] port_mask [3];
+    logic [31:0] top_saved [3];
+    logic [31:0] port_saved [3];
+    logic [15:0] unmapped [$];
+    int cleared [$];
+    int first;
+    bit seen0;
+    bit seen1;
+    watchdog_ns = 40000.0;
+    top_rw = '{R_EPOCH_CYCLES, R_WINDOW, R_CHAIN_LIMIT};
+    top_mask = '{32'hFFFFFFFF, 32'h0000007F, 32'h0000001F};
+    port_rw = '{R_AM_SPACING, R_TS_OFFSET_LO, R_TS_OFFSET_HI};
+    port_mask = '{32'h0000FFFF, 32'hFFFFFFFF, 32'hFFFFFFFF};
+
+    // no markers yet, so that nothing aligns while reset values are read
+    for (int p = 0; p < 4; p++)
+      am_spacing_tx[p] = 1000000000;
+    power_up(40.0, 40.0, 60.0);
+    #(300.0);
+    expect_reg(top_addr(R_TOP_ID), 32'hFFFFFFFF, TOP_ID_VALUE, "TOP_ID");
+    expect_reg(top_addr(R_TOP_STATUS), 32'hFFFF0071, 32'd0, "TOP_STATUS after reset");
+    expect_reg(top_addr(R_EPOCH_CYCLES), 32'hFFFFFFFF, 32'h00100000, "EPOCH_CYCLES");
+    expect_reg(top_addr(R_WINDOW), 32'h0000007F, 32'd16, "WINDOW");
+    expect_reg(top_addr(R_CHAIN_LIMIT), 32'h0000001F, 32'd16, "CHAIN_LIMIT");
+    expect_reg(top_addr(R_EPOCH), 32'h0000007F, 32'd0, "EPOCH");
+    expect_reg(top_addr(R_LATENCY_LAST), 32'h000000FF, 32'd0, "LATENCY_LAST");
+    for (int k = 7; k < 16; k++)
+      expect_reg(top_addr(12'(4 * k)), 32'hFFFFFFFF, 32'd0, $sformatf("top counter at %03h", 4 * k));
+    for (int p = 0; p < 4; p++) begin
+      expect_reg(port_addr(p, R_PORT_ID), 32'hFFFFFFFF, PORT_ID_VALUE, "PORT_ID");
+      expect_reg(port_addr(p, R_AM_SPACING), 32'h0000FFFF, 32'd16383, "AM_SPACING");
+    end
+    expect_port_status(2, 32'h00003000, 32'd0, "after reset");
+    expect_reg(port_addr(2, R_TS_OFFSET_LO), 32'hFFFFFFFF, 32'd0, "TS_OFFSET_LO");
+    expect_reg(port_addr(2, R_TS_OFFSET_HI), 32'hFFFFFFFF, 32'd0, "TS_OFFSET_HI");
+    for (int k = 8; k < 14; k++)
+      expect_reg(port_addr(2, 12'(4 * k)), 32'hFFFFFFFF, 32'd0, $sformatf("port 2 counter at %03h", 4 * k));
+
+    // read and write, all ones then a random pattern, on the top and on port 3
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 3; k++) begin
+        top_saved[k] = pass == 0 ? 32'hFFFFFFFF : 32'(rand64());
+        port_saved[k] = pass == 0 ? 32'hFFFFFFFF : 32'(rand64());
+        if (k == 0 && port_saved[k][15:0] < 16'd16)
+          port_saved[k][15:0] = 16'd16;
+        reg_write_to(top_addr(top_rw[k]), top_saved[k]);
+        reg_write_to(port_addr(3, port_rw[k]), port_saved[k]);
+      end
+      for (int k = 0; k < 3; k++) begin
+        expect_reg(top_addr(top_rw[k]), top_mask[k], top_saved[k], $sformatf("top register %03h", top_rw[k]));
+        expect_reg(port_addr(3, port_rw[k]), port_mask[k], port_saved[k], $sformatf("port 3 register %03h", port_rw[k]));
+      end
+    end
+
+    // unmapped addresses read zero and write nothing; read-only registers keep their content
+    unmapped = '{16'h0040, 16'h0FFC, 16'h1014, 16'h201C, 16'h4FFC, 16'h5008, 16'hF00C};
+    foreach (unmapped[k]) begin
+      reg_write_to(unmapped[k], 32'(rand64()));
+      expect_reg(unmapped[k], 32'hFFFFFFFF, 32'd0, $sformatf("unmapped %04h", unmapped[k]));
+    end
+    reg_write_to(top_addr(R_TOP_ID), 32'(rand64()));
+    reg_write_to(port_addr(3, R_PORT_ID), 32'(rand64()));
+    reg_write_to(top_addr(R_LATENCY_LAST), 32'h5A);
+    expect_reg(top_addr(R_TOP_ID), 32'hFFFFFFFF, TOP_ID_VALUE, "TOP_ID after a write");
+    expect_reg(port_addr(3, R_PORT_ID), 32'hFFFFFFFF, PORT_ID_VALUE, "PORT_ID after a write");
+    expect_reg(top_addr(R_LATENCY_LAST), 32'h000000FF, 32'd0, "LATENCY_LAST after a write");
+    for (int k = 0; k < 3; k++) begin
+      expect_reg(top_addr(top_rw[k]), top_mask[k], top_saved[k], $sformatf("top register %03h after other writes", top_rw[k]));
+      expect_reg(port_addr(3, port_rw[k]), port_mask[k], port_saved[k], $sformatf("port 3 register %03h after other writes", port_rw[k]));
+    end
+
+    // back to working values, then records under offsets that carry between the halves
+    reg_write_to(top_addr(R_EPOCH_CYCLES), 32'h00100000);
+    reg_write_to(top_addr(R_WINDOW), 32'd16);
+    reg_write_to(top_addr(R_CHAIN_LIMIT), 32'd16);
+    bring_up(4'hF, 16, 1'b0);
+    set_offset(0, 64'h00000000_FFFFFFF0);
+    set_offset(1, 64'hFFFFFFFF_FFFFFF00);
+    set_offset(2, 64'h00000FFF_FFFFFFFF);
+    set_offset(3, 64'h12345678_9ABCDEF0);
+    for (int k = 0; k < 24; k++)
+      cleared.push_back(send_record(k % 4, fresh_digest(), 1, 2, 100 + k, 64'hFFFFFFFF_FFFFFFFF - 64'(k * 37), 0));
+    #(1000.0);
+    for (int k = 0; k < 24; k++)
+      void'(send_record((k + 1 + k / 8) % 4, sights[cleared[k]].digest, 3, 4, 200 + k, 64'h00000FFF_FFFFFF00 + 64'(k), 0));
+    cleared.delete();
+    quiesce(300.0);
+
+    // a counter write clears it; one insert near the clear reads 0 or 1, and later inserts stay counted
+    for (int k = 8; k < 16; k++) begin
+      reg_write_to(top_addr(12'(4 * k)), 32'(rand64()));
+      expect_reg(top_addr(12'(4 * k)), 32'hFFFFFFFF, 32'd0, $sformatf("top counter at %03h after its clear", 4 * k));
+    end
+    for (int k = 8; k < 14; k += 2) begin
+      reg_write_to(port_addr(1, 12'(4 * k)), 32'(rand64()));
+      expect_reg(port_addr(1, 12'(4 * k)), 32'hFFFFFFFF, 32'd0, $sformatf("port 1 counter at %03h after its clear", 4 * k));
+    end
+    seen0 = 1'b0;
+    seen1 = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      fork
+        begin
+          #(40.0 * k);
+          void'(send_first(k % 4, 0));
+        end
+        begin
+          #(150.0);
+          reg_write_to(top_addr(R_INSERTS), 32'hFFFFFFFF);
+        end
+      join
+      #(300.0);
+      reg_read(top_addr(R_INSERTS), data);
+      cleared.push_back(int'(data));
+      if (data > 32'd1)
+        fail($sformatf("INSERTS reads %0d after one insert near its clear", data));
+      if (data == 32'd1)
+        seen1 = 1'b1;
+      if (data == 32'd0)
+        seen0 = 1'b1;
+      if (data == 32'd0 && seen1)
+        fail("an insert later than one that was counted was lost to the clear");
+    end
+    if (!seen0 || !seen1)
+      fail($sformatf("the inserts did not cross the clearing write (%p)", cleared));
+
+    // LATENCY_MAX restarts from a clear
+    reg_write_to(top_addr(R_LATENCY_MAX), 32'd0);
+    expect_reg(top_addr(R_LATENCY_MAX), 32'h000000FF, 32'd0, "LATENCY_MAX after its clear");
+    first = send_first(0, 0);
+    quiesce(300.0);
+    void'(send_again(1, first, other_tap(sights[first].tap), 0));
+    quiesce(300.0);
+    reg_read(top_addr(R_LATENCY_LAST), value);
+    expect_reg(top_addr(R_LATENCY_MAX), 32'h000000FF, value, "LATENCY_MAX after one delay record");
+
+    // counted traffic
+    take_baseline(1'b0);
+    run_traffic(4'hF, 0.5, 1000.0);
+    drain_pool(4'hF, 0.5);
+  endtask

@@ -1,0 +1,17 @@
+// behavioural stand-in for the kit's clock gate, whose model needs its timing checks
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input ENA,
+  input SE,
+  input CLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
