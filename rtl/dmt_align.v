@@ -7,6 +7,7 @@ module dmt_align (
     input [3:0] head_marker,
     input [7:0] head_lane,
     input [15:0] spacing,
+    input block_error,
     output [3:0] pop,
     output block_valid,
     output [65:0] block,
@@ -82,6 +83,13 @@ module dmt_align (
     wire all_marker = &head_marker;
     wire row_free = ~row_valid_q | (index_q == 2'd3);
 
+    // markers name only the lane, so a lane that trails by more than the deskew range
+    // can pair with the next row of markers. its rows then descramble to garbage, and a
+    // burst of discarded blocks drops alignment
+    reg [3:0] window_q;
+    reg [3:0] error_count_q;
+    wire garbled = block_error & (error_count_q == 4'd15);
+
     // deskew and row control
     always @(*) begin
         state_next = state_q;
@@ -106,7 +114,7 @@ module dmt_align (
                 end
             end
             default: begin
-                if (!ready) begin
+                if (!ready || garbled) begin
                     state_next = HUNT;
                     lose = 1'b1;
                 end else if (all_heads && all_marker) begin
@@ -132,6 +140,22 @@ module dmt_align (
             align_loss_q <= lose;
             if (state_q == DESKEW)
                 source_q <= source;
+        end
+    end
+
+    // discarded blocks per window of 16 rows
+    always @(posedge clk) begin
+        if (!rst_n || state_q != ALIGNED) begin
+            window_q <= 4'd0;
+            error_count_q <= 4'd0;
+        end else if (load_row && window_q == 4'd15) begin
+            window_q <= 4'd0;
+            error_count_q <= {3'd0, block_error};
+        end else begin
+            if (load_row)
+                window_q <= window_q + 4'd1;
+            if (block_error)
+                error_count_q <= error_count_q + 4'd1;
         end
     end
 

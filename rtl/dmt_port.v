@@ -166,6 +166,7 @@ module dmt_port #(
     wire [3:0] marker_lock;
     wire [7:0] tx_lane;
     wire align_loss;
+    wire control_error;
 
     dmt_align u_align (
         .clk(core_clk),
@@ -176,6 +177,7 @@ module dmt_port #(
         .head_marker(head_marker),
         .head_lane(head_lane),
         .spacing(am_spacing),
+        .block_error(control_error),
         .pop(pop),
         .block_valid(block_valid),
         .block(block),
@@ -187,7 +189,6 @@ module dmt_port #(
 
     wire word_valid;
     wire [63:0] word;
-    wire control_error;
 
     dmt_descrambler u_descrambler (
         .clk(core_clk),
