@@ -165,8 +165,15 @@ Alignment, deskew and reorder
   lanes are up and in marker lock, each lane's read side stops with a marker
   at the head of its buffer until all four hold one. A lane holds its marker
   only while all four lanes are within 8 blocks of their next marker, so all
-  four stop at the same marker row, and the deskew range is at most 8 blocks
-  (51 ns), which is no less than the tolerance at any legal depth. From then on the
+  four stop at the same marker row as long as the skew is below
+  ``AM_SPACING`` - 7 blocks. The deskew range is therefore 8 blocks (51 ns),
+  which is no less than the tolerance at any legal depth. With closely spaced
+  markers a lane skewed further can pair with the next marker row. While the
+  port is aligned, the rows read are counted in windows of 16 rows (64
+  blocks) from alignment, and 16 blocks discarded after descrambling within
+  one window drop alignment and count a loss. A link with no idle blocks
+  discards nothing, so there such a port stays aligned and every record fails
+  its CRC. From then on the
   four lanes are read together, one row of four blocks at a time, when all
   four buffers hold a block. A row of markers is removed. A row in which only
   some lanes hold a marker, or a lane that goes down, drops alignment and
