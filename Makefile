@@ -15,3 +15,7 @@ THREADS ?= 8
 .PHONY: help
 help:
 	@echo "targets: model sim synth place check ci signoff"
+
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) scripts/ci.sh
