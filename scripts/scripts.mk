@@ -1,0 +1,147 @@
+CHECKS_BUILD = $(BUILD)/checks
+CHECK_PYTHON ?= python3
+OPENROAD ?= openroad
+STA ?= sta
+SIM ?=
+SIM_FLAGS ?=
+SIM_NETLIST_FLAGS ?=
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+PARTITION_COPIES = u_port0 u_port1 u_port2 u_port3
+CHECK_CORNERS = SS FF
+
+# the latest layout of a block, and the parasitics extracted from it
+LAYOUT_STAGES = final routed clocked placed
+latest_def = $(or $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/flow/$(1)/$(stage).def))),$(BUILD)/flow/$(1)/placed.def)
+spef_of = $(wildcard $(basename $(1)).spef)
+
+PORT_CHECK_DEF ?= $(call latest_def,dmt_port)
+TOP_CHECK_DEF ?= $(call latest_def,dmt_top)
+PORT_CHECK_SPEF ?= $(call spef_of,$(PORT_CHECK_DEF))
+TOP_CHECK_SPEF ?= $(call spef_of,$(TOP_CHECK_DEF))
+PORT_CHECK_SDC ?= constraints/dmt_port.func.sdc
+TOP_CHECK_SDC ?= constraints/dmt_top.func.sdc
+PORT_VIEWS ?= $(BUILD)/flow/dmt_port/views
+SRAM_LEF = $(ASAP7_DIR)/lef/fakeram7_256x256.lef
+SRAM_LIB = $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib
+TOP_VIEW_ARGS = --top-lef $(PORT_VIEWS)/dmt_port.lef --top-lef $(SRAM_LEF) \
+	$(foreach corner,$(CHECK_CORNERS),--top-lib $(corner) $(PORT_VIEWS)/dmt_port_$(corner).lib --top-lib $(corner) $(SRAM_LIB))
+
+check_design_files = $(shell $(CHECK_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+.PHONY: checks check-slvt check-xreset check-gray check-clocks check-flat check-scan
+checks: check-slvt check-xreset check-gray check-clocks check-flat check-scan
+
+# threshold voltage share of each level
+SLVT_PORT_INPUT ?= $(or $(firstword $(wildcard $(BUILD)/flow/dmt_port/final.v $(PORT_CHECK_DEF))),$(BUILD)/synth/dmt_port/synth.v)
+SLVT_TOP_INPUT ?= $(or $(firstword $(wildcard $(BUILD)/flow/dmt_top/final.v $(TOP_CHECK_DEF))),$(BUILD)/synth/dmt_top/synth.v)
+
+check-slvt:
+	@$(CHECK_PYTHON) scripts/slvt_share.py --level dmt_port $(SLVT_PORT_INPUT) --level dmt_top $(SLVT_TOP_INPUT)
+
+# unknown control outputs after reset, from the RTL and the synthesized netlists
+XRESET_CYCLES ?= 2000
+XRESET_PORT_NETLIST ?= $(BUILD)/synth/dmt_port/synth.v
+XRESET_TOP_NETLIST ?= $(BUILD)/synth/dmt_top/synth.v
+XRESET_MODELS = tb/models/fakeram7_256x256.v tb/models/ICGx1_ASAP7_75t_R.v
+CELL_MODELS = $(foreach flavour,R L SL,$(CHECKS_BUILD)/cells/cells_$(flavour).v) $(CHECKS_BUILD)/cells/empty.v
+with_harness = $(foreach TB_TOP,$(1),$(SIM_FLAGS))
+
+# The kit has models of RVT cells only. Each flavour gets a renamed copy, and
+# the clock gate comes from tb/models, because the kit's needs timing checks.
+$(CHECKS_BUILD)/cells/cells_%.v:
+	@mkdir -p $(dir $@)
+	cat $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v | \
+		sed -e '/^module ICGx1_ASAP7_75t_R /,/^endmodule/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+$(CHECKS_BUILD)/cells/empty.v:
+	@mkdir -p $(dir $@)
+	cp $(ASAP7_DIR)/verilog/stdcell/empty.v $@
+
+xreset_run = --run $(1) "$(2)" "$(SIM) $(2) $(3) $(call with_harness,$(4)) $(5) +check_cycles=$(XRESET_CYCLES)"
+
+check-xreset: $(CELL_MODELS)
+	@$(CHECK_PYTHON) scripts/xreset.py --work $(CHECKS_BUILD)/xreset \
+		$(call xreset_run,rtl-port,$(call check_design_files,designs/dmt_port.json),$(XRESET_MODELS) scripts/xreset_port.sv,xreset_port,) \
+		$(call xreset_run,rtl-top,$(call check_design_files,designs/dmt_top.json),$(XRESET_MODELS) scripts/xreset_top.sv,xreset_top,) \
+		$(call xreset_run,netlist-port,$(XRESET_PORT_NETLIST),$(CELL_MODELS) $(XRESET_MODELS) scripts/xreset_port.sv,xreset_port,$(SIM_NETLIST_FLAGS)) \
+		$(call xreset_run,netlist-top,$(XRESET_TOP_NETLIST) $(XRESET_PORT_NETLIST),$(CELL_MODELS) $(XRESET_MODELS) scripts/xreset_top.sv,xreset_top,$(SIM_NETLIST_FLAGS))
+
+# Gray pointer buses and buffer storage, inside the partition
+check-gray:
+	@$(CHECK_PYTHON) scripts/gray_buses.py --openroad "$(OPENROAD)" --work $(CHECKS_BUILD)/gray \
+		--def $(PORT_CHECK_DEF) $(if $(PORT_CHECK_SPEF),--spef $(PORT_CHECK_SPEF)) --sdc $(PORT_CHECK_SDC) \
+		--corners $(CHECK_CORNERS) --instances $(PARTITION_COPIES)
+
+# clock insertion delay and skew across the hierarchy
+check-clocks:
+	@$(CHECK_PYTHON) scripts/clock_tree.py --openroad "$(OPENROAD)" --work $(CHECKS_BUILD)/clocks --corners $(CHECK_CORNERS) \
+		--port-def $(PORT_CHECK_DEF) $(if $(PORT_CHECK_SPEF),--port-spef $(PORT_CHECK_SPEF)) --port-sdc $(PORT_CHECK_SDC) \
+		--top-def $(TOP_CHECK_DEF) $(if $(TOP_CHECK_SPEF),--top-spef $(TOP_CHECK_SPEF)) --top-sdc $(TOP_CHECK_SDC) \
+		$(TOP_VIEW_ARGS)
+
+# flat timing of the top with every partition copy, from the final netlists and parasitics
+FLAT_PORT_NETLIST ?= $(BUILD)/flow/dmt_port/final.v
+FLAT_TOP_NETLIST ?= $(BUILD)/flow/dmt_top/final.v
+FLAT_PORT_SPEF ?= $(BUILD)/flow/dmt_port/final.spef
+FLAT_TOP_SPEF ?= $(BUILD)/flow/dmt_top/final.spef
+FLAT_MODES ?= func shift
+
+check-flat:
+	@$(CHECK_PYTHON) scripts/flat_timing.py --sta "$(STA)" --work $(CHECKS_BUILD)/flat --corners $(CHECK_CORNERS) \
+		--top-netlist $(FLAT_TOP_NETLIST) --port-netlist $(FLAT_PORT_NETLIST) \
+		--top-spef $(FLAT_TOP_SPEF) --port-spef $(FLAT_PORT_SPEF) --instances $(PARTITION_COPIES) \
+		$(foreach mode,$(FLAT_MODES),--mode $(mode) constraints/dmt_top.$(mode).sdc constraints/dmt_port.$(mode).sdc) \
+		$(foreach corner,$(CHECK_CORNERS),--lib $(corner) $(SRAM_LIB))
+
+# a shift through every chain of the stitched levels
+SCAN_PORT_INPUT ?= $(or $(wildcard $(BUILD)/flow/dmt_port/final.v),$(PORT_CHECK_DEF))
+SCAN_TOP_INPUT ?= $(or $(wildcard $(BUILD)/flow/dmt_top/final.v),$(TOP_CHECK_DEF))
+scan_level = --level $(1) $(2) "$(3)" "$(SIM) NETLISTS $(CELL_MODELS) $(XRESET_MODELS) scripts/$(4).sv $(call with_harness,$(4)) $(SIM_NETLIST_FLAGS)"
+
+check-scan: $(CELL_MODELS)
+	@$(CHECK_PYTHON) scripts/scan_chains.py --openroad "$(OPENROAD)" --work $(CHECKS_BUILD)/scan \
+		--lef $(PORT_VIEWS)/dmt_port.lef --lef $(SRAM_LEF) \
+		$(call scan_level,dmt_port,8,$(SCAN_PORT_INPUT),scan_port) \
+		$(call scan_level,dmt_top,37,$(SCAN_TOP_INPUT) $(SCAN_PORT_INPUT),scan_top)
+
+# each bad input must fail, and for the reason it was made for
+CHECK_CASES = tests/cases/checks
+expect_failure = output=$$($(1) 2>&1); status=$$?; \
+	if [ $$status -ne 0 ] && echo "$$output" | tail -n 1 | grep -q '^CHECK FAIL: .*$(2)'; then \
+		echo "$(3): fails as expected"; \
+	else \
+		echo "$$output" | tail -n 5; echo "$(3): did not fail as expected"; exit 1; \
+	fi
+
+.PHONY: check-scripts-fails check-slvt-fails check-xreset-fails check-gray-fails check-clocks-fails check-flat-fails check-scan-fails
+check-scripts-fails: check-slvt-fails check-xreset-fails check-gray-fails check-clocks-fails check-flat-fails check-scan-fails
+
+check-slvt-fails:
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/slvt_share.py --level dmt_port $(CHECK_CASES)/slvt_over.v,SLVT 50.0% of cells,slvt_over.v)
+
+check-xreset-fails:
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/xreset.py --work $(CHECKS_BUILD)/cases/xreset \
+		$(call xreset_run,unreset-port,$(CHECK_CASES)/xreset_port_unreset.v,scripts/xreset_port.sv,xreset_port,), \
+		rec_valid unknown,xreset_port_unreset.v)
+
+check-gray-fails:
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/gray_buses.py --openroad "$(OPENROAD)" --work $(CHECKS_BUILD)/cases/gray \
+		--def $(CHECK_CASES)/lane_slow/dmt_port.def --sdc $(CHECK_CASES)/lane_slow/dmt_port.sdc --lanes 1, \
+		lane 0 write bus delay,lane_slow for Gray buses)
+
+check-clocks-fails:
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/clock_tree.py --openroad "$(OPENROAD)" --work $(CHECKS_BUILD)/cases/clocks \
+		--port-def $(CHECK_CASES)/lane_slow/dmt_port.def --port-sdc $(CHECK_CASES)/lane_slow/dmt_port.sdc, \
+		over their limits: partition rx_clk_0,lane_slow for clocks)
+
+check-flat-fails:
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/flat_timing.py --sta "$(STA)" --work $(CHECKS_BUILD)/cases/flat \
+		--top-netlist $(CHECK_CASES)/flat_slow/top.v --port-netlist $(CHECK_CASES)/flat_slow/port.v \
+		--top-spef $(CHECK_CASES)/flat_slow/top.spef --port-spef $(CHECK_CASES)/flat_slow/port.spef --instances u_port0 \
+		--mode func $(CHECK_CASES)/flat_slow/top.sdc $(CHECK_CASES)/flat_slow/port.sdc, \
+		clk_core setup -,flat_slow)
+
+check-scan-fails: $(CELL_MODELS)
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/scan_chains.py --work $(CHECKS_BUILD)/cases/scan \
+		$(call scan_level,dmt_port,8,$(CHECK_CASES)/scan_gated.v,scan_port), \
+		chain 5: scan_out never repeats,scan_gated.v)

@@ -1,0 +1,8 @@
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name rx_clk_0 -period 3102 [get_ports rx_clk_0]
+set_max_delay 800 -ignore_clock_latency -from [get_cells *u_buffer.wr_gray_q*] -to [get_pins *u_wr_gray_sync.meta_q*/D]
+set_false_path -hold -from [get_cells *u_buffer.wr_gray_q*] -to [get_pins *u_wr_gray_sync.meta_q*/D]
+set_max_delay 800 -ignore_clock_latency -from [get_cells *u_buffer.rd_gray_q*] -to [get_pins *u_rd_gray_sync.meta_q*/D]
+set_false_path -hold -from [get_cells *u_buffer.rd_gray_q*] -to [get_pins *u_rd_gray_sync.meta_q*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells *u_buffer.gen_entry*.mem_q*] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells *u_buffer.gen_entry*.mem_q*] -to [get_clocks clk_core]

@@ -1,0 +1,64 @@
+// eight chains of two flops; the second flop of chain 5 sits behind a clock gate that is never opened
+module dmt_port(rx_clk_0, rx_clk_1, rx_clk_2, rx_clk_3, rx_rst_n_0, rx_rst_n_1, rx_rst_n_2, rx_rst_n_3,
+    rx_data_0, rx_data_1, rx_data_2, rx_data_3, clk_core, core_rst_n, rec_valid, rec_data,
+    rec_ready, cfg_valid, cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata, scan_clk,
+    scan_mode, scan_en, scan_in, scan_out);
+  input rx_clk_0;
+  input rx_clk_1;
+  input rx_clk_2;
+  input rx_clk_3;
+  input rx_rst_n_0;
+  input rx_rst_n_1;
+  input rx_rst_n_2;
+  input rx_rst_n_3;
+  input [31:0] rx_data_0;
+  input [31:0] rx_data_1;
+  input [31:0] rx_data_2;
+  input [31:0] rx_data_3;
+  input clk_core;
+  input core_rst_n;
+  output rec_valid;
+  output [191:0] rec_data;
+  input rec_ready;
+  input cfg_valid;
+  input cfg_write;
+  input [11:0] cfg_addr;
+  input [31:0] cfg_wdata;
+  output cfg_ack;
+  output [31:0] cfg_rdata;
+  input scan_clk;
+  input scan_mode;
+  input scan_en;
+  input [7:0] scan_in;
+  output [7:0] scan_out;
+  wire gated_clk;
+  wire chain0_first;
+  wire chain1_first;
+  wire chain2_first;
+  wire chain3_first;
+  wire chain4_first;
+  wire chain5_first;
+  wire chain6_first;
+  wire chain7_first;
+  ICGx1_ASAP7_75t_R closed_gate (.CLK(scan_clk), .ENA(1'b0), .SE(1'b0), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_R chain0_q0 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_first));
+  SDFHx1_ASAP7_75t_R chain0_q1 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(chain0_first), .QN(scan_out[0]));
+  SDFHx1_ASAP7_75t_R chain1_q0 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_first));
+  SDFHx1_ASAP7_75t_R chain1_q1 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(chain1_first), .QN(scan_out[1]));
+  SDFHx1_ASAP7_75t_R chain2_q0 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_first));
+  SDFHx1_ASAP7_75t_R chain2_q1 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(chain2_first), .QN(scan_out[2]));
+  SDFHx1_ASAP7_75t_R chain3_q0 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_first));
+  SDFHx1_ASAP7_75t_R chain3_q1 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(chain3_first), .QN(scan_out[3]));
+  SDFHx1_ASAP7_75t_R chain4_q0 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_first));
+  SDFHx1_ASAP7_75t_R chain4_q1 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(chain4_first), .QN(scan_out[4]));
+  SDFHx1_ASAP7_75t_R chain5_q0 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_first));
+  SDFHx1_ASAP7_75t_R chain5_q1 (.CLK(gated_clk), .D(1'b0), .SE(scan_en), .SI(chain5_first), .QN(scan_out[5]));
+  SDFHx1_ASAP7_75t_R chain6_q0 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_first));
+  SDFHx1_ASAP7_75t_R chain6_q1 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(chain6_first), .QN(scan_out[6]));
+  SDFHx1_ASAP7_75t_R chain7_q0 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_first));
+  SDFHx1_ASAP7_75t_R chain7_q1 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(chain7_first), .QN(scan_out[7]));
+  assign rec_valid = 1'b0;
+  assign rec_data = 192'd0;
+  assign cfg_ack = 1'b0;
+  assign cfg_rdata = 32'd0;
+endmodule
