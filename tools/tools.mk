@@ -3,6 +3,7 @@ SYNTH := gatesyn
 EQUIV := eqcheck
 SIM := poppy sim
 SIM_FLAGS = --top $(TB_TOP) --seed $(SIM_SEED)
+SIM_NETLIST_FLAGS := -nospecify
 PNR := laypnr
 export OPENROAD_EXE := $(shell command -v $(PNR))
 STA := sta
