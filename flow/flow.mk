@@ -24,9 +24,13 @@ COMMON_TCL = flow/common/platform.tcl flow/common/pins.tcl flow/common/scan.tcl 
 PORT_SETTINGS = flow/dmt_port/config.mk flow/dmt_port/setup.tcl $(COMMON_TCL)
 TOP_SETTINGS = flow/dmt_top/config.mk flow/dmt_top/setup.tcl $(COMMON_TCL)
 
-.PHONY: floorplan-port place-port views-port floorplan-top place-top
+.PHONY: floorplan-port place-port cts-port groute-port route-port final-port views-port floorplan-top place-top
 floorplan-port: $(PORT_BUILD)/floorplan.odb
 place-port: $(PORT_BUILD)/placed.def $(PORT_BUILD)/placed.png
+cts-port: $(PORT_BUILD)/clocked.odb
+groute-port: $(PORT_BUILD)/grouted.odb
+route-port: $(PORT_BUILD)/routed.odb
+final-port: $(PORT_BUILD)/final.def $(PORT_BUILD)/final.gds $(PORT_BUILD)/final.v $(PORT_BUILD)/final.png
 views-port: $(PORT_BUILD)/views/dmt_port.lef $(PORT_BUILD)/views/dmt_port_SS.lib $(PORT_BUILD)/views/dmt_port_FF.lib
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
@@ -53,13 +57,37 @@ $(PORT_BUILD)/stitched.odb: $(PORT_BUILD)/floorplan.odb flow/dmt_port/scan.tcl
 $(PORT_BUILD)/placed.odb $(PORT_BUILD)/placed.def &: $(PORT_BUILD)/stitched.odb flow/dmt_port/place.tcl
 	$(PORT_ENV) $(call layout_step,dmt_port,flow/dmt_port/place.tcl,$(PORT_BUILD)/logs/place.log)
 
+# from the clock tree on, both corners are timed and repaired in one session
+$(PORT_BUILD)/clocked.odb: $(PORT_BUILD)/placed.odb flow/dmt_port/clock.tcl flow/common/timing.tcl flow/common/clocks.tcl
+	$(PORT_ENV) CORNER="SS FF" $(call layout_step,dmt_port,flow/dmt_port/clock.tcl,$(PORT_BUILD)/logs/clock.log)
+
+$(PORT_BUILD)/grouted.odb: $(PORT_BUILD)/clocked.odb flow/dmt_port/groute.tcl
+	$(PORT_ENV) CORNER="SS FF" $(call layout_step,dmt_port,flow/dmt_port/groute.tcl,$(PORT_BUILD)/logs/groute.log)
+
+$(PORT_BUILD)/routed.odb: $(PORT_BUILD)/grouted.odb flow/dmt_port/route.tcl
+	$(PORT_ENV) CORNER="SS FF" $(call layout_step,dmt_port,flow/dmt_port/route.tcl,$(PORT_BUILD)/logs/route.log)
+
+$(PORT_BUILD)/final.odb $(PORT_BUILD)/final.def $(PORT_BUILD)/final.v &: $(PORT_BUILD)/routed.odb flow/dmt_port/final.tcl
+	$(PORT_ENV) CORNER="SS FF" $(call layout_step,dmt_port,flow/dmt_port/final.tcl,$(PORT_BUILD)/logs/final.log)
+
+# GDS from the final DEF and the kit's cell layouts
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM = klayout -zz -r flow/common/stream.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	-rd lef_files="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)"
+
+$(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.def flow/common/stream.py
+	$(STREAM) -rd top=dmt_port -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) > $(PORT_BUILD)/logs/stream.log 2>&1 \
+		|| { tail -n 20 $(PORT_BUILD)/logs/stream.log; exit 1; }
+
 # each corner's timing view in a session of its own, from constraints without
 # the driving cells, which would otherwise count into every arc
 $(PORT_BUILD)/views/dmt_port.sdc: $(PORT_BUILD)/inputs.sha
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $(PORT_SDC) > $@
 
-$(PORT_BUILD)/views/dmt_port_%.lib: $(PORT_BUILD)/placed.odb $(PORT_BUILD)/views/dmt_port.sdc flow/dmt_port/views.tcl
+$(PORT_BUILD)/views/dmt_port_%.lib: $(PORT_BUILD)/final.odb $(PORT_BUILD)/views/dmt_port.sdc flow/dmt_port/views.tcl
 	$(PORT_ENV) CORNER=$* VIEW_SDC=$(abspath $(PORT_BUILD)/views/dmt_port.sdc) \
 	$(call layout_step,dmt_port,flow/dmt_port/views.tcl,$(PORT_BUILD)/logs/views_$*.log)
 
@@ -81,6 +109,9 @@ PICTURE = QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -no_init -no
 
 $(PORT_BUILD)/placed.png: $(PORT_BUILD)/placed.def flow/common/picture.tcl
 	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) $(PICTURE) > $(PORT_BUILD)/logs/picture.log 2>&1
+
+$(PORT_BUILD)/final.png: $(PORT_BUILD)/final.def flow/common/picture.tcl
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) $(PICTURE) > $(PORT_BUILD)/logs/final_picture.log 2>&1
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/common/picture.tcl
 	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) BLOCK_LEF=$(abspath $(PORT_BUILD)/views/dmt_port.lef) \

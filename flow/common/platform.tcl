@@ -1,4 +1,4 @@
-# cells and wire values of the kit, read at one corner (SS or FF)
+# cells and wire values of the kit, read at one corner (SS or FF) or at several
 proc read_cell_lef {} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,14 +8,23 @@ proc read_cell_lef {} {
   }
 }
 
-proc read_cell_liberty {corner} {
+proc read_cell_liberty {corners} {
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-  foreach vt $::env(ASAP7_USE_VT) {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  set scene {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set scene [list -corner $corner]
+    }
+    foreach vt $::env(ASAP7_USE_VT) {
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
   }
 }
 

@@ -21,3 +21,27 @@ export SCAN_SYNC_FIRST = meta_q
 
 # placement
 export PLACE_DENSITY = 0.72
+
+# clock tree
+export CLOCK_PORTS = clk_core rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3
+# BUFx12 throughout; the slew aim is the sign-off limit at typical, met
+# here at the slow corner. The muxes, clock gates and tree are the only SLVT
+# cells that the layout adds (about 2.5% of the cells): in LVT the last
+# core register was clocked 256 ps after the pin at the slow corner, over
+# the 230 ps that this level may spend.
+export CLOCK_VT = SL
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 32
+export CTS_MAX_SLEW = 60
+export CTS_MAX_SKEW = 40
+export SETUP_MARGIN = 20
+export HOLD_MARGIN = 5
+
+# global route
+export MODE_PORTS = scan_mode scan_en scan_clk
+export MODE_SLEW_MARGIN = 20
+
+# routing and fill
+export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/dmt_port/setup.tcl
-load_stage placed $::env(VIEW_SDC)
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage final $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set views $::env(RESULTS_DIR)/views
 file mkdir $views

@@ -1,0 +1,19 @@
+source $::env(FLOW_DIR)/dmt_port/setup.tcl
+source $::env(FLOW_DIR)/common/timing.tcl
+set ::clock_tree_built 1
+load_stage routed
+set_propagated_clock [all_clocks]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# database and DEF go out before extraction, which drops the router's patches
+save_stage final
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $::env(RESULTS_DIR)/final.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final.spef
+report_stage_timing final
