@@ -12,6 +12,11 @@ layout_step = $(MAKE) --no-print-directory -f tools/pnr.mk layout-step \
 # bounded by their own exceptions.
 PNR_ALLOW = STA-9760
 
+# The fast RVT library adds an unconditional arc to XOR2 and XNOR2 that the
+# slow one lacks. With both corners in one session that arc is skipped, and
+# the conditional arcs of both senses still time the cells.
+PNR_ALLOW := $(PNR_ALLOW),STA-1122
+
 ifdef BLOCK
 include flow/$(BLOCK)/config.mk
 export THREADS = $(PNR_THREADS)

@@ -4,8 +4,16 @@
 switch [file rootname [file tail $::env(STEP_SCRIPT)]] {
   floorplan { check_run power_grid }
   scan { check_run {} }
+  clock - groute { check_run -allow STA-1556 {placement power_grid clocked} }
+  route - final { check_run -allow {STA-1556 DRT-9890 ANT-9700} {placement power_grid clocked routed antennas} }
   default { check_run {placement power_grid} }
 }
+
+# From the clock tree on, both corners are loaded, and the checks time the
+# clocks at the first of them (STA-1556). The router does not fill metal, so
+# the density rules of the technology LEF are left to the sign-off deck
+# (DRT-9890). The kit has no antenna rules, so the check finds nothing
+# (ANT-9700).
 
 # The timing views leave out exceptions that end inside the partition (reset
 # clears and status synchronizers), which only makes arcs to those ports tighter.
