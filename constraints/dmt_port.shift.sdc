@@ -29,3 +29,19 @@ set_input_delay {*}$scan_outside -min 0 $tester_inputs
 set_input_delay {*}$scan_outside -max 2000 $tester_inputs
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
 set_output_delay {*}$scan_outside -max 2000 [all_outputs]
+
+# Crossings of the functional domains are bounded as in the functional mode
+# and carry no hold check. In shift mode the synchronizers' D inputs are
+# deselected by scan_en, and the reset synchronizers' outputs are overridden
+# by scan_mode, so neither path is ever captured.
+set pointer_syncs [get_pins {*u_wr_gray_sync.meta_q*/D *u_rd_gray_sync.meta_q*/D}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {*u_buffer.wr_gray_q* *u_buffer.rd_gray_q*}] -to $pointer_syncs
+set_false_path -hold -from [get_cells {*u_buffer.wr_gray_q* *u_buffer.rd_gray_q*}] -to $pointer_syncs
+# lane status synchronizers
+set lane_status [get_pins {*u_ready_sync.meta_q*/D *u_lock_sync.meta_q*/D *u_error_sync.meta_q*/D}]
+set_max_delay 1000 -ignore_clock_latency -to $lane_status
+set_false_path -hold -to $lane_status
+# reset synchronizer clears
+set reset_clears [get_pins {*reset_sync.meta_q*/RESET* *reset_sync.sync_q*/RESET*}]
+set_max_delay 1000 -ignore_clock_latency -to $reset_clears
+set_false_path -hold -to $reset_clears
