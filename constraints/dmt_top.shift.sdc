@@ -23,12 +23,30 @@ set_load 2 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# The tester drives and strobes every pin on scan_clk, with a fifth of the
-# period on each side of the chip's pins. The functional clocks are held and
-# reach no flop through the muxes.
+# The tester holds every functional input still while it shifts, resets
+# released, so only the chains' own pins are timed. Functional D inputs are
+# deselected by scan_en in any case.
+set_case_analysis 1 [get_ports {core_rst_n reg_rst_n rx_rst_n_*}]
+set_case_analysis 0 [get_ports {rx_data_* res_ready reg_req reg_write reg_addr* reg_wdata*}]
+
+# The tester drives and strobes the scan pins on scan_clk, with a fifth of
+# the period on each side of the chip's pins. The functional clocks are held
+# and reach no flop through the muxes.
 set scan_outside [at_mean_arrival scan_clk]
-set tester_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_mode scan_en}]]
+set tester_inputs [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 $tester_inputs
 set_input_delay {*}$scan_outside -max 2000 $tester_inputs
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
 set_output_delay {*}$scan_outside -max 2000 [all_outputs]
+
+# Crossings of the functional domains are bounded as in the functional mode
+# and carry no hold check. In shift mode the synchronizers' D inputs are
+# deselected by scan_en, and the reset synchronizers' outputs are overridden
+# by scan_mode, so neither path is ever captured.
+set handshake_syncs [get_pins {*u_request_sync.meta_q*/D *u_done_sync.meta_q*/D}]
+set_max_delay 1000 -ignore_clock_latency -to $handshake_syncs
+set_false_path -hold -to $handshake_syncs
+# reset synchronizer clears
+set reset_clears [get_pins {*reset_sync.meta_q*/RESET* *reset_sync.sync_q*/RESET*}]
+set_max_delay 1000 -ignore_clock_latency -to $reset_clears
+set_false_path -hold -to $reset_clears

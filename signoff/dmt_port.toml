@@ -1,10 +1,18 @@
 include = "signoff/dmt_port.limits.toml"
 design = "designs/dmt_port.json"
 
+# another build root for a trial: -D build=build/trial
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/dmt_port/synth.v"
-def = "build/flow/dmt_port/final.def"
-gds = "build/flow/dmt_port/final.gds"
+synth = "$build/synth/dmt_port/synth.v"
+def = "$build/flow/dmt_port/final.def"
+gds = "$build/flow/dmt_port/final.gds"
+
+# the testbench runs the partition where it stands in the top, SRAMs included
+[[macro]]
+name = "fakeram7_256x256"
 
 [[mode]]
 name = "func"
