@@ -143,3 +143,13 @@ folder. Rows R10 to R14 come from a second reading of the plan.
        records three words apart to enter sync. Four bad records in a row
        return it to hunt.
      - bench run ``lanes`` (lost word)
+   * - R15
+     - With the cells of the first synthesis, 58% in the partitions and 52% at
+       the top, a core as wide as the 322 um SRAM row gave an aspect of 1.34
+       to 1.41, outside the allowed 1.5 to 1.7.
+     - medium
+     - The core takes the width of the partition row (four partitions and
+       three channels of 4.32 um), and the SRAM row's spare width is a centre
+       gap that brings the result pins down to the band. Facing pairs keep
+       their shared 14 um channels.
+     - floorplan check in CI; run record *First placement of both levels*

@@ -496,6 +496,16 @@ synthesis: the width from the SRAM row and the partition row, the partition
 heights from 58%, and the band from 52%. Where both utilizations cannot also
 give 1.6:1 exactly, the aspect moves within 1.5 to 1.7.
 
+The first synthesis made the partitions wider than planned. A core only as
+wide as the SRAM row would then have needed an aspect of about 1.4, so the
+core takes the width of the partition row instead: four partitions of
+86.4 um and three channels of 4.32 um give 358.56 um. The SRAM row keeps its
+facing pairs and 14 um channels, T1 from the west edge and T2 from the east
+edge, and the remaining 36.56 um form a centre gap through which the result
+pins come down to the band. With the buffer depth of 12 the flow derives a
+partition of 86.4 x 89.64 um and a top die of 362.88 x 239.76 um (aspect
+1.51). The outline is fixed at RTL freeze.
+
 Power
 -----
 
