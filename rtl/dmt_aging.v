@@ -4,6 +4,7 @@ module dmt_aging (
     input [31:0] epoch_cycles,
     input step_issue,
     output [6:0] epoch,
+    output [6:0] epoch_next,
     output step_pending,
     output step_urgent,
     output [10:0] step_bucket
@@ -103,6 +104,7 @@ module dmt_aging (
     end
 
     assign epoch = epoch_q;
+    assign epoch_next = epoch_q + {6'd0, tick};
     assign step_pending = pending_q;
     assign step_urgent = urgent_q;
     assign step_bucket = position_q;

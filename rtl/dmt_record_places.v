@@ -10,10 +10,25 @@ module dmt_record_places (
     output [63:0] lookup_digest,
     output [43:0] lookup_timestamp,
     output [5:0] lookup_tap,
-    output [5:0] lookup_segment
+    output [5:0] lookup_segment,
+    output [7:0] lookup_stamp,
+    output [7:0] cycle_count
 );
 
-    localparam FIELDS = 120;
+    localparam FIELDS = 128;
+
+    // cycle count, stamped into a record as it is captured
+    reg [7:0] count_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            count_q <= 8'd0;
+        end else begin
+            count_q <= count_q + 8'd1;
+        end
+    end
+
+    assign cycle_count = count_q;
 
     wire [3:0] head_valid;
     wire [4*FIELDS-1:0] head_fields;
@@ -52,6 +67,7 @@ module dmt_record_places (
     assign lookup_timestamp = granted[107:64];
     assign lookup_tap = granted[113:108];
     assign lookup_segment = granted[119:114];
+    assign lookup_stamp = granted[127:120];
 
     // credit return
     reg [3:0] rec_ready_q;
@@ -71,7 +87,7 @@ module dmt_record_places (
     generate
         for (port = 0; port < 4; port = port + 1) begin : g_port
             wire [191:0] record = rec_data[192*port +: 192];
-            wire [FIELDS-1:0] fields = {record[141:136], record[133:128], record[107:64], record[63:0]};
+            wire [FIELDS-1:0] fields = {count_q, record[141:136], record[133:128], record[107:64], record[63:0]};
             wire [71:0] unused_record = {record[191:142], record[135:134], record[127:108]};
 
             wire capture = rec_valid[port];

@@ -10,7 +10,7 @@ module dmt_stash (
     input [1:0] drop_slot,
     input fill,
     input load,
-    input load_youngest,
+    input order,
     input [1:0] load_slot,
     input [126:0] load_entry,
     input load_half,
@@ -82,13 +82,13 @@ module dmt_stash (
             end
 
             // bit j is set while slot j is older
-            // An evicted entry becomes the youngest, while a resident swapped in by a relocation step keeps the place of its slot.
+            // An evicted entry becomes the youngest, while a resident swapped in by a relocation step keeps the place of its slot. The lowest free slot is made the youngest on every lookup, evicting or not, because a free slot's place does not matter until it is filled, and so the order need not wait for the compare.
             always @(posedge clk) begin
                 if (!rst_n) begin
                     older_q <= 4'b0000;
-                end else if (load_here && load_youngest) begin
+                end else if (order && (load_slot == slot)) begin
                     older_q <= ~(4'b0001 << slot);
-                end else if (load && load_youngest) begin
+                end else if (order) begin
                     older_q[load_slot] <= 1'b0;
                 end
             end

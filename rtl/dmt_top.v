@@ -256,6 +256,8 @@ module dmt_top (
     wire [43:0] lookup_timestamp;
     wire [5:0] lookup_tap;
     wire [5:0] lookup_segment;
+    wire [7:0] lookup_stamp;
+    wire [7:0] cycle_count;
 
     dmt_record_places u_record_places (
         .clk(core_clk),
@@ -269,7 +271,9 @@ module dmt_top (
         .lookup_digest(lookup_digest),
         .lookup_timestamp(lookup_timestamp),
         .lookup_tap(lookup_tap),
-        .lookup_segment(lookup_segment)
+        .lookup_segment(lookup_segment),
+        .lookup_stamp(lookup_stamp),
+        .cycle_count(cycle_count)
     );
 
     // table
@@ -288,6 +292,8 @@ module dmt_top (
     wire [1:0] ev_aged;
     wire ev_chain_loss;
     wire ev_relocation;
+    wire ev_latency;
+    wire [7:0] latency;
 
     dmt_table u_table (
         .clk(core_clk),
@@ -297,6 +303,8 @@ module dmt_top (
         .lookup_timestamp(lookup_timestamp),
         .lookup_tap(lookup_tap),
         .lookup_segment(lookup_segment),
+        .lookup_stamp(lookup_stamp),
+        .cycle_count(cycle_count),
         .lookup_ready(lookup_ready),
         .epoch_cycles(epoch_cycles),
         .window(window),
@@ -316,6 +324,8 @@ module dmt_top (
         .ev_aged(ev_aged),
         .ev_chain_loss(ev_chain_loss),
         .ev_relocation(ev_relocation),
+        .ev_latency(ev_latency),
+        .latency(latency),
         .scan_en(scan_en)
     );
 
@@ -365,6 +375,8 @@ module dmt_top (
         .ev_aged(ev_aged),
         .ev_chain_loss(ev_chain_loss),
         .ev_relocation(ev_relocation),
+        .ev_latency(ev_latency),
+        .latency(latency),
         .epoch_cycles(epoch_cycles),
         .window(window),
         .chain_limit(chain_limit)

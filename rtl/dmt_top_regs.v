@@ -18,6 +18,8 @@ module dmt_top_regs (
     input [1:0] ev_aged,
     input ev_chain_loss,
     input ev_relocation,
+    input ev_latency,
+    input [7:0] latency,
     output [31:0] epoch_cycles,
     output [6:0] window,
     output [4:0] chain_limit
@@ -29,6 +31,8 @@ module dmt_top_regs (
     localparam [9:0] WORD_WINDOW = 10'h003;
     localparam [9:0] WORD_CHAIN_LIMIT = 10'h004;
     localparam [9:0] WORD_EPOCH = 10'h005;
+    localparam [9:0] WORD_LATENCY_LAST = 10'h006;
+    localparam [9:0] WORD_LATENCY_MAX = 10'h007;
 
     wire write = bus_valid & bus_write;
     wire counter_word = (bus_addr[11:5] == 7'd1);
@@ -60,6 +64,70 @@ module dmt_top_regs (
     assign window = window_q;
     assign chain_limit = chain_limit_q;
 
+    // events, registered on arrival because the counters sit far from the table
+    reg lookup_event_q;
+    reg match_event_q;
+    reg insert_event_q;
+    reg repeat_event_q;
+    reg overflow_event_q;
+    reg [1:0] aged_event_q;
+    reg chain_loss_event_q;
+    reg relocation_event_q;
+    reg latency_event_q;
+    reg [7:0] latency_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lookup_event_q <= 1'b0;
+            match_event_q <= 1'b0;
+            insert_event_q <= 1'b0;
+            repeat_event_q <= 1'b0;
+            overflow_event_q <= 1'b0;
+            aged_event_q <= 2'd0;
+            chain_loss_event_q <= 1'b0;
+            relocation_event_q <= 1'b0;
+            latency_event_q <= 1'b0;
+        end else begin
+            lookup_event_q <= ev_lookup;
+            match_event_q <= ev_match;
+            insert_event_q <= ev_insert;
+            repeat_event_q <= ev_repeat;
+            overflow_event_q <= ev_overflow;
+            aged_event_q <= ev_aged;
+            chain_loss_event_q <= ev_chain_loss;
+            relocation_event_q <= ev_relocation;
+            latency_event_q <= ev_latency;
+        end
+    end
+
+    always @(posedge clk) begin
+        latency_q <= latency;
+    end
+
+    // latency of the last delay record and the largest since cleared
+    reg [7:0] latency_last_q;
+    reg [7:0] latency_max_q;
+    wire clear_latency_max = write & (bus_addr == WORD_LATENCY_MAX);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            latency_last_q <= 8'd0;
+        end else if (latency_event_q) begin
+            latency_last_q <= latency_q;
+        end
+    end
+
+    // a latency in the cycle of the clearing write is taken after the clear
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            latency_max_q <= 8'd0;
+        end else if (latency_event_q && (clear_latency_max || (latency_q > latency_max_q))) begin
+            latency_max_q <= latency_q;
+        end else if (clear_latency_max) begin
+            latency_max_q <= 8'd0;
+        end
+    end
+
     // counters in address order from 0x020
     wire [7:0] clear = {8{write & counter_word}} & (8'd1 << bus_addr[4:2]);
     wire [255:0] counts;
@@ -68,7 +136,7 @@ module dmt_top_regs (
         .clk(clk),
         .rst_n(rst_n),
         .clear(clear[0]),
-        .step(ev_lookup),
+        .step(lookup_event_q),
         .value(counts[31:0])
     );
 
@@ -76,7 +144,7 @@ module dmt_top_regs (
         .clk(clk),
         .rst_n(rst_n),
         .clear(clear[1]),
-        .step(ev_match),
+        .step(match_event_q),
         .value(counts[63:32])
     );
 
@@ -84,7 +152,7 @@ module dmt_top_regs (
         .clk(clk),
         .rst_n(rst_n),
         .clear(clear[2]),
-        .step(ev_insert),
+        .step(insert_event_q),
         .value(counts[95:64])
     );
 
@@ -92,7 +160,7 @@ module dmt_top_regs (
         .clk(clk),
         .rst_n(rst_n),
         .clear(clear[3]),
-        .step(ev_repeat),
+        .step(repeat_event_q),
         .value(counts[127:96])
     );
 
@@ -100,7 +168,7 @@ module dmt_top_regs (
         .clk(clk),
         .rst_n(rst_n),
         .clear(clear[4]),
-        .step(ev_overflow),
+        .step(overflow_event_q),
         .value(counts[159:128])
     );
 
@@ -110,7 +178,7 @@ module dmt_top_regs (
         .clk(clk),
         .rst_n(rst_n),
         .clear(clear[5]),
-        .step(ev_aged),
+        .step(aged_event_q),
         .value(counts[191:160])
     );
 
@@ -118,7 +186,7 @@ module dmt_top_regs (
         .clk(clk),
         .rst_n(rst_n),
         .clear(clear[6]),
-        .step(ev_chain_loss),
+        .step(chain_loss_event_q),
         .value(counts[223:192])
     );
 
@@ -126,7 +194,7 @@ module dmt_top_regs (
         .clk(clk),
         .rst_n(rst_n),
         .clear(clear[7]),
-        .step(ev_relocation),
+        .step(relocation_event_q),
         .value(counts[255:224])
     );
 
@@ -142,6 +210,8 @@ module dmt_top_regs (
                 WORD_WINDOW: bus_rdata = {25'd0, window_q};
                 WORD_CHAIN_LIMIT: bus_rdata = {27'd0, chain_limit_q};
                 WORD_EPOCH: bus_rdata = {25'd0, epoch};
+                WORD_LATENCY_LAST: bus_rdata = {24'd0, latency_last_q};
+                WORD_LATENCY_MAX: bus_rdata = {24'd0, latency_max_q};
                 default: bus_rdata = 32'd0;
             endcase
         end
