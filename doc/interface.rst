@@ -109,7 +109,8 @@ Address   Name                Type  Reset         Content
                                                   0 acts as 1
 0x014     ``EPOCH``           RO    0             current epoch, bits 6:0
 0x018     ``LATENCY_LAST``    RO    0             cycles from the record place to the output
-                                                  register for the last delay record, bits 7:0
+                                                  register for the last delay record, bits 7:0,
+                                                  modulo 256
 0x01C     ``LATENCY_MAX``     CNT                 largest such latency since cleared, bits 7:0
 0x020     ``LOOKUPS``         CNT                 lookups decided
 0x024     ``MATCHES``         CNT                 delay records emitted

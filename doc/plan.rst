@@ -335,20 +335,21 @@ what the operation did not use.
   step when two or more stash entries are held and one of them is not moving,
   then a lookup, then any relocation step, then an aging step. A relocation
   step therefore takes the slot when no record is presented or a lookup
-  cannot issue. Unused credits return at edge 5, a write-queue credit at the
-  SRAM edge that writes its image, and a result credit when its record moves
+  cannot issue. Unused credits return at edge 5, a write-queue credit when its
+  image is sent to the bank (anything issued with that place reaches the
+  queue at least four edges later), and a result credit when its record moves
   to the output register. A returned credit can be used from the next cycle.
 
 ======  =======  ===================================================================
 Edge    Stage    Work
 ======  =======  ===================================================================
 0       input    a port's record place captures a record from its partition
-1       grant    round-robin grant, record to the issue register
-2       hash     h1 and h2, bank decode, SRAM address registers beside the banks
+1       grant    round-robin grant, h1 and h2, record and buckets to the issue register
+2       address  bank decode, SRAM address registers beside the banks, write choice
 3       read     both candidate banks capture the address
 4       decide   row matches, bank select, forwarding, compare with four ways and
-                 the stash, action chosen, new row image and stash registered
-5       result   result record formed, row image enters the write queue
+                 the stash, action chosen and registered with the stash update
+5       result   row image built into the write queue, result record formed
 6       output   north output register
 ======  =======  ===================================================================
 
@@ -356,8 +357,15 @@ Lookup latency is six cycles from the record place to the output register,
 within the limit of seven.
 
 Write queue and forwarding
-  The write queue holds eight row images. Each half writes at most one image
+  The write queue holds twelve row images, enough for the five
+  cycles that an image holds its place from issue at one operation per cycle
+  plus seven for bank conflicts. Each half writes at most one image
   per cycle, oldest first among those whose bank no read uses in that cycle.
+  The choice is made in the cycle in which the reading operation issues, and
+  an image can go straight to its bank when nothing older in its half can.
+  Write data is registered once per half, and the address and enables once
+  per bank, beside the bank. An aging step that changes nothing writes
+  nothing.
   Reads never wait. An image stays visible until the SRAM edge that writes it.
   In the decide cycle the operation's registered 11-bit bank and row
   addresses are compared with the decide register and every queue entry. A
