@@ -19,3 +19,24 @@ help:
 .PHONY: ci
 ci:
 	BUILD=$(BUILD) scripts/ci.sh
+
+# every level from the netlist to GDS, then the sign-off command and the
+# project's own checks; a failure here is the next piece of work
+.PHONY: signoff
+signoff: final-port views-port final-top
+	signoff run signoff/dmt_port.toml
+	signoff run signoff/dmt_top.toml
+	$(MAKE) --no-print-directory checks
+
+# hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: final-port views-port final-top
+	mkdir -p $(HANDOFF)
+	for level in dmt_port dmt_top; do \
+		cp $(BUILD)/flow/$$level/final.gds $(HANDOFF)/$$level.gds; \
+		cp $(BUILD)/flow/$$level/final.v $(HANDOFF)/$$level.v; \
+		cp $(BUILD)/flow/$$level/final.spef $(HANDOFF)/$$level.spef; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	done
+	cp $(BUILD)/flow/dmt_port/views/dmt_port.lef $(BUILD)/flow/dmt_port/views/dmt_port_*.lib $(HANDOFF)/
