@@ -221,14 +221,17 @@ proc scan_stitch {chain flops} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
 
-  # the tester's hold budget at the pins is zero, so each chain starts behind
-  # a delay cell that the repair leaves alone
-  set held [odb::dbNet_create $block "scan_in_held_$chain"]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] "scan_in_delay_$chain"]
-  [$delay findITerm A] connect $net
-  [$delay findITerm Y] connect $held
-  $delay setDoNotTouch 1
-  set net $held
+  # The tester's hold budget counts from the mean arrival of scan_clk, and a
+  # lane tree can reach its first flop 50 ps later than that mean at FF, so
+  # each chain starts behind three delay cells that the repair leaves alone.
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set held [odb::dbNet_create $block "scan_in_held_${chain}_$stage"]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] "scan_in_delay_${chain}_$stage"]
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $held
+    $delay setDoNotTouch 1
+    set net $held
+  }
 
   set index 0
   foreach flop $flops {
