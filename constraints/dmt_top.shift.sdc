@@ -23,9 +23,10 @@ set_load 2 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# The tester holds every functional input still while it shifts, resets
-# released, so only the chains' own pins are timed. Functional D inputs are
+# The tester holds every functional input and clock still while it shifts,
+# resets released, so only the chains' own pins are timed. Functional D inputs are
 # deselected by scan_en in any case.
+set_case_analysis 0 [get_ports {clk_core reg_clk rx_clk_*}]
 set_case_analysis 1 [get_ports {core_rst_n reg_rst_n rx_rst_n_*}]
 set_case_analysis 0 [get_ports {rx_data_* res_ready reg_req reg_write reg_addr* reg_wdata*}]
 
