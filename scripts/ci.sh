@@ -33,7 +33,7 @@ signoff_step() {
 }
 
 step model-selftest python3 model/test_dmt_ref.py
-step function-top signoff_step signoff/dmt_top.toml --only lock,design,bench --out "$out/signoff_top"
+step function-top signoff_step signoff/dmt_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 step function-port signoff_step signoff/dmt_port.toml --only lock,design,bench --out "$out/signoff_port"
 step synth-port make --no-print-directory synth-port
 step equiv-port make --no-print-directory equiv-port

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is a run that reached the stage named. Slacks are clk_core's at SS
+unless stated, hold is the worst at FF, and area is standard-cell area.
+
+============================  ========  ===============  ===========  =========  =========  ========  ===  ============
+Run                           Commit    Level, stage     WNS          TNS        Hold       Overflow  DRC  Area or cells
+============================  ========  ===============  ===========  =========  =========  ========  ===  ============
+trial synthesis               5d9b8e4   port, synthesis  -199 ps      -          -          -         -    21,343 cells
+trial synthesis               5d9b8e4   top, synthesis   -139 ps      -          -          -         -    23,345 cells
+first placement               1cb5a89   port, placed     +73.1 ps     0          +7.6 ps    -         -    24,912 cells
+first placement               1cb5a89   top, placed      -250.4 ps    -25.56 ns  -          -         -    57.3% util
+table rework                  f93c545   top, placed      -50.3 ps     -0.07 ns   +27.4 ps   -         -    30,594 cells
+partition to GDS              35b5b7d   port, routed     +66.5 ps     0          +7.3 ps    0         0    26,368 cells
+port2                         a9c5b12   port, routed     +42.7 ps     0          +4.8 ps    0         0    5,313 um2
+port3                         ed29d4d   port, routed     +59.8 ps     0          +5.2 ps    0         0    -
+============================  ========  ===============  ===========  =========  =========  ========  ===  ============
+
+Records:
+
+* *Trial synthesis of both levels*
+* *First placement of both levels*
+* *Partition to GDS and its first sign-off runs*
