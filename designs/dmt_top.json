@@ -236,7 +236,8 @@
       "+test=resets",
       "+test=lanes",
       "+test=registers",
-      "+test=repeat"
+      "+test=repeat",
+      "+test=lane_margins"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,

@@ -284,4 +284,12 @@ module tb;
     end
   end
 
+  initial begin
+    wait (bench_started);
+    if (test_name == "lane_margins") begin
+      run_lane_margins();
+      run_done = 1'b1;
+    end
+  end
+
 endmodule

@@ -13,6 +13,7 @@
   int lane_trace_left [16];
   int lane_trace_id [16];
   int bad_header_left [16];
+  bit marker_spoil [16][$];
   logic [57:0] scrambler [4];
   int am_spacing_tx [4];
   int am_count [4];
@@ -88,8 +89,11 @@
     logic [65:0] blk [4];
     int tag [4];
     logic [64:0] item;
+    logic [65:0] block;
+    bit marker_row;
     flush_pending(p);
-    if (am_count[p] >= am_spacing_tx[p]) begin
+    marker_row = am_count[p] >= am_spacing_tx[p];
+    if (marker_row) begin
       for (int t = 0; t < 4; t++) begin
         blk[t] = {marker_payload(t), HDR_CTRL};
         tag[t] = -1;
@@ -110,8 +114,12 @@
       end
       am_count[p]++;
     end
+    // a spoiled marker has one bit of M0 flipped, so it is no marker at all
     for (int k = 0; k < 4; k++) begin
-      lane_q[4 * p + k].push_back(blk[lane_map[p][k]]);
+      block = blk[lane_map[p][k]];
+      if (marker_row && marker_spoil[4 * p + k].size() > 0 && marker_spoil[4 * p + k].pop_front())
+        block[2] = !block[2];
+      lane_q[4 * p + k].push_back(block);
       lane_tag[4 * p + k].push_back(tag[lane_map[p][k]]);
     end
   endfunction
@@ -258,5 +266,6 @@
       lane_trace_left[l] = 0;
       lane_trace_id[l] = -1;
       bad_header_left[l] = 0;
+      marker_spoil[l].delete();
     end
   endfunction

@@ -39,7 +39,7 @@
 
   function automatic bit known_run(string name);
     return name inside {"workload", "burst", "latency", "hazards", "aging", "backpressure", "resets", "lanes",
-                        "registers", "repeat"};
+                        "registers", "repeat", "lane_margins"};
   endfunction
 
   // checks after the accounting
@@ -148,7 +148,16 @@
     account_drops = 1'b1;
   endtask
 
-  // burst from held record fifos
+  task automatic wait_epoch_tick();
+    logic [31:0] epoch0;
+    logic [31:0] epoch1;
+    reg_read(top_addr(R_EPOCH), epoch0);
+    do
+      reg_read(top_addr(R_EPOCH), epoch1);
+    while (epoch1 == epoch0);
+  endtask
+
+  // burst from held record fifos, released just after an epoch tick, so that it meets a sweep that is not late
   task automatic run_burst();
     int firsts [4][$];
     int seconds [$];
@@ -157,20 +166,27 @@
     int found;
     int r;
     real rate;
-    watchdog_ns = 20000.0;
+    watchdog_ns = 30000.0;
     power_up(40.0, 40.0, 60.0);
     bring_up(4'hF, 16, 1'b1);
     zero_baseline(0.0);
+    reg_write_to(top_addr(R_EPOCH_CYCLES), 32'd4096);
     for (int k = 0; k < 18; k++)
       for (int p = 0; p < 4; p++)
         firsts[p].push_back(send_first(p, 0));
     quiesce(300.0);
 
+    // the sweep of the epoch before the burst ends on idle slots before the hold starts
+    wait_epoch_tick();
+    #(2400.0 * core_period);
     set_ready(2);
     for (int k = 0; k < 18; k++)
       for (int p = 0; p < 4; p++)
         seconds.push_back(send_again(p, firsts[(p + 1) % 4][k], other_tap(sights[firsts[(p + 1) % 4][k]].tap), 0));
-    stall_and_release(300.0);
+    #(300.0);
+    wait_links_empty(20000.0);
+    wait_epoch_tick();
+    set_ready(0);
     quiesce(300.0);
 
     found = 0;
@@ -191,6 +207,8 @@
     rate = real'(found) / real'(last_cycle - first_cycle + 1);
     $display("FIGURE burst_records_per_cycle %0.4f", rate);
     note($sformatf("%0d delay records over %0d cycles", found, last_cycle - first_cycle + 1));
+    if (rate < 0.95)
+      fail($sformatf("burst of %0.4f records per cycle during an aging sweep", rate));
     account_ports = 1'b1;
     account_drops = 1'b1;
   endtask
@@ -249,6 +267,13 @@
     return x;
   endfunction
 
+  function automatic bit free_row(int x);
+    foreach (digest_used[d])
+      if (hash1(d) == 10'(x))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // a bucket of t2 that digests of bucket x of t1 can reach, since the two hashes together span 18 bits
   function automatic int partner_bucket(int x);
     return int'(hash2(digest_in(x, -1, -1, -1)));
@@ -262,40 +287,19 @@
     end
   endtask
 
-  // predicted relocation chain
-  task automatic chain_exact(input int written_limit, input int limit, output logic [63:0] used [$]);
+  // a chain between two full buckets, members filled way 0 then way 1 of bucket 1 then of bucket 2;
+  // gives the steps and the entry lost at the limit
+  function automatic int chain_loser(logic [63:0] member [4], logic [63:0] evictor, int limit, output logic [63:0] lost);
     logic [63:0] bucket [2][2];
-    logic [63:0] member [4];
-    logic [63:0] evictor;
     logic [63:0] moving;
     logic [63:0] resident;
-    logic [63:0] lost;
-    logic [31:0] relocations0;
-    logic [31:0] relocations1;
-    logic [31:0] losses0;
-    logic [31:0] losses1;
     int half;
     int count;
     int steps;
-    int x;
-    int y;
-    bit seen;
-    real t_start;
-    x = rand_below(1024);
-    y = partner_bucket(x);
-    reg_write_to(top_addr(R_CHAIN_LIMIT), 32'(written_limit));
-    fill_cycle(0, x, y, member);
-    quiesce(300.0);
-    reg_read(top_addr(R_RELOCATIONS), relocations0);
-    reg_read(top_addr(R_CHAIN_LOSSES), losses0);
     bucket[0][0] = member[0];
     bucket[0][1] = member[1];
     bucket[1][0] = member[2];
     bucket[1][1] = member[3];
-    evictor = digest_in(x, y, -1, -1);
-    used = '{member[0], member[1], member[2], member[3], evictor};
-    t_start = $realtime;
-    void'(send_record(1, evictor, rand_below(60), rand_below(64), 100, tap_time(0), 0));
     moving = bucket[0][evictor[0]];
     bucket[0][evictor[0]] = evictor;
     half = 0;
@@ -314,6 +318,35 @@
       moving = resident;
       half = 1 - half;
     end
+    return steps;
+  endfunction
+
+  // predicted relocation chain
+  task automatic chain_exact(input int written_limit, input int limit, output logic [63:0] used [$]);
+    logic [63:0] member [4];
+    logic [63:0] evictor;
+    logic [63:0] lost;
+    logic [31:0] relocations0;
+    logic [31:0] relocations1;
+    logic [31:0] losses0;
+    logic [31:0] losses1;
+    int steps;
+    int x;
+    int y;
+    bit seen;
+    real t_start;
+    x = rand_below(1024);
+    y = partner_bucket(x);
+    reg_write_to(top_addr(R_CHAIN_LIMIT), 32'(written_limit));
+    fill_cycle(0, x, y, member);
+    quiesce(300.0);
+    reg_read(top_addr(R_RELOCATIONS), relocations0);
+    reg_read(top_addr(R_CHAIN_LOSSES), losses0);
+    evictor = digest_in(x, y, -1, -1);
+    used = '{member[0], member[1], member[2], member[3], evictor};
+    t_start = $realtime;
+    void'(send_record(1, evictor, rand_below(60), rand_below(64), 100, tap_time(0), 0));
+    steps = chain_loser(member, evictor, limit, lost);
     quiesce(300.0);
     reg_read(top_addr(R_RELOCATIONS), relocations1);
     reg_read(top_addr(R_CHAIN_LOSSES), losses1);
@@ -327,6 +360,69 @@
         seen = 1'b1;
     if (!seen)
       fail($sformatf("chain limit %0d: no relocation loss for %016h", written_limit, lost));
+  endtask
+
+  // three chains at once, so that three stash slots are held and every one of them must take its turns
+  task automatic chains_together(input int limit, output logic [63:0] used [$]);
+    logic [63:0] members [3][4];
+    logic [63:0] member [4];
+    logic [63:0] evictor [3];
+    logic [63:0] lost [3];
+    logic [31:0] relocations0;
+    logic [31:0] relocations1;
+    logic [31:0] losses0;
+    logic [31:0] losses1;
+    logic [31:0] status;
+    int x [3];
+    int y [3];
+    int steps;
+    bit taken;
+    bit seen;
+    real t_start;
+    used.delete();
+    for (int k = 0; k < 3; k++) begin
+      do begin
+        x[k] = free_bucket();
+        y[k] = partner_bucket(x[k]);
+        taken = 1'b0;
+        foreach (digest_used[d])
+          if (hash2(d) == 10'(y[k]) && hash1(d) != 10'(x[k]))
+            taken = 1'b1;
+      end while (taken);
+      fill_cycle(k, x[k], y[k], member);
+      members[k] = member;
+      used = {used, member[0], member[1], member[2], member[3]};
+    end
+    reg_write_to(top_addr(R_CHAIN_LIMIT), 32'(limit));
+    quiesce(300.0);
+    reg_read(top_addr(R_RELOCATIONS), relocations0);
+    reg_read(top_addr(R_CHAIN_LOSSES), losses0);
+    t_start = $realtime;
+    steps = 0;
+    for (int k = 0; k < 3; k++) begin
+      evictor[k] = digest_in(x[k], y[k], -1, -1);
+      used.push_back(evictor[k]);
+      void'(send_record(k, evictor[k], rand_below(60), rand_below(64), 100, tap_time(0), 0));
+      steps += chain_loser(members[k], evictor[k], limit, lost[k]);
+    end
+    quiesce(300.0);
+    reg_read(top_addr(R_RELOCATIONS), relocations1);
+    reg_read(top_addr(R_CHAIN_LOSSES), losses1);
+    reg_read(top_addr(R_TOP_STATUS), status);
+    if (relocations1 - relocations0 != 32'(steps))
+      fail($sformatf("three chains: %0d relocation steps, expected %0d", relocations1 - relocations0, steps));
+    if (losses1 - losses0 != 32'd3)
+      fail($sformatf("three chains: CHAIN_LOSSES changed by %0d", losses1 - losses0));
+    if (status[6:4] != 3'd0)
+      fail($sformatf("three chains: %0d entries left in the stash", status[6:4]));
+    for (int k = 0; k < 3; k++) begin
+      seen = 1'b0;
+      for (int r = n_result - 1; r >= 0 && res_time[r] > t_start; r--)
+        if (res_word[r][63:0] == lost[k] && res_word[r][127:126] == 2'd3)
+          seen = 1'b1;
+      if (!seen)
+        fail($sformatf("three chains: no relocation loss for %016h", lost[k]));
+    end
   endtask
 
   // blockers that fill the result fifo
@@ -400,6 +496,8 @@
     cluster = {cluster, used};
     chain_exact(5, 5, used);
     cluster = {cluster, used};
+    chains_together(8, used);
+    cluster = {cluster, used};
 
     // lookups of digests while they move between two full buckets
     reg_write_to(top_addr(R_CHAIN_LIMIT), 32'd31);
@@ -463,6 +561,9 @@
     logic [31:0] epoch1;
     logic [63:0] pair [2];
     int pair_first [$];
+    int ordered [$];
+    int compared;
+    int bucket;
     int firsts [$];
     int quiet [$];
     real t0;
@@ -495,6 +596,16 @@
       pair[1] = digest_in(int'(hash1(pair[0])), -1, -1, -1);
       pair_first.push_back(send_record(k, pair[0], rand_below(60), rand_below(64), 100, tap_time(0), 0));
       pair_first.push_back(send_record(k, pair[1], rand_below(60), rand_below(64), 100, tap_time(0), 0));
+    end
+
+    // lone entries in rows that differ only in bit 7 of the row, whose loss records show the scan order
+    for (int k = 0; k < 3; k++) begin
+      do
+        bucket = free_bucket();
+      while (!free_row(bucket ^ 32'h80));
+      for (int half = 0; half < 2; half++)
+        ordered.push_back(send_record(k, digest_in(bucket ^ (half * 32'h80), -1, -1, -1), rand_below(60), rand_below(64),
+                                      100, tap_time(0), 0));
     end
     #(1000.0);
     for (int k = 0; k < 8; k++)
@@ -529,6 +640,28 @@
     note($sformatf("%0d of %0d entries aged out after the lane clocks stopped", after_stop, quiet.size()));
     if (after_stop == 0)
       fail("no entry aged out once the links were quiet");
+
+    // entries of one sweep are reported in the order of their buckets
+    compared = 0;
+    foreach (ordered[a])
+      foreach (ordered[b]) begin
+        if (hash1(sights[ordered[a]].digest) >= hash1(sights[ordered[b]].digest))
+          continue;
+        if (!res_head.exists(sights[ordered[a]].digest) || !res_head.exists(sights[ordered[b]].digest)) begin
+          fail("an expired entry of the ordered rows was not reported");
+          continue;
+        end
+        r0 = res_head[sights[ordered[a]].digest];
+        r1 = res_head[sights[ordered[b]].digest];
+        if (res_cycle[r1] - res_cycle[r0] > 2000 || res_cycle[r0] - res_cycle[r1] > 2000)
+          continue;
+        compared++;
+        if (res_cycle[r0] > res_cycle[r1])
+          fail($sformatf("bucket %03h was reported at cycle %0d, after bucket %03h at cycle %0d",
+                         hash1(sights[ordered[a]].digest), res_cycle[r0], hash1(sights[ordered[b]].digest), res_cycle[r1]));
+      end
+    if (compared == 0)
+      fail("no two ordered rows expired in the same sweep");
 
     // both ways of a bucket expire in one step
     foreach (pair_first[k]) begin
@@ -1155,4 +1288,138 @@
     take_baseline(1'b0);
     run_traffic(4'hF, 0.5, 1000.0);
     drain_pool(4'hF, 0.5);
+  endtask
+
+  task automatic read_port_counters(input logic [11:0] offset, output logic [31:0] value [4]);
+    for (int p = 0; p < 4; p++)
+      reg_read(port_addr(p, offset), value[p]);
+  endtask
+
+  // marker lock of every lane seen over a stretch of markers: 1 in seen_locked while always locked,
+  // and 1 in seen_unlocked once it has been seen out of lock
+  task automatic watch_marker_lock(input real duration, output logic [15:0] seen_locked, output logic [15:0] seen_unlocked);
+    logic [31:0] status;
+    real t_end;
+    t_end = $realtime + duration;
+    seen_locked = 16'hFFFF;
+    seen_unlocked = 16'h0000;
+    while ($realtime < t_end)
+      for (int p = 0; p < 4; p++) begin
+        reg_read(port_addr(p, R_PORT_STATUS), status);
+        for (int k = 0; k < 4; k++)
+          if (!status[4 + k]) begin
+            seen_locked[4 * p + k] = 1'b0;
+            seen_unlocked[4 * p + k] = 1'b1;
+          end
+      end
+  endtask
+
+  // every lane at the edges of its own limits: a buffer held near full by skew, markers missed and found, and a
+  // reset of that lane alone
+  task automatic run_lane_margins();
+    logic [31:0] losses0 [4];
+    logic [31:0] losses1 [4];
+    logic [31:0] errors0 [4];
+    logic [31:0] errors1 [4];
+    logic [15:0] seen_locked;
+    logic [15:0] seen_unlocked;
+    logic [63:0] recent [$];
+    bit chosen [logic [63:0]];
+    real marker_ns;
+    int skew;
+    watchdog_ns = 60000.0;
+    pool_gap_ns = 800.0;
+    pool_target = 200;
+    set_ppm(0, 100);
+    set_ppm(1, -100);
+    set_ppm(2, 40);
+    set_ppm(3, -40);
+    power_up(40.0, 40.0, 60.0);
+    bring_up(4'hF, 16, 1'b1);
+    zero_baseline(0.0);
+
+    // two lanes of each port early by nearly the skew tolerance, then the other two; the framers may slip
+    // here, so no records are sent until the lane resets below have restarted them
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < 4; p++) begin
+        skew = skew_bits(p, 48.0);
+        for (int k = 0; k < 4; k++)
+          if ((k / 2) != pass)
+            lane_delay_bits(4 * p + k, pass == 0 ? skew : 2 * skew);
+      end
+      #(600.0);
+      wait_aligned(4'hF, 8000.0);
+      read_port_counters(R_LANE_ERRORS, errors0);
+      read_port_counters(R_ALIGN_LOSSES, losses0);
+      #(1000.0);
+      read_port_counters(R_LANE_ERRORS, errors1);
+      read_port_counters(R_ALIGN_LOSSES, losses1);
+      for (int p = 0; p < 4; p++) begin
+        if (errors1[p] != errors0[p])
+          fail($sformatf("port %0d with lanes %0d and %0d early by 48 ns counted %0d lane errors", p, 2 * pass,
+                         2 * pass + 1, errors1[p] - errors0[p]));
+        if (losses1[p] != losses0[p])
+          fail($sformatf("port %0d with lanes %0d and %0d early by 48 ns lost alignment", p, 2 * pass, 2 * pass + 1));
+      end
+    end
+    note("skew at the tolerance done");
+
+    // three markers missed between good ones keep marker lock on every lane
+    marker_ns = 17.0 * 66.0 / 32.0 * LANE_PERIOD;
+    for (int l = 0; l < 16; l++)
+      for (int k = 0; k < 12; k++)
+        marker_spoil[l].push_back(k % 4 != 3);
+    #(marker_ns);
+    watch_marker_lock(12.0 * marker_ns, seen_locked, seen_unlocked);
+    if (seen_locked != 16'hFFFF)
+      fail($sformatf("lanes %016b lost marker lock with at most three markers missed in a row", ~seen_locked));
+    #(3.0 * marker_ns);
+
+    // eight missed in a row lose it on every lane
+    for (int l = 0; l < 16; l++)
+      for (int k = 0; k < 8; k++)
+        marker_spoil[l].push_back(1'b1);
+    watch_marker_lock(10.0 * marker_ns, seen_locked, seen_unlocked);
+    if (seen_unlocked != 16'hFFFF)
+      fail($sformatf("lanes %016b kept marker lock through eight missing markers", ~seen_unlocked));
+    wait_aligned(4'hF, 8000.0);
+    note("marker misses done");
+
+    // one lane of each port reset in traffic; the port realigns and the reset is no loss of alignment
+    for (int k = 0; k < 4; k++) begin
+      read_port_counters(R_ALIGN_LOSSES, losses0);
+      fork
+        run_traffic(4'hF, 0.15, 1.0e6);
+        begin
+          #(200.0);
+          lanes_lost(4'hF);
+          pulse_rx_reset(16'h1111 << k, 20.0);
+          recover(4'hF);
+          #(400.0);
+          traffic_stop = 1'b1;
+        end
+      join
+      read_port_counters(R_ALIGN_LOSSES, losses1);
+      for (int p = 0; p < 4; p++)
+        if (losses1[p] != losses0[p])
+          fail($sformatf("a reset of lane %0d of port %0d counted %0d losses of alignment", k, p, losses1[p] - losses0[p]));
+    end
+    note("lane resets done");
+
+    // every digest that a reset may have caught once more, so that what the table holds shows
+    drain_pool(4'hF, 0.5);
+    quiesce(300.0);
+    for (int p = 0; p < 4; p++)
+      vanish_until[p] = 0.0;
+    for (int i = 0; i < n_sight; i++)
+      if ((sights[i].flags & F_MAY_VANISH) != 0 && (sights[i].flags & F_PRIME) == 0 && !chosen.exists(sights[i].digest)) begin
+        chosen[sights[i].digest] = 1'b1;
+        recent.push_back(sights[i].digest);
+      end
+    foreach (recent[k]) begin
+      void'(send_record(k % 4, recent[k], 61, rand_below(64), 100, tap_time(0), 0));
+      if (k % 4 == 3)
+        #(RECORD_NS);
+    end
+    account_ports = 1'b1;
   endtask
