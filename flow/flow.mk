@@ -25,6 +25,7 @@ PORT_SETTINGS = flow/dmt_port/config.mk flow/dmt_port/setup.tcl $(COMMON_TCL)
 TOP_SETTINGS = flow/dmt_top/config.mk flow/dmt_top/setup.tcl $(COMMON_TCL)
 
 .PHONY: floorplan-port place-port cts-port groute-port route-port final-port views-port floorplan-top place-top
+.PHONY: cts-top groute-top route-top final-top
 floorplan-port: $(PORT_BUILD)/floorplan.odb
 place-port: $(PORT_BUILD)/placed.def $(PORT_BUILD)/placed.png
 cts-port: $(PORT_BUILD)/clocked.odb
@@ -34,6 +35,10 @@ final-port: $(PORT_BUILD)/final.def $(PORT_BUILD)/final.gds $(PORT_BUILD)/final.
 views-port: $(PORT_BUILD)/views/dmt_port.lef $(PORT_BUILD)/views/dmt_port_SS.lib $(PORT_BUILD)/views/dmt_port_FF.lib
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
+cts-top: $(TOP_BUILD)/clocked.odb
+groute-top: $(TOP_BUILD)/grouted.odb
+route-top: $(TOP_BUILD)/routed.odb
+final-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.png
 
 # A level is rebuilt when the content of its netlist or constraints changes,
 # or when another netlist or constraints file is named.
@@ -104,6 +109,28 @@ $(TOP_BUILD)/stitched.odb: $(TOP_BUILD)/floorplan.odb flow/dmt_top/scan.tcl
 $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.def &: $(TOP_BUILD)/stitched.odb flow/dmt_top/place.tcl
 	$(TOP_ENV) $(call layout_step,dmt_top,flow/dmt_top/place.tcl,$(TOP_BUILD)/logs/place.log)
 
+# from the clock tree on, both corners of the cells, the SRAMs and the partitions
+$(TOP_BUILD)/clocked.odb: $(TOP_BUILD)/placed.odb flow/dmt_top/clock.tcl flow/common/timing.tcl flow/common/clocks.tcl \
+		flow/common/macro_clocks.tcl $(PORT_BUILD)/views/dmt_port_FF.lib
+	$(TOP_ENV) CORNER="SS FF" $(call layout_step,dmt_top,flow/dmt_top/clock.tcl,$(TOP_BUILD)/logs/clock.log)
+
+$(TOP_BUILD)/grouted.odb: $(TOP_BUILD)/clocked.odb flow/dmt_top/groute.tcl
+	$(TOP_ENV) CORNER="SS FF" $(call layout_step,dmt_top,flow/dmt_top/groute.tcl,$(TOP_BUILD)/logs/groute.log)
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grouted.odb flow/dmt_top/route.tcl
+	$(TOP_ENV) CORNER="SS FF" $(call layout_step,dmt_top,flow/dmt_top/route.tcl,$(TOP_BUILD)/logs/route.log)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/routed.odb flow/dmt_top/final.tcl
+	$(TOP_ENV) CORNER="SS FF" $(call layout_step,dmt_top,flow/dmt_top/final.tcl,$(TOP_BUILD)/logs/final.log)
+
+# The partitions' layouts are merged in. The kit has no layout for the SRAM,
+# which stays an empty cell over its abstract.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PORT_BUILD)/final.gds flow/common/stream.py
+	$(STREAM) -rd top=dmt_top -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
+		-rd block_lefs="$(abspath $(PORT_BUILD)/views/dmt_port.lef) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
+		-rd block_gds=$(abspath $(PORT_BUILD)/final.gds) -rd allow_empty=fakeram7_256x256 \
+		> $(TOP_BUILD)/logs/stream.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/stream.log; exit 1; }
+
 # pictures are drawn by OpenROAD from the DEF
 PICTURE = QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -no_init -no_splash -exit flow/common/picture.tcl
 
@@ -116,6 +143,10 @@ $(PORT_BUILD)/final.png: $(PORT_BUILD)/final.def flow/common/picture.tcl
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/common/picture.tcl
 	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) BLOCK_LEF=$(abspath $(PORT_BUILD)/views/dmt_port.lef) \
 		$(PICTURE) > $(TOP_BUILD)/logs/picture.log 2>&1
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/common/picture.tcl
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) BLOCK_LEF=$(abspath $(PORT_BUILD)/views/dmt_port.lef) \
+		$(PICTURE) > $(TOP_BUILD)/logs/final_picture.log 2>&1
 
 # floorplan and scan rules on the placed levels
 CHECK_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \

@@ -1,6 +1,6 @@
 # move the cell that a clock port drives next to the port, so that its tree
 # starts at the edge of the block and not wherever the placer left the mux,
-# and give it the threshold voltage of the tree
+# and give it the threshold voltage of the tree; blocks on the net stay put
 proc place_at_clock_pin {port_name vt} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -10,6 +10,9 @@ proc place_at_clock_pin {port_name vt} {
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set cells [lsort -unique [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]]
   foreach inst $cells {
+    if {[$inst isBlock]} {
+      continue
+    }
     set master [$inst getMaster]
     set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $pin_x - [$master getWidth] / 2))}]
     set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $pin_y - [$master getHeight] / 2))}]

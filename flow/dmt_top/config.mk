@@ -23,3 +23,26 @@ export SCAN_SYNC_FIRST = meta_q
 # the band is lightly filled; a low target spreads the logic towards the
 # outer SRAMs and partitions
 export PLACE_DENSITY = 0.45
+
+# clock tree
+export CLOCK_PORTS = clk_core reg_clk
+export CLOCK_VT = SL
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
+export SRAM_MASTER = fakeram7_256x256
+export SRAM_CLOCK_PIN = clk
+export CTS_BUFFERS = BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 32
+export CTS_MAX_SLEW = 60
+export CTS_MAX_SKEW = 40
+export MAX_CLK_ROUTING_LAYER = M7
+export CLOCK_WIRE_LAYER = M5
+export SETUP_MARGIN = 20
+export HOLD_MARGIN = 5
+
+# global route
+export MODE_PORTS = scan_mode scan_en scan_clk
+export MODE_SLEW_MARGIN = 20
+
+# routing and fill
+export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -82,12 +82,17 @@ dict for {index inst} $partitions {
 # west edge, T2 from the east edge, and what the row leaves free at the centre
 set pair_width [expr {2 * $sram_width + $::env(MACRO_CHANNEL)}]
 set sram_y [expr {$margin + $core_height - $sram_height}]
+
+# Neighbouring pairs stand 150 nm apart. Edges that meet would come out
+# 14 nm apart once snapped to the track pitch, and the SRAMs' obstructions
+# would then break the 72 nm spacing of wide metal on M1 to M4.
+set pair_gap 0.15
 dict for {index inst} $banks {
   set pair [expr {$index / 2}]
   if {$pair < 2} {
-    set pair_x [expr {$margin + $pair * $pair_width}]
+    set pair_x [expr {$margin + $pair * ($pair_width + $pair_gap)}]
   } else {
-    set pair_x [expr {$margin + $core_width - (4 - $pair) * $pair_width}]
+    set pair_x [expr {$margin + $core_width - (4 - $pair) * $pair_width - (3 - $pair) * $pair_gap}]
   }
   if {$index % 2 == 0} {
     set x $pair_x
