@@ -17,6 +17,9 @@ PNR_ALLOW = STA-9760
 # the conditional arcs of both senses still time the cells.
 PNR_ALLOW := $(PNR_ALLOW),STA-1122
 
+# The SRAM has a typical view only, which the top reads once for each corner.
+PNR_ALLOW := $(PNR_ALLOW),STA-1140:fakeram7_256x256
+
 ifdef BLOCK
 include flow/$(BLOCK)/config.mk
 export THREADS = $(PNR_THREADS)

@@ -21,4 +21,12 @@ if {[file rootname [file tail $::env(STEP_SCRIPT)]] eq "views"} {
   check_run -allow LPN-0006
 }
 
+# At the top, repair would otherwise buffer nearly every net that runs over
+# the partitions and SRAMs against crosstalk, which no limit asks for (19,000
+# buffers at global route). The setting is kept in the database, so it is
+# made again after each read_db.
+if {$::env(DESIGN_NAME) eq "dmt_top"} {
+  trace add execution read_db leave {apply {args { set_signoff_parts -noise_cures 0 }}}
+}
+
 source $::env(STEP_SCRIPT)
