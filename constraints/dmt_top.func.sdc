@@ -110,3 +110,7 @@ set_false_path -hold -to $reset_clears
 set partition_resets [get_pins {u_port*/core_rst_n u_port*/rx_rst_n_*}]
 set_max_delay 1000 -ignore_clock_latency -to $partition_resets
 set_false_path -hold -to $partition_resets
+# The resets carry a zero input delay on the core clock only so that the
+# partitions' reset pins count as constrained endpoints; the bound above is
+# what limits these paths, and the partitions synchronize them.
+set_input_delay 0 -clock clk_core [get_ports {core_rst_n rx_rst_n_*}]
