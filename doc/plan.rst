@@ -42,9 +42,10 @@ Elastic buffer depth and skew tolerance
   Gray code (below).
 
 Table fill
-  The table holds 4,096 entries and the stash four. The throughput targets hold
-  with no overflow up to a fill of 50% (2,048 entries held). The workload run
-  reaches a fill of about 25% and must show no overflow.
+  The table holds 4,096 entries and the stash four. The throughput targets are
+  stated to hold with no overflow up to a fill of 1,000 entries (24%), the fill
+  that the workload run reaches (1,003 entries, with no overflow). Higher fills
+  have not been run.
 
 Lane format
 -----------
@@ -466,7 +467,11 @@ lane clock and four on ``clk_core``, at ports ``scan_in[7:0]`` and
 chain. Its ports ``scan_in[36:0]`` and ``scan_out[36:0]`` hold the partitions'
 chains in bits 8P to 8P+7 for ``u_portP``, the top's ``clk_core`` chains in
 bits 32 to 35 and the ``reg_clk`` chain in bit 36. Reset synchronizer flops are
-not scanned, and no chain ends on a synchronizer's first stage.
+not scanned, and no chain ends on a synchronizer's first stage. Each chain
+starts behind three hold delay cells. In the layout of the buffer depth 12 a
+partition's lane chains hold 1,038 flops each and its core chains 1,283 to
+1,298, and the top's core chains 1,601 or 1,602 and its register chain 85 (the
+scan shift check on the routed partition and the placed top).
 
 Floorplan
 ---------

@@ -15,6 +15,8 @@ table rework                  f93c545   top, placed      -50.3 ps     -0.07 ns  
 partition to GDS              35b5b7d   port, routed     +66.5 ps     0          +7.3 ps    0         0    26,368 cells
 port2                         a9c5b12   port, routed     +42.7 ps     0          +4.8 ps    0         0    5,313 um2
 port3                         ed29d4d   port, routed     +59.8 ps     0          +5.2 ps    0         0    -
+top run 1                     9a170aa   top, routed      -114.5 ps    -0.90 ns   +6.3 ps    0         0    65,026 cells
+top run 2                     9a170aa   top, routed      -137.7 ps    -3.23 ns   -0.6 ps    0         0    48,388 cells
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -22,3 +24,4 @@ Records:
 * *Trial synthesis of both levels*
 * *First placement of both levels*
 * *Partition to GDS and its first sign-off runs*
+* *Top to GDS*
