@@ -60,7 +60,7 @@ Closed:
   IR, clocks, exceptions and SDC pass (run `port_phys2`), and slack passes with the
   chain delay cells (run `port_slack4`).
 - Top from netlist to GDS with no overflow and no DRC marker.
-- CI (`make ci`) passes in a fresh clone in about 21 minutes.
+- CI (`make ci`) passed in a fresh clone of commit `57110cd` in about 15 minutes (11 passed, 0 failed); later commits change only documents and run records.
 
 Open (each is listed in `signoff/pending` where the sign-off command judges it):
 - Mutants: 22 of 30 drawn mutants are caught (bar 26) and 19 of 20 in control logic
