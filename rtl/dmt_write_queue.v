@@ -27,6 +27,11 @@ module dmt_write_queue (
 
     localparam ENTRIES = 12;
     localparam [ENTRIES-1:0] ONE = 1;
+    // Each forwarding select gates 256 image bits. It is held in four copies
+    // of 64 loads each, so that the select reaches the compare in the decide
+    // cycle without a deep buffer tree.
+    localparam COPIES = 4;
+    localparam SLICE = 256 / COPIES;
 
     wire [ENTRIES-1:0] valid;
     wire [ENTRIES-1:0] free;
@@ -68,9 +73,11 @@ module dmt_write_queue (
     wire any_pick2;
     wire [9:0] pick1_address;
     wire [9:0] pick2_address;
+    wire [ENTRIES-1:0] youngest1_next;
+    wire [ENTRIES-1:0] youngest2_next;
 
-    reg [ENTRIES-1:0] youngest1_q;
-    reg [ENTRIES-1:0] youngest2_q;
+    reg [ENTRIES*COPIES-1:0] youngest1_q;
+    reg [ENTRIES*COPIES-1:0] youngest2_q;
     reg hit1_q;
     reg hit2_q;
     reg [ENTRIES-1:0] select1_q;
@@ -86,10 +93,13 @@ module dmt_write_queue (
     reg [255:0] write2_or;
     reg [3:0] first1_or;
     reg [3:0] first2_or;
-    reg [9:0] pick1_or;
-    reg [9:0] pick2_or;
+    reg [9:0] first1_address_or;
+    reg [9:0] first2_address_or;
+    reg [9:0] second1_address_or;
+    reg [9:0] second2_address_or;
 
     integer index;
+    integer copy;
     genvar entry;
 
     // allocation of the lowest free entry
@@ -173,15 +183,8 @@ module dmt_write_queue (
             assign match1_next[entry] = allocate ? (push_needed && (push_address == {1'b0, key1_next})) : (kept && (address_q == {1'b0, key1_next}));
             assign match2_next[entry] = allocate ? (push_needed && (push_address == {1'b1, key2_next})) : (kept && (address_q == {1'b1, key2_next}));
 
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    youngest1_q[entry] <= 1'b0;
-                    youngest2_q[entry] <= 1'b0;
-                end else begin
-                    youngest1_q[entry] <= match1_next[entry] && (allocate || !(superseded_q || supersede));
-                    youngest2_q[entry] <= match2_next[entry] && (allocate || !(superseded_q || supersede));
-                end
-            end
+            assign youngest1_next[entry] = match1_next[entry] && (allocate || !(superseded_q || supersede));
+            assign youngest2_next[entry] = match2_next[entry] && (allocate || !(superseded_q || supersede));
 
             // The oldest waiting image of each half, and the oldest in another bank, come from registers alone. The read of the issuing operation then only chooses between them.
             assign waiting = valid_q && !picked_q && !sending_q;
@@ -254,31 +257,57 @@ module dmt_write_queue (
         end
     end
 
+    // every copy of the forwarding selects takes the same value
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            youngest1_q <= {ENTRIES*COPIES{1'b0}};
+            youngest2_q <= {ENTRIES*COPIES{1'b0}};
+        end else begin
+            youngest1_q <= {COPIES{youngest1_next}};
+            youngest2_q <= {COPIES{youngest2_next}};
+        end
+    end
+
     always @(posedge clk) begin
         write1_address_q <= pick1_address;
         write2_address_q <= pick2_address;
     end
 
-    // one-hot selects
+    // one-hot selects; each copy of a forwarding select gates its slice of the image
     always @(*) begin
         image1_or = 256'd0;
         image2_or = 256'd0;
         write1_or = 256'd0;
         write2_or = 256'd0;
-        pick1_or = {10{push_pick1}} & push_address[9:0];
-        pick2_or = {10{push_pick2}} & push_address[9:0];
         for (index = 0; index < ENTRIES; index = index + 1) begin
-            image1_or = image1_or | ({256{youngest1_q[index]}} & images[index*256 +: 256]);
-            image2_or = image2_or | ({256{youngest2_q[index]}} & images[index*256 +: 256]);
+            for (copy = 0; copy < COPIES; copy = copy + 1) begin
+                image1_or[copy*SLICE +: SLICE] = image1_or[copy*SLICE +: SLICE] | ({SLICE{youngest1_q[copy*ENTRIES + index]}} & images[index*256 + copy*SLICE +: SLICE]);
+                image2_or[copy*SLICE +: SLICE] = image2_or[copy*SLICE +: SLICE] | ({SLICE{youngest2_q[copy*ENTRIES + index]}} & images[index*256 + copy*SLICE +: SLICE]);
+            end
             write1_or = write1_or | ({256{select1_q[index]}} & images[index*256 +: 256]);
             write2_or = write2_or | ({256{select2_q[index]}} & images[index*256 +: 256]);
-            pick1_or = pick1_or | ({10{pick1[index]}} & addresses[index*11 +: 10]);
-            pick2_or = pick2_or | ({10{pick2[index]}} & addresses[index*11 +: 10]);
         end
     end
 
-    assign pick1_address = pick1_or;
-    assign pick2_address = pick2_or;
+    // The addresses of the oldest and the second candidate come from registers
+    // alone, so that the late bank read of the issuing operation only chooses
+    // between them. A pick from the queue and a pick of the arriving image
+    // never come together.
+    always @(*) begin
+        first1_address_or = 10'd0;
+        first2_address_or = 10'd0;
+        second1_address_or = 10'd0;
+        second2_address_or = 10'd0;
+        for (index = 0; index < ENTRIES; index = index + 1) begin
+            first1_address_or = first1_address_or | ({10{first1[index]}} & addresses[index*11 +: 10]);
+            first2_address_or = first2_address_or | ({10{first2[index]}} & addresses[index*11 +: 10]);
+            second1_address_or = second1_address_or | ({10{second1[index]}} & addresses[index*11 +: 10]);
+            second2_address_or = second2_address_or | ({10{second2[index]}} & addresses[index*11 +: 10]);
+        end
+    end
+
+    assign pick1_address = (blocked1 ? second1_address_or : first1_address_or) | ({10{push_pick1}} & push_address[9:0]);
+    assign pick2_address = (blocked2 ? second2_address_or : first2_address_or) | ({10{push_pick2}} & push_address[9:0]);
 
     assign hit1 = hit1_q;
     assign hit2 = hit2_q;
