@@ -57,10 +57,12 @@ set_input_delay {*}$register_outside -max 4000 $register_inputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 set_output_delay {*}$register_outside -max 4000 $register_outputs
 
-# Scan pins carry nothing in this mode. Each is timed as a quiet pin on the
-# clock of its chain: bits 8P to 8P+7 are the chains of u_portP (its lanes,
-# then its core clock), bits 32 to 35 the top's core clock and bit 36 the
-# register clock.
+# Scan pins carry nothing in this mode: the tester holds them steady while
+# scan_en is low. Each is timed as a quiet pin on the clock of its chain, with
+# 100 ps for the source outside, so that every endpoint is constrained while
+# the chain inputs keep the delay cells that hold time needs in shift mode.
+# Bits 8P to 8P+7 are the chains of u_portP (its lanes, then its core clock),
+# bits 32 to 35 the top's core clock and bit 36 the register clock.
 for {set chain 0} {$chain < 37} {incr chain} {
     if {$chain < 32 && $chain % 8 < 4} {
         set clock rx_clk_[expr {$chain / 8 * 4 + $chain % 8}]
@@ -71,9 +73,9 @@ for {set chain 0} {$chain < 37} {incr chain} {
     }
     set outside [at_mean_arrival $clock]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside -max 500 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -max 100 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -max 500 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -max 100 [get_ports "scan_out\[$chain\]"]
 }
 # The tester holds the scan clock low outside shift mode. Without this the
 # unselected input of each clock mux is timed as a gating check against the

@@ -27,16 +27,17 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
-# scan pins are quiet in functional mode
+# scan pins are quiet in functional mode, held steady by the tester, and get
+# 0.1 ns for the source outside; shift mode times them on scan_clk
 [[timing.port]]
 name = ["scan_clk", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.1]
 
 # shift mode: the tester drives and strobes every pin on scan_clk
 [[timing.port]]
