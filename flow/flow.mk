@@ -25,19 +25,20 @@ PORT_SETTINGS = flow/dmt_port/config.mk flow/dmt_port/setup.tcl $(COMMON_TCL)
 TOP_SETTINGS = flow/dmt_top/config.mk flow/dmt_top/setup.tcl $(COMMON_TCL)
 
 .PHONY: floorplan-port place-port cts-port groute-port route-port final-port views-port floorplan-top place-top
-.PHONY: cts-top groute-top route-top final-top
+.PHONY: cts-top groute-top route-top eco-top final-top
 floorplan-port: $(PORT_BUILD)/floorplan.odb
 place-port: $(PORT_BUILD)/placed.def $(PORT_BUILD)/placed.png
 cts-port: $(PORT_BUILD)/clocked.odb
 groute-port: $(PORT_BUILD)/grouted.odb
 route-port: $(PORT_BUILD)/routed.odb
 final-port: $(PORT_BUILD)/final.def $(PORT_BUILD)/final.gds $(PORT_BUILD)/final.v $(PORT_BUILD)/final.png
-views-port: $(PORT_BUILD)/views/dmt_port.lef $(PORT_BUILD)/views/dmt_port_SS.lib $(PORT_BUILD)/views/dmt_port_FF.lib
+views-port: $(PORT_BUILD)/views/dmt_port.lef $(PORT_BUILD)/views/dmt_port_SS.lib $(PORT_BUILD)/views/dmt_port_TT.lib $(PORT_BUILD)/views/dmt_port_FF.lib
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
 cts-top: $(TOP_BUILD)/clocked.odb
 groute-top: $(TOP_BUILD)/grouted.odb
 route-top: $(TOP_BUILD)/routed.odb
+eco-top: $(TOP_BUILD)/eco.odb
 final-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.png
 
 # A level is rebuilt when the content of its netlist or constraints changes,
@@ -120,7 +121,12 @@ $(TOP_BUILD)/grouted.odb: $(TOP_BUILD)/clocked.odb flow/dmt_top/groute.tcl
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grouted.odb flow/dmt_top/route.tcl
 	$(TOP_ENV) CORNER="SS FF" $(call layout_step,dmt_top,flow/dmt_top/route.tcl,$(TOP_BUILD)/logs/route.log)
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/routed.odb flow/dmt_top/final.tcl
+# paths that still fail on the extracted wires are repaired on the routed
+# database, and only the nets that the repair touched are routed again
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/routed.odb flow/dmt_top/eco.tcl flow/common/eco.tcl
+	$(TOP_ENV) CORNER="SS FF" $(call layout_step,dmt_top,flow/dmt_top/eco.tcl,$(TOP_BUILD)/logs/eco.log)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/eco.odb flow/dmt_top/final.tcl
 	$(TOP_ENV) CORNER="SS FF" $(call layout_step,dmt_top,flow/dmt_top/final.tcl,$(TOP_BUILD)/logs/final.log)
 
 # The partitions' layouts are merged in. The kit has no layout for the SRAM,

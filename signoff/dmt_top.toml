@@ -1,14 +1,16 @@
 include = ["signoff/dmt_top.limits.toml", "signoff/dmt_top.$partition.toml"]
 design = "designs/dmt_top.json"
 
-# the partition by its layout's views; -D partition=box before they exist
+# the partition by its layout's views; -D partition=box before they exist;
+# another build root for a trial: -D build=build/trial
 [vars]
 partition = "views"
+build = "build"
 
 [files]
-synth = "build/synth/dmt_top/synth.v"
-def = "build/flow/dmt_top/final.def"
-gds = "build/flow/dmt_top/final.gds"
+synth = "$build/synth/dmt_top/synth.v"
+def = "$build/flow/dmt_top/final.def"
+gds = "$build/flow/dmt_top/final.gds"
 
 [[mode]]
 name = "func"

@@ -24,6 +24,19 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# number of buffers between a net and the first driver that is not a buffer
+proc buffer_level {net} {
+  set level 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $level
+    }
+    incr level
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 # the net at which a chain of buffers starts, going up from one buffer
 proc buffer_chain_root {buffer} {
   set net [[$buffer findITerm A] getNet]
@@ -42,7 +55,7 @@ proc buffer_chain_root {buffer} {
 # no long wire, and one beside the pins. The branch is fed from the tree net
 # above the nearest leaf buffer whose late arrival at the pins comes closest
 # to the target.
-proc hang_clock_pins {detached buffer_master prefix target} {
+proc hang_clock_pins {detached buffer_master prefix clock_name} {
   set block [ord::get_db_block]
   set groups {}
   foreach item $detached {
@@ -122,29 +135,34 @@ proc hang_clock_pins {detached buffer_master prefix target} {
     $low setPlacementStatus PLACED
     $high setPlacementStatus PLACED
 
-    # walk up from the leaf's input towards the root, keeping the best tap
+    # Walk up from the leaf's input towards the root, keeping the tap whose
+    # arrival at the pins comes closest to the registers' mean with the branch
+    # in place. The two top nets are left out: a long branch there slows the
+    # whole tree.
     set pins [lmap iterm $members { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     set source [[$nearest findITerm A] getNet]
     set chosen NULL
     set chosen_arrival 0
-    while {$source ne "NULL"} {
+    set chosen_target 0
+    while {[buffer_level $source] >= 2} {
       [$low findITerm A] connect $source
       estimate_parasitics -placement
       set arrival [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-      if {$chosen eq "NULL" || abs($arrival - $target) < abs($chosen_arrival - $target)} {
+      set target [register_arrival $clock_name]
+      if {$chosen eq "NULL" || abs($arrival - $target) < abs($chosen_arrival - $chosen_target)} {
         set chosen $source
         set chosen_arrival $arrival
+        set chosen_target $target
       }
       [$low findITerm A] disconnect
-      set driver [$source getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set source [[[$driver getInst] findITerm A] getNet]
+      set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
+    }
+    if {$chosen eq "NULL"} {
+      set chosen [[$nearest findITerm A] getNet]
     }
     [$low findITerm A] connect $chosen
     puts [format "clock: %d pins on %s from %s, %.1f ps against %.1f ps" [llength $members] \
-      [$net getName] [$chosen getName] $chosen_arrival $target]
+      [$net getName] [$chosen getName] $chosen_arrival $chosen_target]
     incr index
   }
   detailed_placement

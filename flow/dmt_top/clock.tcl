@@ -42,7 +42,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # SRAMs are clocked with the registers that feed them, on average
-hang_clock_pins $sram_clock_pins $::env(CTS_ROOT_BUFFER) sram_clock [register_arrival clk_core]
+hang_clock_pins $sram_clock_pins $::env(CTS_ROOT_BUFFER) sram_clock clk_core
 report_stage_timing clock_built
 report_clock_arrivals clock_built clk_core
 

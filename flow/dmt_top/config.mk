@@ -44,5 +44,13 @@ export HOLD_MARGIN = 5
 export MODE_PORTS = scan_mode scan_en scan_clk
 export MODE_SLEW_MARGIN = 20
 
+# repair on the routed database; flat timing found hold inside a partition
+# some picoseconds worse than its view gives, so hold keeps a margin
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
+
 # routing and fill
 export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# results repeat exactly only at a fixed thread count; the top's runs use eight
+PNR_THREADS = 8

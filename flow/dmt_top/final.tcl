@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/dmt_top/setup.tcl
 source $::env(FLOW_DIR)/common/timing.tcl
 source $::env(FLOW_DIR)/common/macro_clocks.tcl
 set ::clock_tree_built 1
-load_stage routed
+load_stage eco
 set_propagated_clock [all_clocks]
 
 filler_placement $::env(FILL_CELLS)
