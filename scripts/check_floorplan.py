@@ -24,6 +24,8 @@ TOP_EDGES = [
     ("scan_*", "east"),
 ]
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+# single-input cells that repair may put on a chain or port net
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 class Findings:
@@ -256,7 +258,7 @@ class Connectivity:
                 reached.append((inst, None))
             elif inst != "PIN" and depth < 64 and self.direction(inst, pin) == "INPUT":
                 master = self.master(inst)
-                if re.match(r"^(BUF|INV|HB)", master):
+                if REPEATER.match(master):
                     output = self.net_of.get((inst, "Y"))
                     if output:
                         reached += self.next_on_chain(output, scan_out, depth + 1)
@@ -268,7 +270,7 @@ class Connectivity:
             if (inst, pin) == target:
                 return True
             if inst != "PIN" and depth < 64 and self.direction(inst, pin) == "INPUT":
-                if re.match(r"^(BUF|HB)", self.master(inst)):
+                if REPEATER.match(self.master(inst)):
                     output = self.net_of.get((inst, "Y"))
                     if output and self.reaches(output, target, depth + 1):
                         return True
