@@ -13,7 +13,8 @@ from netlist import ParseError, expression_bits, read_modules
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
-FOLLOWED = re.compile(r"^(BUF|INV|HB)")
+FOLLOWED = re.compile(r"^(BUF|INV|CKINV|HB)")
+INVERTING = re.compile(r"^(INV|CKINV)")
 
 
 class TraceError(Exception):
@@ -79,7 +80,7 @@ class Connectivity:
                 elif pin == "SI" and SCAN_FLOP.match(master):
                     found.append(("flop", reference, parity))
                 elif pin == "A" and FOLLOWED.match(master) and (reference, "Y") in self.outputs:
-                    frontier.append((self.outputs[(reference, "Y")], parity ^ master.startswith("INV")))
+                    frontier.append((self.outputs[(reference, "Y")], parity ^ bool(INVERTING.match(master))))
         return found
 
 
