@@ -58,3 +58,31 @@ proc check_pins_placed {} {
     error "$missing pins have no place"
   }
 }
+
+# A buffer at the port for every port that meets the block's own logic, placed
+# at the pin. Ports that run straight into partition pins keep their plain
+# wire, and clock ports are left to the tree.
+proc buffer_logic_ports {buffer_cell skipped} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [name_matches [$bterm getName] $skipped]} {
+      continue
+    }
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength [lsearch -all -inline -not [lmap inst $cells { $inst isBlock }] 1]] == 0} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_buffer -net_name port_net
+    incr count
+  }
+  puts "ports: $count buffers at ports that meet the block's logic"
+}

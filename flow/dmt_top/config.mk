@@ -20,6 +20,8 @@ export SCAN_EXCLUDE = *reset_sync.*
 export SCAN_SYNC_FIRST = meta_q
 
 # placement
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+export PORT_BUFFER_SKIP = clk_core reg_clk scan_clk rx_clk_*
 # the band is lightly filled; a low target spreads the logic towards the
 # outer SRAMs and partitions
 export PLACE_DENSITY = 0.45

@@ -1,11 +1,15 @@
 source $::env(FLOW_DIR)/dmt_top/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/pins.tcl
 load_stage stitched
 check_constraints
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# repair; no port buffers, since the lane ports run straight into the partitions
+# Ports that meet the top's own logic get a buffer at the pin. The lane and
+# partition scan ports run straight into the partitions, which buffer them.
+buffer_logic_ports $::env(PORT_BUFFER) $::env(PORT_BUFFER_SKIP)
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
