@@ -47,6 +47,11 @@ set_output_delay {*}$scan_outside -max 2000 [all_outputs]
 set handshake_syncs [get_pins {*u_request_sync.meta_q*/D *u_done_sync.meta_q*/D}]
 set_max_delay 1000 -ignore_clock_latency -to $handshake_syncs
 set_false_path -hold -to $handshake_syncs
+# The held request fields are loaded on the register side and read into the
+# core side's access registers. Both sides run on scan_clk here, through
+# trees of different depth, and the access registers load their scan inputs,
+# never D, so these paths keep no hold check in this mode.
+set_false_path -hold -from [get_cells *u_reg_port.hold_*_q*] -to [get_pins *u_reg_port.access_*_q*/D]
 # reset synchronizer clears
 set reset_clears [get_pins {*reset_sync.meta_q*/RESET* *reset_sync.sync_q*/RESET*}]
 set_max_delay 1000 -ignore_clock_latency -to $reset_clears

@@ -469,9 +469,22 @@ chains in bits 8P to 8P+7 for ``u_portP``, the top's ``clk_core`` chains in
 bits 32 to 35 and the ``reg_clk`` chain in bit 36. Reset synchronizer flops are
 not scanned, and no chain ends on a synchronizer's first stage. Each chain
 starts behind three hold delay cells. In the layout of the buffer depth 12 a
-partition's lane chains hold 1,038 flops each and its core chains 1,283 to
-1,298, and the top's core chains 1,601 or 1,602 and its register chain 85 (the
-scan shift check on the routed partition and the placed top).
+partition's lane chains hold 1,038 flops each and its core chains 1,285 to
+1,300, and the top's core chains 2,299 or 2,300 and its register chain 85 (the
+scan shift check on the final netlists of the build ``top4``).
+
+In shift mode every register is clocked by ``scan_clk``, so the crossings of
+the functional mode become paths inside one clock. The shift constraints keep
+their delay bounds but drop their hold checks: into the first stages of the
+pointer, lane status and handshake synchronizers, from the register port's
+held request fields into its access registers, and into the clears of the
+reset synchronizers. No such path is ever captured in that mode. ``scan_en``
+is held high on every edge, so each scan flop, synchronizer stages included,
+loads its scan input and never its D input. The reset synchronizers are not
+scanned, and ``scan_mode`` holds their outputs released, so their state is
+never read. The scan shift check shifts a pattern through every
+chain of both final netlists with ``scan_en`` high and compares every bit,
+which shows the first part on the layout.
 
 Floorplan
 ---------

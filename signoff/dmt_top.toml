@@ -2,10 +2,12 @@ include = ["signoff/dmt_top.limits.toml", "signoff/dmt_top.$partition.toml"]
 design = "designs/dmt_top.json"
 
 # the partition by its layout's views; -D partition=box before they exist;
-# another build root for a trial: -D build=build/trial
+# another build root for a trial: -D build=build/trial, with the partition's
+# whole run named by -D port_report=DIR/report.json
 [vars]
 partition = "views"
 build = "build"
+port_report = "build/signoff/dmt_port/report.json"
 
 [files]
 synth = "$build/synth/dmt_top/synth.v"

@@ -3,3 +3,4 @@ name = "dmt_port"
 lef = "$build/flow/dmt_port/views/dmt_port.lef"
 gds = "$build/flow/dmt_port/final.gds"
 lib = { slow = "$build/flow/dmt_port/views/dmt_port_SS.lib", typical = "$build/flow/dmt_port/views/dmt_port_TT.lib", fast = "$build/flow/dmt_port/views/dmt_port_FF.lib" }
+report = "$port_report"
