@@ -223,12 +223,17 @@
     real from_lane;
     watchdog_ns = 20000.0;
     power_up(40.0, 40.0, 60.0);
+    reg_write_to(top_addr(R_EPOCH_CYCLES), 32'd4096);
     bring_up(4'hF, 16, 1'b0);
     zero_baseline(0.0);
-    for (int k = 0; k < 2; k++) begin
+
+    // the third lookup meets the start of a sweep, which is not late and so gives way to it
+    for (int k = 0; k < 3; k++) begin
       first = send_first(k, 0);
       quiesce(300.0);
-      second = send_again(k + 2, first, other_tap(sights[first].tap), F_TRACE);
+      if (k == 2)
+        wait_epoch_tick();
+      second = send_again((k + 2) % 4, first, other_tap(sights[first].tap), F_TRACE);
       quiesce(300.0);
       if (!res_head.exists(sights[second].digest)) begin
         fail("the matching record gave no delay record");
@@ -246,6 +251,8 @@
         fail("LATENCY_MAX is below LATENCY_LAST");
       if (sights[second].wire_time < 0.0 || from_lane <= real'(latency[7:0]))
         fail("res_valid came no later after the lanes than the table's own latency");
+      if (from_lane > 100.0)
+        fail($sformatf("a lookup without contention took %0.1f cycles from the lanes to res_valid", from_lane));
       if (k == 1)
         $display("FIGURE lookup_latency_cycles %0d", latency[7:0]);
     end
@@ -464,6 +471,7 @@
     logic [31:0] overflows1;
     int x;
     int y;
+    int bank;
     int tap_set [4];
     watchdog_ns = 40000.0;
     allow_chain_loss = 1'b1;
@@ -471,6 +479,21 @@
     power_up(40.0, 40.0, 60.0);
     bring_up(4'hF, 16, 1'b0);
     zero_baseline(0.0);
+
+    // inserts into distinct rows of one bank at one per cycle; every lookup reads that bank, so the images wait
+    // and fill the write queue to its twelve places
+    bank = rand_below(4);
+    blockers_then(8);
+    for (int k = 0; k < 48; k++) begin
+      do
+        x = 256 * bank + rand_below(256);
+      while (!free_row(x));
+      d = digest_in(x, -1, -1, -1);
+      cluster.push_back(d);
+      void'(send_record(k % 4, d, rand_below(60), rand_below(64), 100, tap_time(0), 0));
+    end
+    stall_and_release(200.0);
+    quiesce(300.0);
 
     // inserts and lookups of one row at distances of one to four slots
     for (int batch = 0; batch < 2; batch++) begin
@@ -633,6 +656,7 @@
     for (int l = 0; l < 16; l++)
       lane_run[l] = 1'b0;
     #(sights[quiet[0]].dealt + 3.0 * aging_epoch_ns + 600.0 - $realtime);
+    expect_lanes_stopped(1'b0, "with every lane clock stopped");
     after_stop = 0;
     foreach (quiet[k])
       if (res_head.exists(sights[quiet[k]].digest) && res_time[res_head[sights[quiet[k]].digest]] > t_stop)
@@ -928,14 +952,29 @@
         end
       join
 
-    // a stopped lane clock, then a core reset; the port realigns when the clock returns
-    lane_run[0] = 1'b0;
-    #(200.0);
-    pulse_core_reset(20.0);
+    // stopped lane clocks, then a core reset, and later lane resets; a lane whose write side cannot leave reset
+    // shows no block lock, and the ports realign when the clocks return
     program_ports(4'hF, 16);
-    #(300.0);
-    lane_run[0] = 1'b1;
     wait_aligned(4'hF, 8000.0);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int l = 0; l < 16; l++)
+        lane_run[l] = 1'b0;
+      #(200.0);
+      expect_lanes_stopped(1'b0, "with every lane clock stopped");
+      if (pass == 0) begin
+        pulse_core_reset(20.0);
+        program_ports(4'hF, 16);
+        expect_lanes_stopped(1'b1, "after a core reset with the lane clocks stopped");
+      end else begin
+        pulse_rx_reset(16'hFFFF, 20.0);
+        #(100.0);
+        expect_lanes_stopped(1'b1, "after lane resets with the lane clocks stopped");
+      end
+      #(300.0);
+      for (int l = 0; l < 16; l++)
+        lane_run[l] = 1'b1;
+      wait_aligned(4'hF, 8000.0);
+    end
     prime_ports(4'hF);
     note("core reset sweep and stopped clock done");
 
@@ -988,6 +1027,12 @@
 
   task automatic expect_port_status(input int p, input logic [31:0] mask, input logic [31:0] value, input string what);
     expect_reg(port_addr(p, R_PORT_STATUS), mask, value, $sformatf("PORT_STATUS of port %0d %s", p, what));
+  endtask
+
+  // a stopped lane is down and out of marker lock, and after a reset it shows no block lock either
+  task automatic expect_lanes_stopped(input bit after_reset, input string what);
+    for (int p = 0; p < 4; p++)
+      expect_port_status(p, after_reset ? 32'h00001FFF : 32'h00001FF0, 32'd0, what);
   endtask
 
   task automatic port_counter(input int p, input logic [11:0] offset, output logic [31:0] value);
