@@ -31,7 +31,7 @@ signoff: final-port views-port final-top
 # hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: final-port views-port final-top
+handoff: final-port views-port final-top views-top
 	mkdir -p $(HANDOFF)
 	for level in dmt_port dmt_top; do \
 		cp $(BUILD)/flow/$$level/final.gds $(HANDOFF)/$$level.gds; \
@@ -40,3 +40,4 @@ handoff: final-port views-port final-top
 		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
 	done
 	cp $(BUILD)/flow/dmt_port/views/dmt_port.lef $(BUILD)/flow/dmt_port/views/dmt_port_*.lib $(HANDOFF)/
+	cp $(BUILD)/flow/dmt_top/views/dmt_top.lef $(BUILD)/flow/dmt_top/views/dmt_top_*.lib $(HANDOFF)/

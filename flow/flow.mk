@@ -25,7 +25,7 @@ PORT_SETTINGS = flow/dmt_port/config.mk flow/dmt_port/setup.tcl $(COMMON_TCL)
 TOP_SETTINGS = flow/dmt_top/config.mk flow/dmt_top/setup.tcl $(COMMON_TCL)
 
 .PHONY: floorplan-port place-port cts-port groute-port route-port final-port views-port floorplan-top place-top
-.PHONY: cts-top groute-top route-top eco-top final-top
+.PHONY: cts-top groute-top route-top eco-top final-top views-top
 floorplan-port: $(PORT_BUILD)/floorplan.odb
 place-port: $(PORT_BUILD)/placed.def $(PORT_BUILD)/placed.png
 cts-port: $(PORT_BUILD)/clocked.odb
@@ -40,6 +40,7 @@ groute-top: $(TOP_BUILD)/grouted.odb
 route-top: $(TOP_BUILD)/routed.odb
 eco-top: $(TOP_BUILD)/eco.odb
 final-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.png
+views-top: $(TOP_BUILD)/views/dmt_top.lef $(TOP_BUILD)/views/dmt_top_SS.lib $(TOP_BUILD)/views/dmt_top_TT.lib $(TOP_BUILD)/views/dmt_top_FF.lib
 
 # A level is rebuilt when the content of its netlist or constraints changes,
 # or when another netlist or constraints file is named.
@@ -136,6 +137,18 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PORT_BUILD)/final.gds flow/comm
 		-rd block_lefs="$(abspath $(PORT_BUILD)/views/dmt_port.lef) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
 		-rd block_gds=$(abspath $(PORT_BUILD)/final.gds) -rd allow_empty=fakeram7_256x256 \
 		> $(TOP_BUILD)/logs/stream.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/stream.log; exit 1; }
+
+# the top's views for chip integration, written as the partition's are
+$(TOP_BUILD)/views/dmt_top.sdc: $(TOP_BUILD)/inputs.sha
+	@mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $(TOP_SDC) > $@
+
+$(TOP_BUILD)/views/dmt_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/views/dmt_top.sdc flow/dmt_top/views.tcl \
+		$(PORT_BUILD)/views/dmt_port_%.lib
+	$(TOP_ENV) CORNER=$* VIEW_SDC=$(abspath $(TOP_BUILD)/views/dmt_top.sdc) \
+	$(call layout_step,dmt_top,flow/dmt_top/views.tcl,$(TOP_BUILD)/logs/views_$*.log)
+
+$(TOP_BUILD)/views/dmt_top.lef: $(TOP_BUILD)/views/dmt_top_SS.lib
 
 # pictures are drawn by OpenROAD from the DEF
 PICTURE = QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -no_init -no_splash -exit flow/common/picture.tcl
