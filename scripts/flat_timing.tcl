@@ -46,7 +46,15 @@ proc flat_exception {command arguments} {
 
 set exception_commands {set_false_path set_max_delay set_min_delay set_multicycle_path}
 
-# the top's own constraints
+# parasitics of both levels, the partition's once for each copy
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $::env(FLAT_INSTANCES) {
+  read_spef -path $instance $::env(FLAT_PORT_SPEF)
+}
+
+# The top's constraints are read on the built trees with their parasitics, so
+# that its port budgets count from the registers' mean arrival, as in sign-off.
+set ::clock_tree_built 1
 namespace eval ::top {
   foreach command $::exception_commands {
     proc $command {args} "::flat_exception $command \$args"
@@ -123,7 +131,7 @@ namespace eval ::partition {
   }
 }
 
-# parasitics of both levels, the partition's once for each copy
+# read again, since port loads set after parasitics are timed wrongly until then
 read_spef $::env(FLAT_TOP_SPEF)
 foreach instance $::env(FLAT_INSTANCES) {
   read_spef -path $instance $::env(FLAT_PORT_SPEF)
