@@ -61,9 +61,19 @@ scheme = "qualified"
 from = ["u_reg_port.hold_*", "u_reg_port.rdata_q*"]
 reason = "held request fields and read data, stable while the synchronized request or done is high"
 
+# The resets pass on into the partitions, whose own reset synchronizers the
+# partition's sign-off run checks; the top's flops see the core and register
+# resets only through its own synchronizers, and the lane resets not at all.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n_*"]
+to = ["u_port*"]
+modes = ["func"]
+reason = "resets enter the partitions at their reset pins and are synchronized inside, in each clock domain of the partition"
+
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "reg_rst_n", "rx_rst_n_*"]
+from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "resets are asserted without a clock and released through a reset synchronizer in each domain"
 
