@@ -52,6 +52,14 @@ set_false_path -hold -to $handshake_syncs
 # trees of different depth, and the access registers load their scan inputs,
 # never D, so these paths keep no hold check in this mode.
 set_false_path -hold -from [get_cells *u_reg_port.hold_*_q*] -to [get_pins *u_reg_port.access_*_q*/D]
+# Read data goes back the same way, from the core side's read data into the
+# register side's output registers.
+set_false_path -hold -from [get_cells *u_reg_port.rdata_q*] -to [get_pins *u_reg_port.reg_rdata_q*/D]
+# Each partition clocks its flops in this mode from its own scan_clk pin,
+# ahead of the top's tree, and its record and register read outputs end at D
+# inputs of the top's flops, which load their scan inputs, so these paths keep
+# no hold check either.
+set_false_path -hold -through [get_pins {u_port*/rec_valid u_port*/rec_data* u_port*/cfg_ack u_port*/cfg_rdata*}]
 # reset synchronizer clears
 set reset_clears [get_pins {*reset_sync.meta_q*/RESET* *reset_sync.sync_q*/RESET*}]
 set_max_delay 1000 -ignore_clock_latency -to $reset_clears

@@ -355,7 +355,10 @@ Edge    Stage    Work
 ======  =======  ===================================================================
 
 Lookup latency is six cycles from the record place to the output register,
-within the limit of seven.
+within the limit of seven. Without contention, a delay record leaves on
+``res_valid`` at most 100 core cycles after the last block of its record
+reaches the lanes, the partition's receive, buffer, alignment and framing
+included.
 
 Write queue and forwarding
   The write queue holds twelve row images, enough for the five
@@ -476,9 +479,13 @@ scan shift check on the final netlists of the build ``top4``).
 In shift mode every register is clocked by ``scan_clk``, so the crossings of
 the functional mode become paths inside one clock. The shift constraints keep
 their delay bounds but drop their hold checks: into the first stages of the
-pointer, lane status and handshake synchronizers, from the register port's
-held request fields into its access registers, and into the clears of the
-reset synchronizers. No such path is ever captured in that mode. ``scan_en``
+pointer, lane status and handshake synchronizers, between the register
+port's held request fields and its access registers and between its read
+data registers, from the partitions' record and register read outputs into
+the top, and into the clears of the reset synchronizers. Each partition
+clocks its flops in shift mode from its own ``scan_clk`` pin, ahead of the
+top's tree, so the last of these paths would otherwise miss hold by up to
+312 ps (flat timing of build ``top4``). No such path is ever captured in that mode. ``scan_en``
 is held high on every edge, so each scan flop, synchronizer stages included,
 loads its scan input and never its D input. The reset synchronizers are not
 scanned, and ``scan_mode`` holds their outputs released, so their state is
@@ -528,9 +535,27 @@ core takes the width of the partition row instead: four partitions of
 86.4 um and three channels of 4.32 um give 358.56 um. The SRAM row keeps its
 facing pairs and 14 um channels, T1 from the west edge and T2 from the east
 edge, and the remaining 36.56 um form a centre gap through which the result
-pins come down to the band. With the buffer depth of 12 the flow derives a
-partition of 86.4 x 89.64 um and a top die of 362.88 x 239.76 um (aspect
-1.51). The outline is fixed at RTL freeze.
+pins come down to the band.
+
+The RTL is frozen at commit ``5e5a83d``, and the outline with it:
+
+==================  ======================  ===========  ===============
+Level               Die (um)                Die (um2)    Core (um)
+==================  ======================  ===========  ===============
+``dmt_port``        86.4 x 89.64            7,744.9      84.24 x 87.48
+``dmt_top``         362.88 x 239.76         87,004.1     358.56 x 235.44
+==================  ======================  ===========  ===============
+
+The partition's synthesized cells take 4,253.9 um2, which at 58% needs a core
+of 7,334 um2. Over the core width of 84.24 um that is 87.06 um, rounded up to
+324 rows of 0.27 um (87.48 um), which gives 57.7%. The top's synthesized
+cells (5,174.3 um2) and eight SRAMs (22,344.0 um2) at 52% need 52,920 um2
+outside the four partition outlines (30,979.6 um2). Over the core width of
+358.56 um that is a core height of 233.99 um, rounded up to 872 rows
+(235.44 um), which gives 51.5%. Each die adds its core margin on every side
+(1.08 um in the partition, 2.16 um at the top), and the top's aspect is 1.51.
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
 
 Power
 -----

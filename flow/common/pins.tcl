@@ -59,10 +59,10 @@ proc check_pins_placed {} {
   }
 }
 
-# A buffer at the port for every port that meets the block's own logic, placed
-# at the pin. Ports that run straight into partition pins keep their plain
-# wire, and clock ports are left to the tree.
-proc buffer_logic_ports {buffer_cell skipped} {
+# A buffer at every port, placed at the pin and kept from later repair, so that
+# no port meets logic or a partition pin directly. Clock ports are left to the
+# tree.
+proc buffer_ports_at_pins {buffer_cell skipped} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -72,8 +72,7 @@ proc buffer_logic_ports {buffer_cell skipped} {
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [name_matches [$bterm getName] $skipped]} {
       continue
     }
-    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
-    if {[llength [lsearch -all -inline -not [lmap inst $cells { $inst isBlock }] 1]] == 0} {
+    if {[llength [$net getITerms]] == 0} {
       continue
     }
     set box [$bterm getBBox]
@@ -84,5 +83,10 @@ proc buffer_logic_ports {buffer_cell skipped} {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_buffer -net_name port_net
     incr count
   }
-  puts "ports: $count buffers at ports that meet the block's logic"
+  foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts "ports: $count buffers at the ports"
 }

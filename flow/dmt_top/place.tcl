@@ -6,9 +6,8 @@ check_constraints
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# Ports that meet the top's own logic get a buffer at the pin. The lane and
-# partition scan ports run straight into the partitions, which buffer them.
-buffer_logic_ports $::env(PORT_BUFFER) $::env(PORT_BUFFER_SKIP)
+# every port but the clocks gets a buffer at its pin
+buffer_ports_at_pins $::env(PORT_BUFFER) $::env(PORT_BUFFER_SKIP)
 
 estimate_parasitics -placement
 repair_design
