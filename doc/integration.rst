@@ -3,7 +3,10 @@ Integration notes
 
 The block is delivered as the top ``dmt_top`` with its four partition
 instances already placed inside it. Chip integration places the top as one
-hard macro beside the PHY strip and the export block.
+hard macro beside the PHY strip and the export block. ``make handoff`` gives
+its GDS (with the partitions' layouts merged in and the SRAMs as empty
+cells), LEF abstract, Liberty views at SS, TT and FF, final netlist, SPEF
+and the constraints of both modes, and the same for the partition.
 
 Placement
   The lane pins lie on the south edge in lane order, each directly below the
@@ -14,7 +17,8 @@ Placement
   edge.
 
 Clocks
-  ``clk_core`` is taken from the chip's core tree at the north pin. The
+  ``clk_core`` is taken from the chip's core tree at the north pin. Every port
+  but the clocks has a buffer at its pin. The
   export block is built to the same insertion delay (at most 595 ps to any
   flop or SRAM pin), so the result stream and ``res_ready`` are timed as a
   registered interface with 450 ps and 400 ps of external delay. Each

@@ -17,6 +17,9 @@ port2                         a9c5b12   port, routed     +42.7 ps     0         
 port3                         ed29d4d   port, routed     +59.8 ps     0          +5.2 ps    0         0    -
 top run 1                     9a170aa   top, routed      -114.5 ps    -0.90 ns   +6.3 ps    0         0    65,026 cells
 top run 2                     9a170aa   top, routed      -137.7 ps    -3.23 ns   -0.6 ps    0         0    48,388 cells
+top4, first pass              33a5508   top, repaired    +57.7 ps     0          +11.3 ps   0         0    42,615 cells
+top4                          5b3a15f   top, repaired    +36.8 ps     0          +12.2 ps   0         0    44,037 cells
+port_whole1 (sign-off)        a1ded56   port, final      +66.7 ps     0          +4.4 ps    -         -    SIGNOFF PASS
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -25,3 +28,5 @@ Records:
 * *First placement of both levels*
 * *Partition to GDS and its first sign-off runs*
 * *Top to GDS*
+* *Partition sign-off*
+* *Top timing closure*
