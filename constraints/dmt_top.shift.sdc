@@ -42,8 +42,8 @@ set_output_delay {*}$scan_outside -max 2000 [all_outputs]
 
 # Crossings of the functional domains are bounded as in the functional mode
 # and carry no hold check. In shift mode the synchronizers' D inputs are
-# deselected by scan_en, and the reset synchronizers' outputs are overridden
-# by scan_mode, so neither path is ever captured.
+# deselected by scan_en, so the path is never captured. The resets are held
+# released here, so their clears carry no path at this level.
 set handshake_syncs [get_pins {*u_request_sync.meta_q*/D *u_done_sync.meta_q*/D}]
 set_max_delay 1000 -ignore_clock_latency -to $handshake_syncs
 set_false_path -hold -to $handshake_syncs
@@ -55,12 +55,3 @@ set_false_path -hold -from [get_cells *u_reg_port.hold_*_q*] -to [get_pins *u_re
 # Read data goes back the same way, from the core side's read data into the
 # register side's output registers.
 set_false_path -hold -from [get_cells *u_reg_port.rdata_q*] -to [get_pins *u_reg_port.reg_rdata_q*/D]
-# Each partition clocks its flops in this mode from its own scan_clk pin,
-# ahead of the top's tree, and its record and register read outputs end at D
-# inputs of the top's flops, which load their scan inputs, so these paths keep
-# no hold check either.
-set_false_path -hold -through [get_pins {u_port*/rec_valid u_port*/rec_data* u_port*/cfg_ack u_port*/cfg_rdata*}]
-# reset synchronizer clears
-set reset_clears [get_pins {*reset_sync.meta_q*/RESET* *reset_sync.sync_q*/RESET*}]
-set_max_delay 1000 -ignore_clock_latency -to $reset_clears
-set_false_path -hold -to $reset_clears

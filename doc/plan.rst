@@ -481,11 +481,12 @@ the functional mode become paths inside one clock. The shift constraints keep
 their delay bounds but drop their hold checks: into the first stages of the
 pointer, lane status and handshake synchronizers, between the register
 port's held request fields and its access registers and between its read
-data registers, from the partitions' record and register read outputs into
-the top, and into the clears of the reset synchronizers. Each partition
-clocks its flops in shift mode from its own ``scan_clk`` pin, ahead of the
-top's tree, so the last of these paths would otherwise miss hold by up to
-312 ps (flat timing of build ``top4``). No such path is ever captured in that mode. ``scan_en``
+data registers, into the clears of the reset synchronizers, and, in flat
+timing alone, from the partitions' record and register read outputs into the
+top. Each partition clocks its flops in shift mode from its own ``scan_clk``
+pin, ahead of the top's tree, so those last paths would otherwise miss hold
+by up to 312 ps (flat timing of build ``top4``); with the partitions as
+timing views the top has no such path. No such path is ever captured in that mode. ``scan_en``
 is held high on every edge, so each scan flop, synchronizer stages included,
 loads its scan input and never its D input. The reset synchronizers are not
 scanned, and ``scan_mode`` holds their outputs released, so their state is

@@ -85,12 +85,14 @@ FLAT_TOP_NETLIST ?= $(BUILD)/flow/dmt_top/final.v
 FLAT_PORT_SPEF ?= $(BUILD)/flow/dmt_port/final.spef
 FLAT_TOP_SPEF ?= $(BUILD)/flow/dmt_top/final.spef
 FLAT_MODES ?= func shift
+FLAT_TOP_SDC_func = constraints/dmt_top.func.sdc
+FLAT_TOP_SDC_shift = constraints/dmt_top.shift.sdc constraints/dmt_top.shift_flat.sdc
 
 check-flat:
 	@$(CHECK_PYTHON) scripts/flat_timing.py --sta "$(STA)" --work $(CHECKS_BUILD)/flat --corners $(CHECK_CORNERS) \
 		--top-netlist $(FLAT_TOP_NETLIST) --port-netlist $(FLAT_PORT_NETLIST) \
 		--top-spef $(FLAT_TOP_SPEF) --port-spef $(FLAT_PORT_SPEF) --instances $(PARTITION_COPIES) \
-		$(foreach mode,$(FLAT_MODES),--mode $(mode) constraints/dmt_top.$(mode).sdc constraints/dmt_port.$(mode).sdc) \
+		$(foreach mode,$(FLAT_MODES),--mode $(mode) "$(FLAT_TOP_SDC_$(mode))" constraints/dmt_port.$(mode).sdc) \
 		$(foreach corner,$(CHECK_CORNERS),--lib $(corner) $(SRAM_LIB))
 
 # a shift through every chain of the stitched levels
