@@ -20,6 +20,8 @@ top run 2                     9a170aa   top, routed      -137.7 ps    -3.23 ns  
 top4, first pass              33a5508   top, repaired    +57.7 ps     0          +11.3 ps   0         0    42,615 cells
 top4                          5b3a15f   top, repaired    +36.8 ps     0          +12.2 ps   0         0    44,037 cells
 port_whole1 (sign-off)        a1ded56   port, final      +66.7 ps     0          +4.4 ps    -         -    SIGNOFF PASS
+top5                          2f67868   top, repaired    +55.3 ps     0          +13.1 ps   0         0    42,831 cells
+top_whole2 (sign-off)         2f67868   top, final       +61.2 ps     0          +12.7 ps   -         -    SIGNOFF FAIL
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -30,3 +32,4 @@ Records:
 * *Top to GDS*
 * *Partition sign-off*
 * *Top timing closure*
+* *Top sign-off*

@@ -18,10 +18,13 @@ The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is in `doc/design_review.rst`.
 
 **The design is not signed off.** The partition is: its whole sign-off run
-(`port_whole1`) gives SIGNOFF PASS. The top reaches GDS with every functional and
-shift-mode path met in the flow, and its whole sign-off run (`top_whole1`) is
-summarized under Status with what it failed. The RTL is frozen at commit `5e5a83d`.
-Figures come from the runs and commits named in the table; the records are in `runs/`.
+(`port_whole1`) gives SIGNOFF PASS. The top's whole run (`top_whole2`, build `top5`)
+gives SIGNOFF FAIL with 27 checks passed, timing in both modes at SS, TT and FF
+among them: the exceptions check failed on three shift-mode exceptions that match no
+path (fixed in the constraints since, not yet rerun), and the mutants check is open
+(25 of 30 caught, bar 26). Flat timing across the hierarchy misses shift-mode hold at
+the partitions' chain outputs. The RTL is frozen at commit `5e5a83d`. Figures come from the runs and commits named in the
+table; the records are in `runs/`.
 
 ## Targets and results
 
@@ -31,7 +34,7 @@ Figures come from the runs and commits named in the table; the records are in `r
 | Burst records per core cycle, 64 or more back to back | at least 1.0 | 1.0000 (72 in 72 cycles) | bench `burst`, `port_whole1` |
 | Lookup latency, input register to output register | at most 7 cycles | 6 | bench `latency` (`LATENCY_LAST`), `port_whole1` |
 | Partition timing, both modes, SS, TT and FF, extracted | no negative slack | +66.7 ps setup, +4.4 ps hold | `port_whole1` (SIGNOFF PASS) |
-| Top timing, both modes, SS, TT and FF, extracted | no negative slack | see Status | `top_whole1` |
+| Top timing, both modes, SS, TT and FF, extracted | no negative slack | +61.2 ps setup, +12.7 ps hold (all 39 slack items pass) | `top_whole2` |
 | Top clk_core timing in the flow (routed, repaired) | no negative slack | +55.3 ps setup SS, +13.1 ps hold FF | build `top5`, `2f67868` |
 | Flat timing across the hierarchy, func, SS and FF | no negative slack | +55.7 ps setup SS, +5.2 ps hold FF | `make check-flat`, build `top5` |
 | Flat timing across the hierarchy, shift, SS and FF | no negative slack | +608.5 ps setup; hold -91.6 ps SS, -65.3 ps FF at partition chain outputs | `make check-flat`, build `top5` |
@@ -41,7 +44,7 @@ Figures come from the runs and commits named in the table; the records are in `r
 | Gray pointer buses (32): source to synchronizer, bit skew | at most 800 ps and 300 ps | worst 157.9 ps and 86.5 ps (SS), 74.0 ps and 44.7 ps (FF) | `make check-gray`, build `top5` (partition of `port3`) |
 | Buffer storage into the core side | at most 1.0 ns | worst 580.3 ps (SS) | `make check-gray`, build `top5` |
 | SLVT share of cells | at most 25% | 2.4% partition, 1.7% top (final netlists) | `make check-slvt`, build `top5` |
-| Static IR drop | 1% partition, 2% top | partition 0.199% (1.39 mV); top see Status | `port_whole1`, `top_whole1` |
+| Static IR drop | 1% partition, 2% top | partition 0.199% (1.39 mV); top 0.70% on VDD (4.92 mV), 0.94% on VSS (6.60 mV), supplies at the M9 pins | `port_whole1`, `top_whole2` |
 | Partition utilization | 58% at the start | 57.7% of its core (synthesized cells) | floorplan check, build `top5` |
 | Top utilization and aspect | 52%, 1.5 to 1.7 | 51.5%, 1.514 | floorplan check, build `top5` |
 | Channels between partitions | at most 12 um | 4.32 um | floorplan check |
@@ -58,27 +61,44 @@ specification.
 Closed:
 - Specification, interface, review table (R1 to R15), Murphi models of the table's
   operations and pipeline, and a reference model.
-- Full RTL of both levels, frozen at commit `5e5a83d`.
+- Full RTL of both levels, frozen at commit `5e5a83d` with the outline.
 - The partition is signed off: the whole sign-off run `port_whole1` on build `port3`
   gives SIGNOFF PASS (26 checks passed; record in *Partition sign-off*).
-- The top from netlist to GDS (build `top4`): no overflow, no routing marker,
-  functional timing met at SS and FF in the flow, and a scripted repair stage on the
-  routed database.
-- The project's own checks on the final netlists and layouts of build `top4`: clock
+- The top from netlist to GDS (build `top5`): no overflow, no routing marker, a
+  scripted repair stage on the routed database, a buffer at every port but the
+  clocks, and LEF and Liberty views for integration.
+- The top's whole sign-off run `top_whole2` passes 27 checks: slack, clocks,
+  electrical, sdc, constrained, crossings, equivalence, rtl, structure, placement,
+  routing, grid, DRC, LVS, power (102.2 mW), IR, gate-level simulation, bench,
+  coverage, levels and goals among them (record in *Top sign-off*).
+- The project's own checks on the final netlists and layouts of build `top5`: clock
   insertion and skew, Gray buses, SLVT share, scan shift through every chain,
-  unknown outputs after reset, floorplan; each passes and each was seen to fail on a
-  bad input (`make check-scripts-fails`).
-- CI (`make ci`) passed in a fresh clone of commit `5b3a15f` (11 passed, 0 failed).
+  floorplan, and unknown outputs after reset on the synthesized netlists; each passes
+  and each was seen to fail on a bad input (`make check-scripts-fails`). Flat timing
+  passes in functional mode.
+- CI (`make ci`) passed in a fresh clone of commit `8c34683` (11 passed, 0 failed,
+  about 42 minutes on the loaded machine). Commit `99ed010` changed the top's shift
+  constraints after that; see *Top sign-off* for the CI run on the landed commit.
 
-Open (each is listed in `signoff/pending` where the sign-off command judges it):
-- The top's whole sign-off run; see below.
+Open (each is listed in `signoff/pending`):
+- The top's exceptions check: three shift-mode exceptions matched no path in
+  `top_whole2`. Commit `99ed010` moves the one that only flat timing needs into a
+  file of its own and drops the reset clears, which the held resets leave constant;
+  the check has not been rerun to its end.
 - Mutants at the top: 25 of 30 drawn mutants are caught (bar 26) and 20 of 20 in
-  control logic (sign-off mutants run `run_2` on the bench of commit `4e95262`); the survivors and the
-  reasons they are not caught are in `signoff/pending`.
-- Flat timing across the hierarchy (`make check-flat`) fails; see below.
-- Placed cells are 149,721 against about 113,000: repair buffers at the top (12,163
-  buffers and 5,651 inverters, 7,344 of them for hold) and the partitions' scan and
+  control logic (run `top_mut1` on the bench of commit `4e95262`). The five survivors
+  and why the bench does not catch them are in `signoff/pending`.
+- Flat timing in shift mode misses hold by 91.6 ps (SS) and 65.3 ps (FF) at the
+  partitions' chain outputs, which each partition clocks straight from its scan_clk
+  pin, ahead of the top's tree. Delay cells on those outputs at the top are the
+  planned fix; the sign-off command times the top with the partitions' views and does
+  not see these paths.
+- Placed cells are 148,515 against about 113,000: repair buffers at the top (11,218
+  buffers, 6,007 of them for hold, and 5,396 inverters) and the partitions' scan and
   repair.
+- `make signoff` has not been run end to end from a clean checkout. The partition's
+  layout rebuilt byte for byte from commit `33a5508`, and build `top5` was made by the
+  committed scripts of commit `2f67868`.
 
 ## Building and testing
 
