@@ -76,9 +76,8 @@ Closed:
   floorplan, and unknown outputs after reset on the synthesized netlists; each passes
   and each was seen to fail on a bad input (`make check-scripts-fails`). Flat timing
   passes in functional mode.
-- CI (`make ci`) passed in a fresh clone of commit `8c34683` (11 passed, 0 failed,
-  about 42 minutes on the loaded machine). Commit `99ed010` changed the top's shift
-  constraints after that; see *Top sign-off* for the CI run on the landed commit.
+- CI (`make ci`) passed in a fresh clone of commit `38cdea2` (11 passed, 0 failed,
+  about 17 minutes); later commits change only documents.
 
 Open (each is listed in `signoff/pending`):
 - The top's exceptions check: three shift-mode exceptions matched no path in
