@@ -20,6 +20,13 @@ PNR_ALLOW := $(PNR_ALLOW),STA-1122
 # The SRAM has a typical view only, which the top reads once for each corner.
 PNR_ALLOW := $(PNR_ALLOW),STA-1140:fakeram7_256x256
 
+# Shift mode holds the partitions' functional pins by case analysis, which
+# their timing views cannot carry inside. The balance step reads only the
+# scan_clk arrivals at the top in that mode.
+ifeq ($(notdir $(SCRIPT)),balance.tcl)
+PNR_ALLOW := $(PNR_ALLOW),STA-3793
+endif
+
 ifdef BLOCK
 include flow/$(BLOCK)/config.mk
 export THREADS = $(PNR_THREADS)

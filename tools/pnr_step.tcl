@@ -5,7 +5,7 @@ switch [file rootname [file tail $::env(STEP_SCRIPT)]] {
   floorplan { check_run power_grid }
   scan { check_run {} }
   clock - groute { check_run -allow STA-1556 {placement power_grid clocked} }
-  route - eco - final { check_run -allow {STA-1556 DRT-9890 ANT-9700} {placement power_grid clocked routed antennas} }
+  route - balance - eco - final { check_run -allow {STA-1556 DRT-9890 ANT-9700} {placement power_grid clocked routed antennas} }
   default { check_run {placement power_grid} }
 }
 
