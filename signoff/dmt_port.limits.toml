@@ -28,3 +28,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.0]       # the specification gives hold uncertainty only
+
+# outline fixed at RTL freeze: die 86.4 x 89.64 um from 58% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 7745.0

@@ -77,3 +77,8 @@ min = 1.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: die 362.88 x 239.76 um from 52% outside the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 87004.2
