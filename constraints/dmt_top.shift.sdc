@@ -55,3 +55,10 @@ set_false_path -hold -from [get_cells *u_reg_port.hold_*_q*] -to [get_pins *u_re
 # Read data goes back the same way, from the core side's read data into the
 # register side's output registers.
 set_false_path -hold -from [get_cells *u_reg_port.rdata_q*] -to [get_pins *u_reg_port.reg_rdata_q*/D]
+# The three hold drops above rest on scan_en being held high in this mode.
+# The scan shift simulation (make check-scan) holds scan_en high, shifts a
+# pattern through each of the top's five chains and compares scan_out with
+# scan_in delayed by the chain's length. That length counts every flop on
+# the chain, the handshake synchronizers and the register port's hold,
+# access, rdata and reg_rdata registers included, so each is seen to load
+# its scan input and never D.
