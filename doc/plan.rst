@@ -47,6 +47,79 @@ Table fill
   that the workload run reaches (1,003 entries, with no overflow). Higher fills
   have not been run.
 
+Top size
+  The top's own logic was first estimated at 17,000 cells, and its unit
+  estimates added to about 18,300. Synthesis of the frozen RTL in build
+  ``top5`` gives 30,516 standard cells, 9,289 of them flops, and this
+  replaces the estimate as the top's planned size. The synthesis report's
+  30,528 also counts the eight SRAMs and four partitions, which the planned
+  size leaves out, as it does the cells that the layout adds
+  (repair and hold buffers, the clock tree, scan paths). The sign-off ceiling
+  stays at 34,000 cells, twice the first estimate.
+
+  The cells are split by unit with ``scripts/unit_cells.py`` from the
+  synthesized netlist of build ``top5`` (``synth/dmt_top/synth.v``). Flops
+  and clock gates keep their hierarchical names and are counted in the unit
+  that the name gives. Every other cell is counted in the unit to which most
+  of its loads belong, traced back from the flops, and cells that reach no
+  flop of the top, such as port buffers, in the unit of their driver. The
+  units add up exactly to the netlist's cell count.
+
+  +------------------------------+----------+-------------+--------+
+  | Unit                         | First    | Synthesized | Flops  |
+  |                              | estimate |             |        |
+  +==============================+==========+=============+========+
+  | record places and grant      | 1,800    | 2,182       | 1,048  |
+  +------------------------------+----------+-------------+--------+
+  | hash                         | 600      | 157         | 28     |
+  +------------------------------+----------+-------------+--------+
+  | issue and pipeline           | 6,000    | 1,374       | 487    |
+  +------------------------------+          +-------------+--------+
+  | SRAM bank registers          |          | 305         | 88     |
+  +------------------------------+          +-------------+--------+
+  | decide and row compare       |          | 8,842       | 997    |
+  +------------------------------+----------+-------------+--------+
+  | write queue and forwarding   | 3,500    | 10,386      | 4,100  |
+  +------------------------------+----------+-------------+--------+
+  | stash and relocation         | 1,200    | 950         | 556    |
+  +------------------------------+----------+-------------+--------+
+  | aging                        | 600      | 565         | 96     |
+  +------------------------------+----------+-------------+--------+
+  | result path                  | 1,800    | 3,338       | 1,236  |
+  +------------------------------+----------+-------------+--------+
+  | registers                    | 2,500    | 1,411       | 334    |
+  +------------------------------+          +-------------+--------+
+  | register port                |          | 988         | 313    |
+  +------------------------------+----------+-------------+--------+
+  | reset synchronizers and      | 300      | 12          | 6      |
+  | clock muxes                  |          |             |        |
+  +------------------------------+----------+-------------+--------+
+  | scan outputs, tied until the |          | 6           | 0      |
+  | chains are stitched          |          |             |        |
+  +------------------------------+----------+-------------+--------+
+  | total                        | 18,300   | 30,516      | 9,289  |
+  +------------------------------+----------+-------------+--------+
+
+  Most of the difference is storage. The write queue holds twelve row images
+  where the estimate assumed eight, and with their addresses and order bits
+  and the two 256-bit write data registers it has 4,100 flops. The decide
+  register holds two 256-bit row images, the result FIFO eight records of
+  136 bits and the record places eight records of 129 bits. These stores
+  (queue entries and write data, decide row images, result FIFO entries,
+  record places and stash slots) make up 7,144 of the 9,289 flops. The
+  library's flops have only an inverted output, so 2,753 inverters are driven
+  straight from a flop. The rest is the wide data path. The write queue's
+  logic (4,609 cells) is mostly the selects that pick, for each half, the
+  image to write and the youngest image that matches a read, 256 bits wide
+  over twelve entries. The
+  decide cycle selects one of eight 256-bit read words, merges forwarded
+  images, compares with every way and the stash and builds the new row image
+  (7,295 logic cells). The hash, the stash, aging, the register block and the
+  reset and clock logic came out at or below their estimates.
+
+  With the partition at its planned 24,000 cells, the plan for the whole
+  block is 4 x 24,000 + 30,516 = 126,516 cells before layout.
+
 Lane format
 -----------
 

@@ -44,8 +44,34 @@ The exceptions check found three exceptions of the shift constraints that
 match no path at the top: the hold exception on the partitions' record and
 register read outputs, which only flat timing sees, and the reset clears,
 which the held resets leave constant. Commit ``99ed010`` moves the first into
-a constraints file that only flat timing reads and drops the others;
-EXCRERUN
+a constraints file that only flat timing reads and drops the others.
+
+The exceptions check was then run alone (``top5_exc2``) on the layout of
+build ``top5`` with the constraints of commit ``5a223f9``. Every exception
+now matches a path, and the one item that fails asks for the open item to be
+closed::
+
+  FAIL  exceptions   3 of 4 items passed, 6592 s
+          fail pending/*: nothing fails under the pending row dmt_top:exceptions: remove the row
+          note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/dmt_top.shift.sdc:49, constraints/dmt_top.shift.sdc:54, constraints/dmt_top.shift.sdc:57
+  figures: exceptions=24 excepted_endpoints=303 max_delays_ns=1
+
+===========  ==========  =============  ==========================
+Run          Exceptions  Matching none  Result
+===========  ==========  =============  ==========================
+top_whole2   27          3              FAIL, 2 of 3 items
+top5_exc2    24          0              FAIL, 3 of 4 items (the
+                                        pending row)
+===========  ==========  =============  ==========================
+
+The row ``dmt_top:exceptions`` is therefore removed from the open items. The
+three exceptions in the note drop the shift-mode hold check into the
+handshake synchronizers, from the register port's held request fields into
+its access registers, and from its read data into its output registers. The
+sign-off command does not prove them, and the shift constraints name the
+project's own check that does: the scan shift simulation holds ``scan_en``
+high and compares every flop of the top's chains, these registers included,
+so each is seen to load its scan input and never D.
 
 An earlier whole run on pass 3 of build ``top4`` (``top_whole1``, stopped
 once its findings were known) failed the checks crossings (the resets that

@@ -90,7 +90,17 @@ must keep.
 The top's final netlist of ``top5`` holds 42,843 instances without fill and
 taps: 16,894 logic cells, 9,323 registers and clock gates, 11,218 buffers
 (6,007 of them for hold and 819 at the ports), 5,396 inverters, 8 SRAMs and 4
-partitions. Standard cells take 72% of the core outside the partitions.
+partitions.
+
+The floorplan sizes the top by its standard cells and the eight SRAMs over
+the core outside the partition outlines (53,439.8 um2). By that definition
+the final layout of ``top5`` is at 54.9%, with 7,015.3 um2 of cells (by
+their LEF sizes in the final DEF) and 22,344.0 um2 of SRAMs, against 51.5%
+with the 5,174.3 um2 of synthesized cells at the floorplan. The detailed
+placement of the repair stage reports 57.1% for the same layout, because it
+counts every fixed instance, taps and endcaps included (22,595.0 um2 with
+the SRAMs), and divides by the area of the placement rows (51,890.8 um2)
+rather than the core outside the partitions.
 
 Own checks on top5
 ------------------

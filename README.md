@@ -21,8 +21,8 @@ The specification is `doc/plan.rst`, the ports and registers are in
 (`port_whole1`) gives SIGNOFF PASS. The top's whole run (`top_whole2`, build `top5`)
 gives SIGNOFF FAIL with 27 checks passed, timing in both modes at SS, TT and FF
 among them: the exceptions check failed on three shift-mode exceptions that match no
-path (fixed in the constraints since, not yet rerun), and the mutants check is open
-(25 of 30 caught, bar 26). Flat timing across the hierarchy misses shift-mode hold at
+path (fixed in the constraints since; the rerun `top5_exc2` finds every exception
+matching a path), and the mutants check is open (25 of 30 caught, bar 26). Flat timing across the hierarchy misses shift-mode hold at
 the partitions' chain outputs. The RTL is frozen at commit `5e5a83d`. Figures come from the runs and commits named in the
 table; the records are in `runs/`.
 
@@ -48,7 +48,7 @@ table; the records are in `runs/`.
 | Partition utilization | 58% at the start | 57.7% of its core (synthesized cells) | floorplan check, build `top5` |
 | Top utilization and aspect | 52%, 1.5 to 1.7 | 51.5%, 1.514 | floorplan check, build `top5` |
 | Channels between partitions | at most 12 um | 4.32 um | floorplan check |
-| Placed cells | about 113,000 | 4 x 26,421 (partition) + 42,831 (top) = 148,515 | `make check-slvt`, build `top5` |
+| Cells, 4 partitions and the top | about 113,000 placed (4 x 24,000 + 17,000); plan corrected from synthesis to 126,516 (4 x 24,000 + 30,516) | synthesized 4 x 22,995 + 30,516 = 122,496; placed 4 x 26,421 + 42,831 = 148,515 | synthesis and `make check-slvt`, build `top5` |
 | Scan: every flop on a chain, each chain shifts | all 37 chains | 37 top chains and 8 per partition shift and compare; 9,283 top and 9,323 partition flops on chains | `make check-scan`, build `top5` |
 | No unknown control output after reset | none | none in 2,000 cycles, RTL and synthesized netlists of both levels | `make check-xreset`, build `top4` (same netlists as `top5`) |
 
@@ -80,10 +80,6 @@ Closed:
   about 17 minutes); later commits change only documents.
 
 Open (each is listed in `signoff/pending`):
-- The top's exceptions check: three shift-mode exceptions matched no path in
-  `top_whole2`. Commit `99ed010` moves the one that only flat timing needs into a
-  file of its own and drops the reset clears, which the held resets leave constant;
-  the check has not been rerun to its end.
 - Mutants at the top: 25 of 30 drawn mutants are caught (bar 26) and 20 of 20 in
   control logic (run `top_mut1` on the bench of commit `4e95262`). The five survivors
   and why the bench does not catch them are in `signoff/pending`.
@@ -92,9 +88,12 @@ Open (each is listed in `signoff/pending`):
   pin, ahead of the top's tree. Delay cells on those outputs at the top are the
   planned fix; the sign-off command times the top with the partitions' views and does
   not see these paths.
-- Placed cells are 148,515 against about 113,000: repair buffers at the top (11,218
-  buffers, 6,007 of them for hold, and 5,396 inverters) and the partitions' scan and
-  repair.
+- Placed cells are 148,515 against the first estimate of about 113,000 and the
+  corrected plan of 126,516. The layout adds 12,315 cells to the top and 3,426 to each
+  partition, mostly repair and hold buffers. At the top 7,088 of the placed cells lie
+  on the scan paths, 5,613 of them hold buffers. The library's flops have only an
+  inverted output, so every flop output used in true polarity needs an inverter (2,753
+  in the top's synthesized netlist).
 - `make signoff` has not been run end to end from a clean checkout. The partition's
   layout rebuilt byte for byte from commit `33a5508`, and build `top5` was made by the
   committed scripts of commit `2f67868`.
