@@ -32,7 +32,8 @@ cts-port: $(PORT_BUILD)/clocked.odb
 groute-port: $(PORT_BUILD)/grouted.odb
 route-port: $(PORT_BUILD)/routed.odb
 final-port: $(PORT_BUILD)/final.def $(PORT_BUILD)/final.gds $(PORT_BUILD)/final.v $(PORT_BUILD)/final.png
-views-port: $(PORT_BUILD)/views/dmt_port.lef $(PORT_BUILD)/views/dmt_port_SS.lib $(PORT_BUILD)/views/dmt_port_TT.lib $(PORT_BUILD)/views/dmt_port_FF.lib
+views-port: $(PORT_BUILD)/views/dmt_port.lef $(PORT_BUILD)/views/dmt_port_SS.lib $(PORT_BUILD)/views/dmt_port_TT.lib $(PORT_BUILD)/views/dmt_port_FF.lib \
+	$(PORT_BUILD)/views/dmt_port_SS.scan_latency
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
 cts-top: $(TOP_BUILD)/clocked.odb
@@ -100,6 +101,11 @@ $(PORT_BUILD)/views/dmt_port_%.lib: $(PORT_BUILD)/final.odb $(PORT_BUILD)/views/
 
 $(PORT_BUILD)/views/dmt_port.lef: $(PORT_BUILD)/views/dmt_port_SS.lib
 
+# shift mode's clock latency inside the partition, which its views leave out
+$(PORT_BUILD)/views/dmt_port_%.scan_latency: $(PORT_BUILD)/final.odb flow/dmt_port/scan_latency.tcl constraints/dmt_port.shift.sdc
+	$(PORT_ENV) CORNER=$* SHIFT_SDC=$(abspath constraints/dmt_port.shift.sdc) \
+	$(call layout_step,dmt_port,flow/dmt_port/scan_latency.tcl,$(PORT_BUILD)/logs/scan_latency_$*.log)
+
 # top
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/inputs.sha $(TOP_SETTINGS) flow/dmt_top/floorplan.tcl flow/dmt_top/pdn.tcl \
 		$(PORT_BUILD)/views/dmt_port.lef $(PORT_BUILD)/views/dmt_port_SS.lib
@@ -122,9 +128,15 @@ $(TOP_BUILD)/grouted.odb: $(TOP_BUILD)/clocked.odb flow/dmt_top/groute.tcl
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grouted.odb flow/dmt_top/route.tcl
 	$(TOP_ENV) CORNER="SS FF" $(call layout_step,dmt_top,flow/dmt_top/route.tcl,$(TOP_BUILD)/logs/route.log)
 
+# the partitions' scan clock pins are balanced against the top's tree in shift mode
+$(TOP_BUILD)/balanced.odb: $(TOP_BUILD)/routed.odb flow/dmt_top/balance.tcl flow/common/eco.tcl \
+		constraints/dmt_top.shift.sdc $(PORT_BUILD)/views/dmt_port_SS.scan_latency
+	$(TOP_ENV) CORNER=SS SHIFT_SDC=$(abspath constraints/dmt_top.shift.sdc) \
+	$(call layout_step,dmt_top,flow/dmt_top/balance.tcl,$(TOP_BUILD)/logs/balance.log)
+
 # paths that still fail on the extracted wires are repaired on the routed
 # database, and only the nets that the repair touched are routed again
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/routed.odb flow/dmt_top/eco.tcl flow/common/eco.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/balanced.odb flow/dmt_top/eco.tcl flow/common/eco.tcl
 	$(TOP_ENV) CORNER="SS FF" $(call layout_step,dmt_top,flow/dmt_top/eco.tcl,$(TOP_BUILD)/logs/eco.log)
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/eco.odb flow/dmt_top/final.tcl

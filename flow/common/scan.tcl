@@ -300,3 +300,139 @@ proc scan_buffer_enable {port} {
   [$buffer findITerm Y] connect $tree
   puts "scan: $port drives [llength [$tree getITerms]] pins through ${port}_root"
 }
+
+# the chain pin (an SI pin or the scan-out buffer) that a net feeds, looking
+# through buffers and through pairs of inverters that the repair may have
+# put on the link; an SI pin must see the net's value, while the scan-out
+# buffer may see either (the tester learns each chain's polarity)
+proc chain_successor {net {parity 0} {depth 0}} {
+  if {$depth > 16} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && (($parity == 0 && [[$iterm getMTerm] getName] eq "SI")
+                                   || [string match scan_out_buffer_* [[$iterm getInst] getName]])} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      set found [chain_successor [[$inst findITerm Y] getNet] $parity [expr {$depth + 1}]]
+    } elseif {[string match INV* $master]} {
+      set found [chain_successor [[$inst findITerm Y] getNet] [expr {1 - $parity}] [expr {$depth + 1}]]
+    } else {
+      continue
+    }
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
+}
+
+# the flops of a stitched chain in shift order, and the net ahead of the first
+proc scan_chain_flops {chain} {
+  set block [ord::get_db_block]
+  set head [[$block findNet "scan_in_held_${chain}_2"] getName]
+  set net [$block findNet $head]
+  set flops {}
+  set out [$block findInst "scan_out_buffer_$chain"]
+  while {1} {
+    set pin [chain_successor $net]
+    if {$pin eq "NULL" || [$pin getInst] eq $out} {
+      break
+    }
+    set flop [$pin getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[llength $flops] == 0 || $pin eq "NULL"} {
+    error "scan: chain $chain does not end at scan_out_buffer_$chain"
+  }
+  return [list $head $flops]
+}
+
+# drop buffers and inverters that a re-stitch left without loads
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]] == 0
+         && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+      return
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {!([string match BUF* $master] || [string match INV* $master] || [string match HB* $master])} {
+      return
+    }
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+# Once the tree is built, each chain visits the flops of one leaf clock net
+# after another, in the order in which the placement-based chain first
+# reaches them. Links then join flops of one leaf, whose clocks arrive
+# together, and the few links between leaves are left to hold repair.
+proc scan_reorder_by_leaf {chains first_stage} {
+  set block [ord::get_db_block]
+  set crossings 0
+  set removed 0
+  foreach chain $chains {
+    lassign [scan_chain_flops $chain] head flops
+    set units {}
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      set flop [lindex $flops $index]
+      if {[string first $first_stage [$flop getName]] >= 0} {
+        incr index
+        lappend units [list $flop [lindex $flops $index]]
+      } else {
+        lappend units [list $flop]
+      }
+    }
+    set leaves {}
+    set groups [dict create]
+    foreach unit $units {
+      set leaf [[[[lindex $unit 0] findITerm CLK] getNet] getName]
+      if {![dict exists $groups $leaf]} {
+        lappend leaves $leaf
+      }
+      dict lappend groups $leaf $unit
+    }
+    set ordered {}
+    foreach leaf $leaves {
+      foreach unit [dict get $groups $leaf] {
+        lappend ordered {*}$unit
+      }
+    }
+
+    set old_nets {}
+    set net [$block findNet $head]
+    foreach flop $ordered {
+      set si [$flop findITerm SI]
+      lappend old_nets [$si getNet]
+      $si disconnect
+      $si connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    set out [[$block findInst "scan_out_buffer_$chain"] findITerm A]
+    lappend old_nets [$out getNet]
+    $out disconnect
+    $out connect $net
+    foreach old $old_nets {
+      incr removed [expr {[llength [$block getInsts]]}]
+      remove_unloaded_buffers $old
+      incr removed [expr {-[llength [$block getInsts]]}]
+    }
+    incr crossings [expr {[llength $leaves] - 1}]
+    puts "scan: chain $chain reordered over [llength $leaves] leaf nets, [llength $ordered] flops"
+  }
+  puts "scan: $crossings links between leaf nets, $removed buffers left without loads removed"
+}

@@ -43,6 +43,12 @@ set_propagated_clock [all_clocks]
 
 # SRAMs are clocked with the registers that feed them, on average
 hang_clock_pins $sram_clock_pins $::env(CTS_ROOT_BUFFER) sram_clock clk_core
+
+set chains {}
+for {set chain 0} {$chain < [llength $::env(SCAN_DOMAINS)]} {incr chain} {
+  lappend chains [expr {$::env(SCAN_FIRST_CHAIN) + $chain}]
+}
+scan_reorder_by_leaf $chains $::env(SCAN_SYNC_FIRST)
 report_stage_timing clock_built
 report_clock_arrivals clock_built clk_core
 

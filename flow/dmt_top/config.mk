@@ -46,6 +46,9 @@ export HOLD_MARGIN = 5
 export MODE_PORTS = scan_mode scan_en scan_clk
 export MODE_SLEW_MARGIN = 20
 
+# partitions' scan clock pins, delayed on the routed database
+export SCAN_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+
 # repair on the routed database; flat timing found hold inside a partition
 # some picoseconds worse than its view gives, so hold keeps a margin
 export ECO_SETUP_MARGIN = 5

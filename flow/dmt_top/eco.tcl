@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common/timing.tcl
 source $::env(FLOW_DIR)/common/macro_clocks.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
 set ::clock_tree_built 1
-load_stage routed
+load_stage balanced
 set_propagated_clock [all_clocks]
 
 # timing of the routed wires at both corners
