@@ -41,6 +41,15 @@ Elastic buffer depth and skew tolerance
   (8 blocks). Pointers count modulo 2 x ``EB_DEPTH`` in a cyclic
   Gray code (below).
 
+  Skew beyond the tolerance does not fill the buffers. A lane is held only
+  while all four lanes are within 8 blocks of their next marker, so skew alone
+  never holds a lane for much more than 8 blocks, and a buffer then holds at
+  most 9 blocks, 3 below its depth. A larger skew is handled by deskew (see
+  *Skew beyond the deskew range*). The port does not align, and it raises no
+  lane error. A buffer can overflow only when the core stops reading it for
+  longer, for example while the other lanes hold their markers for a lane
+  whose clock has stopped, until the watchdog marks that lane down.
+
 Table fill
   The table holds 4,096 entries and the stash four. The throughput targets are
   stated to hold with no overflow up to a fill of 1,000 entries (24%), the fill
@@ -257,6 +266,26 @@ Alignment, deskew and reorder
   one block per core cycle, so a row takes four cycles and arrives every 6.4
   cycles at line rate. The transmit lane found on each physical lane shows in
   ``PORT_STATUS``.
+
+Skew beyond the deskew range
+  When one lane leads another by 9 blocks or more, and by less than
+  ``AM_SPACING`` - 7 blocks, the four lanes are never within 8 blocks of the
+  same marker, so no lane holds its marker and no marker row forms. The port
+  stays in deskew with every lane up and in marker lock, and every block read
+  is discarded before the descrambler. Nothing is counted: ``LANE_ERRORS``
+  and ``ALIGN_LOSSES`` keep their values, and no record is sent. Between 8
+  and 9 blocks the block phase of the lanes decides whether a row forms, and
+  a port that aligns there runs as it does within the tolerance. Deskew is
+  tried again at every marker, so the port aligns at the first marker row that
+  forms once the skew is back within 8 blocks. If the skew changes by a shift
+  of whole blocks, the shifted lanes find their markers away from the expected
+  place, lose marker lock at the fourth missing marker and regain it at the
+  second marker after that, and the port aligns at the next marker row, at
+  most 7 marker periods after the shift. On an idle link the first block after
+  alignment descrambles from a cleared history and is counted as one lane
+  error, as after any alignment. A skew of ``AM_SPACING`` - 7 blocks or more
+  pairs a lane with the next marker row instead, with the repeated losses of
+  alignment described above.
 
 Descrambler
   The descrambler runs over the payload bits of the reordered blocks, 64 per

@@ -292,4 +292,20 @@ module tb;
     end
   end
 
+  initial begin
+    wait (bench_started);
+    if (test_name == "skew_limit") begin
+      run_skew_limit();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "skew_beyond") begin
+      run_skew_beyond();
+      run_done = 1'b1;
+    end
+  end
+
 endmodule

@@ -39,7 +39,7 @@
 
   function automatic bit known_run(string name);
     return name inside {"workload", "burst", "latency", "hazards", "aging", "backpressure", "resets", "lanes",
-                        "registers", "repeat", "lane_margins"};
+                        "registers", "repeat", "lane_margins", "skew_limit", "skew_beyond"};
   endfunction
 
   // checks after the accounting
@@ -1467,4 +1467,128 @@
         #(RECORD_NS);
     end
     account_ports = 1'b1;
+  endtask
+
+  // lane 1 of each port early by the skew tolerance, and the port realigned after a reset of lane 0, so that
+  // lane 1 holds its marker with its buffer at the fullest that skew can make it, at a new read pointer each time
+  task automatic run_skew_limit();
+    logic [31:0] errors0 [4];
+    logic [31:0] errors1 [4];
+    logic [31:0] losses0 [4];
+    logic [31:0] losses1 [4];
+    watchdog_ns = 30000.0;
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++)
+        if (k != 1)
+          lane_delay_bits(4 * p + k, skew_bits(p, 50.0));
+    power_up(40.0, 40.0, 60.0);
+    zero_baseline(0.0);
+    program_ports(4'hF, 16);
+    wait_aligned(4'hF, 8000.0);
+
+    // an idle link loses only the first block after each alignment, which descrambles from a cleared history
+    for (int step = 0; step < 4; step++) begin
+      read_port_counters(R_LANE_ERRORS, errors0);
+      read_port_counters(R_ALIGN_LOSSES, losses0);
+      pulse_rx_reset(16'h1111, 20.0);
+      #(300.0 + 37.0 * step);
+      wait_aligned(4'hF, 8000.0);
+      read_port_counters(R_LANE_ERRORS, errors1);
+      read_port_counters(R_ALIGN_LOSSES, losses1);
+      for (int p = 0; p < 4; p++) begin
+        if (errors1[p] - errors0[p] != 32'd1)
+          fail($sformatf("port %0d realigned with lane 1 early by 50 ns and counted %0d lane errors", p, errors1[p] - errors0[p]));
+        if (losses1[p] != losses0[p])
+          fail($sformatf("port %0d with lane 1 early by 50 ns lost alignment", p));
+      end
+    end
+  endtask
+
+  // lane 1 of each port early by 12 blocks, beyond the deskew range but well inside the marker spacing, so the
+  // port stays in deskew without counting anything. five blocks taken off the late lanes bring the skew back to
+  // 7 blocks, and the port aligns once those lanes have lost and regained marker lock
+  task automatic run_skew_beyond();
+    logic [31:0] errors0 [4];
+    logic [31:0] errors1 [4];
+    logic [31:0] losses0 [4];
+    logic [31:0] losses1 [4];
+    logic [31:0] status;
+    real period_ns;
+    real shifted_at;
+    real aligned_at [4];
+    int aligned_left;
+    watchdog_ns = 30000.0;
+    period_ns = 33.0 * 66.0 / 32.0 * LANE_PERIOD;
+    for (int p = 0; p < 4; p++) begin
+      am_spacing_tx[p] = 32;
+      for (int k = 0; k < 4; k++)
+        if (k != 1)
+          lane_delay_bits(4 * p + k, 12 * 66);
+    end
+    power_up(40.0, 40.0, 60.0);
+    zero_baseline(0.0);
+    program_ports(4'hF, 32);
+    #(6.0 * period_ns);
+
+    // no marker row forms, and nothing is counted
+    read_port_counters(R_LANE_ERRORS, errors0);
+    read_port_counters(R_ALIGN_LOSSES, losses0);
+    repeat (40) begin
+      for (int p = 0; p < 4; p++) begin
+        reg_read(port_addr(p, R_PORT_STATUS), status);
+        if (status[12])
+          fail($sformatf("port %0d aligned with lane 1 early by 12 blocks", p));
+        if (status[11:0] !== 12'hFFF)
+          fail($sformatf("port %0d status %08h with lane 1 early by 12 blocks, lanes up and locked expected", p, status));
+      end
+      #(period_ns / 2.0);
+    end
+    read_port_counters(R_LANE_ERRORS, errors1);
+    read_port_counters(R_ALIGN_LOSSES, losses1);
+    for (int p = 0; p < 4; p++) begin
+      if (errors1[p] != errors0[p])
+        fail($sformatf("port %0d counted %0d lane errors with lane 1 early by 12 blocks", p, errors1[p] - errors0[p]));
+      if (losses1[p] != losses0[p])
+        fail($sformatf("port %0d counted %0d losses of alignment without having aligned", p, losses1[p] - losses0[p]));
+    end
+    note("skew beyond the deskew range done");
+
+    // skew back to 7 blocks
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++)
+        if (k != 1)
+          lane_advance_bits(4 * p + k, 5 * 66);
+    shifted_at = $realtime;
+    aligned_left = 4;
+    for (int p = 0; p < 4; p++)
+      aligned_at[p] = 0.0;
+    // seven marker periods at most, and up to two more for the status polling of four ports
+    while (aligned_left > 0 && $realtime < shifted_at + 9.0 * period_ns) begin
+      for (int p = 0; p < 4; p++)
+        if (aligned_at[p] == 0.0) begin
+          reg_read(port_addr(p, R_PORT_STATUS), status);
+          if (status[12]) begin
+            aligned_at[p] = $realtime;
+            aligned_left--;
+          end
+        end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (aligned_at[p] == 0.0)
+        fail($sformatf("port %0d did not align within 9 marker periods of the skew falling to 7 blocks", p));
+      else
+        note($sformatf("port %0d aligned %0.1f marker periods after the skew fell to 7 blocks", p,
+                       (aligned_at[p] - shifted_at) / period_ns));
+    end
+    wait_aligned(4'hF, 2000.0);
+    read_port_counters(R_LANE_ERRORS, errors0);
+    read_port_counters(R_ALIGN_LOSSES, losses0);
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("port %0d after realignment: LANE_ERRORS %0d, ALIGN_LOSSES %0d", p, errors0[p] - errors1[p],
+                     losses0[p] - losses1[p]));
+      if (losses0[p] != losses1[p])
+        fail($sformatf("port %0d counted %0d losses of alignment while the skew fell", p, losses0[p] - losses1[p]));
+      if (errors0[p] - errors1[p] != 32'd1)
+        fail($sformatf("port %0d counted %0d lane errors on realigning, one expected", p, errors0[p] - errors1[p]));
+    end
   endtask
