@@ -21,23 +21,45 @@ ci:
 	BUILD=$(BUILD) scripts/ci.sh
 
 # every level from the netlist to GDS, then the sign-off command and the
-# project's own checks; a failure here is the next piece of work
-.PHONY: signoff
-signoff: final-port views-port final-top
-	signoff run signoff/dmt_port.toml
-	signoff run signoff/dmt_top.toml
-	$(MAKE) --no-print-directory checks
+# project's own checks; a failure here is the next piece of work. With -j 2
+# or more the partition's sign-off runs beside the top's layout, and the top
+# is signed off once the partition's whole run has passed.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-port signoff-top
+signoff: signoff-port signoff-top
+	$(MAKE) --no-print-directory checks check-floorplan
+
+signoff-port: final-port views-port
+	signoff run signoff/dmt_port.toml -j 4 $(SIGNOFF_FLAGS)
+
+signoff-top: final-top signoff-port
+	signoff run signoff/dmt_top.toml -j 5 $(SIGNOFF_FLAGS)
 
 # hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
+# The top's GDS holds the partitions' layouts, and each SRAM is an empty cell
+# over its abstract, since the kit has no layout for it. The kit has one set
+# of extraction rules, so each level has one SPEF, read at every corner.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+handoff_views = $(BUILD)/flow/$(1)/final.gds $(BUILD)/flow/$(1)/final.v $(BUILD)/flow/$(1)/final.spef \
+	$(BUILD)/flow/$(1)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/flow/$(1)/views/$(1)_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+
 .PHONY: handoff
 handoff: final-port views-port final-top views-top
+	@for view in $(call handoff_views,dmt_port) $(call handoff_views,dmt_top); do \
+		test -s $$view || { echo "handoff: missing $$view"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in dmt_port dmt_top; do \
-		cp $(BUILD)/flow/$$level/final.gds $(HANDOFF)/$$level.gds; \
-		cp $(BUILD)/flow/$$level/final.v $(HANDOFF)/$$level.v; \
-		cp $(BUILD)/flow/$$level/final.spef $(HANDOFF)/$$level.spef; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+		cp $(BUILD)/flow/$$level/final.gds $(HANDOFF)/$$level.gds && \
+		cp $(BUILD)/flow/$$level/final.v $(HANDOFF)/$$level.v && \
+		cp $(BUILD)/flow/$$level/final.spef $(HANDOFF)/$$level.spef && \
+		cp $(BUILD)/flow/$$level/views/$$level.lef $(HANDOFF)/ && \
+		for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/flow/$$level/views/$${level}_$$corner.lib $(HANDOFF)/ || exit 1; done && \
+		for mode in $(HANDOFF_MODES); do cp constraints/$$level.$$mode.sdc $(HANDOFF)/ || exit 1; done || exit 1; \
 	done
-	cp $(BUILD)/flow/dmt_port/views/dmt_port.lef $(BUILD)/flow/dmt_port/views/dmt_port_*.lib $(HANDOFF)/
-	cp $(BUILD)/flow/dmt_top/views/dmt_top.lef $(BUILD)/flow/dmt_top/views/dmt_top_*.lib $(HANDOFF)/
+	cd $(HANDOFF) && { echo "commit $$(git -C $(CURDIR) rev-parse HEAD)"; sha256sum *.gds *.v *.spef *.lef *.lib *.sdc; } > MANIFEST
+	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"

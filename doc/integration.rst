@@ -2,47 +2,256 @@ Integration notes
 =================
 
 The block is delivered as the top ``dmt_top`` with its four partition
-instances already placed inside it. Chip integration places the top as one
-hard macro beside the PHY strip and the export block. ``make handoff`` gives
-its GDS (with the partitions' layouts merged in and the SRAMs as empty
-cells), LEF abstract, Liberty views at SS, TT and FF, final netlist, SPEF
-and the constraints of both modes, and the same for the partition.
+instances (``u_port0`` to ``u_port3``) already placed and routed inside it.
+Chip integration places the top as one hard macro, with its south edge
+against the PHY strip and its north edge facing the export block. The die is
+362.88 x 239.76 um. Signals use M1 to M7, and M8 and M9 carry only the top's
+power mesh. ``make handoff`` collects the views of both levels into
+``$(BUILD)/handoff`` (see *Hand-off views*). Port timing and the register map
+are specified in *Digest matching table: interface*.
 
-Placement
-  The lane pins lie on the south edge in lane order, each directly below the
-  partition pin that it feeds, so the top is placed with its south edge
-  against the PHY strip and lane N of the strip facing ``rx_data_N``. The
-  result stream pins are at the middle of the north edge, facing the export
-  block. The register pins are on the west edge and the scan pins on the east
-  edge.
+The figures below name the run that made them. Figures that rest on the
+SRAM's typical-only Liberty view or its LEF abstract are marked as estimates.
+
+Pins
+----
+
+Positions are the pin centres in um from the die's lower left corner, along
+the edge named. They are read from the top's LEF abstract of build ``top5``.
+
+=================  =====  =====  =====  =================================================
+Interface          Edge   Layer  Pins   Position
+=================  =====  =====  =====  =================================================
+lanes              south  M5     544    4.140 to 358.764, per lane in the table below
+core clock         north  M5     2      ``clk_core`` 181.548, ``core_rst_n`` 181.740
+result stream      north  M5     130    ``res_valid`` 168.876, ``res_ready`` 169.068,
+                                        ``res_data`` 169.260 to 194.028
+register port      west   M4     85     ``reg_clk`` 114.636 to ``reg_rdata`` 130.764
+test               east   M4     77     ``scan_clk`` 115.404 to ``scan_out`` 129.996
+=================  =====  =====  =====  =================================================
+
+Each lane's pins lie directly below the partition pins that they feed, so
+lane N of the PHY must face ``rx_data_N``. Data bits are 0.576 um apart.
+
+====  ==================  ==========  ============  ====  ==================  ==========  ============
+Lane  ``rx_data``         ``rx_clk``  ``rx_rst_n``  Lane  ``rx_data``         ``rx_clk``  ``rx_rst_n``
+====  ==================  ==========  ============  ====  ==================  ==========  ============
+0     4.140 to 23.436     13.500      14.076        8     185.580 to 204.876  194.940     195.516
+1     25.164 to 44.460    34.524      35.100        9     206.604 to 225.900  215.964     216.540
+2     46.236 to 65.532    55.596      56.172        10    227.676 to 246.972  237.036     237.612
+3     67.308 to 86.604    76.668      77.244        11    248.748 to 268.044  258.108     258.684
+4     94.860 to 114.156   104.220     104.796       12    276.300 to 295.596  285.660     286.236
+5     115.884 to 135.180  125.244     125.820       13    297.324 to 316.620  306.684     307.260
+6     136.956 to 156.252  146.316     146.892       14    318.396 to 337.692  327.756     328.332
+7     158.028 to 177.324  167.388     167.964       15    339.468 to 358.764  348.828     349.404
+====  ==================  ==========  ============  ====  ==================  ==========  ============
+
+The partition (86.4 x 89.64 um) has its lane pins on the south edge and every
+other pin on M5 at the middle of the north edge, as listed in *Digest
+matching table: interface*. Its views are handed off as well, although the
+top already contains the four instances.
 
 Clocks
-  ``clk_core`` is taken from the chip's core tree at the north pin. Every port
-  but the clocks has a buffer at its pin. The
-  export block is built to the same insertion delay (at most 595 ps to any
-  flop or SRAM pin), so the result stream and ``res_ready`` are timed as a
-  registered interface with 450 ps and 400 ps of external delay. Each
-  ``rx_clk_N`` comes from the PHY with its data and is asynchronous to every
-  other clock. ``reg_clk`` comes from the management controller.
+------
+
+Every port but the clocks has a buffer at its pin. The latencies below are
+the clock report's (*Clock report*, build ``top5`` with the partition of
+build ``port3``), from the block's pin to the register clock pins, without
+derates.
+
+=============  =======================  =======================  ===============================================
+Clock pin      SS latency ps            FF latency ps            Outside the block
+=============  =======================  =======================  ===============================================
+``clk_core``   330.9 mean, 316.8 to     208.3 mean, 193.3 to     the export block's registers must see the same
+               357.9 (top registers)    228.1 (top registers)    latency, within the 100 ps skew limit
+``rx_clk_N``   172.1 to 190.1 mean      107.6 to 120.2 mean      none, data is timed at the pin, 0.15 to 1.2 ns
+               by lane                  by lane                  after the rising edge there
+``reg_clk``    154.9 mean               95.8 mean                the 4.0 ns register port budgets are referred
+                                                                 to this latency
+``scan_clk``   733.0 mean at the top,   424.7 mean at the top,   the tester's 2.0 ns budgets are referred to the
+               240.1 to 835.9 in all    140.3 to 456.9 in all    top's mean
+=============  =======================  =======================  ===============================================
+
+``clk_core`` is taken from the chip's core tree at the north pin. Its
+insertion delay across the hierarchy, to every register and SRAM clock pin,
+is 303.0 to 357.9 ps at SS (54.9 ps skew) and 192.7 to 228.1 ps at FF
+(35.4 ps skew), within the limits of 595 ps and 100 ps. The result stream
+and ``res_ready`` are constrained as a registered interface with 450 ps of
+output delay and 400 ps of input delay, referred to the top's register
+clock pin that lies closest to the mean latency. The export block holds
+those budgets only when its own registers see ``clk_core`` at that latency.
+The SRAM clock pins see 303.0 to 336.3 ps at SS, an estimate, because the
+macro has a typical view only.
+
+Each ``rx_clk_N`` comes from the PHY with its data and is asynchronous to
+every other clock. ``reg_clk`` comes from the management controller.
+``scan_clk`` is used in shift mode only. Every lane clock meets its limits of
+350 ps and 80 ps (at most 195.1 ps and 17.0 ps at SS). The delay and skew of
+each Gray pointer bus and of the buffer storage paths are listed in *Gray
+pointer buses*, generated from the partition's layout of build ``port3``.
 
 Power
-  The top's mesh is on M8 and M9 and must be fed from the chip grid along
-  both straps layers. The block's share of the 3% static IR budget is 2% at
-  the top and 1% in each partition.
+-----
+
+The top's mesh is on M8 and M9 and must be fed from the chip grid at the
+17 pin shapes of each rail on M9. The static IR drop limit of 3% per rail is
+shared between the levels, because their drops add.
+
+==========  ======  ===================================  ===================================  ==============
+Level       Share   VDD reached                          VSS reached                          Run
+==========  ======  ===================================  ===================================  ==============
+top         2%      0.70% (4.92 mV), estimate            0.94% (6.60 mV), estimate            ``top_whole2``
+partition   1%      0.199% (1.39 mV)                     0.186% (1.30 mV)                     ``port_whole1``
+==========  ======  ===================================  ===================================  ==============
+
+The block draws 102.2 mW in the workload run (four ports at line rate), at
+the typical corner, with each partition counted at the 6.58 mW of its own
+run (``top_whole2`` and ``port_whole1``). Both the power and the top's IR
+drop are estimates, because the SRAMs' power comes from their typical-only
+Liberty view.
 
 Resets
-  Each reset may be asserted at any time without a clock and must meet its
-  minimum length (specification, *Resets*). After ``core_rst_n`` the table
-  clears itself for 256 cycles before it accepts records. Lanes realign by
-  themselves after a lane or core reset.
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released synchronously inside the block. The domains may be reset in any
+order, alone or together. The minimum lengths below hold with the clocks
+that the reset clears running. A reset asserted without its clock takes
+effect at once but is released only after that clock runs.
+
+=================  ========  ==================================================================
+Reset              Minimum   Clears
+=================  ========  ==================================================================
+``core_rst_n``     20 ns     all ``clk_core`` logic of both levels and every lane's buffer
+                             write side, then clears the table in 256 cycles
+``rx_rst_n_N``     20 ns     lane N's write side and, in ``clk_core``, its read side, pointer
+                             synchronizer and its port's alignment, descrambler and framer
+``reg_rst_n``      40 ns     the register port and the core side of its handshake
+=================  ========  ==================================================================
+
+After ``core_rst_n`` is released, the table clears itself for 256 core cycles
+and takes no record until the sweep ends (``TOP_STATUS`` bit 0). A register
+request made during the core reset waits and completes after it. A lane's
+write side leaves reset one core cycle after the core side, and the lane is
+used again once its reset-done flag has crossed and it has realigned
+(``PORT_STATUS``). A lane whose clock has stopped stays in reset and is
+marked down by the watchdog. No port accepts a transfer while the logic
+behind it is in reset.
 
 Registers
-  Software programs ``AM_SPACING`` and the timestamp offsets of each port
-  before traffic, and ``EPOCH_CYCLES``, ``WINDOW`` and ``CHAIN_LIMIT`` at the
-  top. Counters are cleared by writing them.
+---------
+
+The timestamp offsets reset to 0 and must be programmed for every port
+before traffic, because delay records compare the timestamps of different
+taps. The other registers below reset to working values and are programmed
+only where the system needs others. Addresses are byte addresses on
+``reg_addr``.
+
+==================================  ==========================================  ==========  ===============================
+Register                            Address                                     Reset       Program
+==================================  ==========================================  ==========  ===============================
+``TS_OFFSET_LO``, ``TS_OFFSET_HI``  0x100C and 0x1010 for port 0, 0x200C and    0           the tap's timestamp offset
+                                    0x2010 for port 1, up to 0x4010 for port 3
+``AM_SPACING``                      0x1008, 0x2008, 0x3008, 0x4008              16383       only for another marker spacing
+``EPOCH_CYCLES``                    0x0008                                      0x00100000  aging epoch length
+``WINDOW``                          0x000C                                      16          aging window in epochs
+``CHAIN_LIMIT``                     0x0010                                      16          relocation steps before loss
+==================================  ==========================================  ==========  ===============================
+
+Counters are cleared by a write of any value.
 
 Test
-  ``scan_mode`` and ``scan_en`` must both be 1 in shift mode and both 0 in
-  functional mode. ``scan_clk`` reaches every flop except the reset
-  synchronizers through the clock muxes. The 37 chains and their order are
-  given in the specification, *Scan*.
+----
+
+The block has two modes, set by ``scan_mode`` and ``scan_en`` together:
+both 0 in functional mode and both 1 in shift mode, where only ``scan_clk``
+is defined. In shift mode ``scan_clk`` reaches every flop through the clock
+muxes of both levels, the reset synchronizers included, and the reset
+synchronizers' outputs are held released. The reset synchronizers are not on
+the chains.
+
+=============  ===================  =====================================
+Chain ports    Clock domain         Flops in each chain
+=============  ===================  =====================================
+8P to 8P+3     lanes 4P to 4P+3     1,038
+8P+4 to 8P+7   ``clk_core`` in P    1,285 to 1,300
+32 to 35       ``clk_core``, top    2,299 or 2,300
+36             ``reg_clk``          85
+=============  ===================  =====================================
+
+P is the partition, 0 to 3. The chain lengths are those of the scan shift
+check on the final netlists of build ``top4``. Each chain starts behind three
+hold delay cells, and the scan shift check shifts a pattern through all 37
+chains of build ``top5`` and compares every bit.
+
+Constraints
+-----------
+
+=======  =====================================  ====================================================
+Mode     Files                                  Content
+=======  =====================================  ====================================================
+func     ``dmt_top.func.sdc``,                  all clocks but ``scan_clk``, lane, result and register
+         ``dmt_port.func.sdc``                  port budgets, crossings bounded by
+                                                ``set_max_delay -ignore_clock_latency`` with hold
+                                                false paths, quiet scan pins
+shift    ``dmt_top.shift.sdc``,                 ``scan_clk`` only, functional clocks and inputs held
+         ``dmt_port.shift.sdc``                 by case analysis, tester delays of 2.0 ns, crossings
+                                                bounded without hold checks
+=======  =====================================  ====================================================
+
+Every exception has its reason beside it in the file. The port budgets are
+placed with ``at_mean_arrival``, which the files read from the sign-off
+environment (``/opt/signoff/sdc.tcl``). It refers each budget to the
+register clock pin closest to the clock's mean latency in the loaded
+layout. A timer without that environment must replace each such budget by
+the same delay on the clock, with the latency of *Clocks* above.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views below and fails when any of them is
+missing. The top's GDS contains the partitions' layouts as the cell
+``dmt_port``, placed four times. The kit has no layout for the SRAM, so
+``fakeram7_256x256`` is an empty cell placed eight times over its LEF
+abstract, and the chip's GDS merge must supply it. The kit has one set of
+extraction rules, so each level has a single SPEF, which the project reads
+at SS, TT and FF alike. The constraints are copied from the checkout.
+``MANIFEST`` lists the commit of the checkout and a checksum of every file.
+
+========================================  ====================================  =====================================
+View                                      ``dmt_top``                           ``dmt_port``
+========================================  ====================================  =====================================
+GDS (``LEVEL.gds``)                       build ``top5``, commit ``2f67868``    build ``port3``, commit ``ed29d4d``
+LEF abstract (``LEVEL.lef``)              build ``top5``, commit ``2f67868``    build ``port3``, commit ``ed29d4d``
+Liberty SS and FF (``LEVEL_SS.lib``)      build ``top5``, commit ``2f67868``    build ``port3``, commit ``ed29d4d``
+Liberty TT (``LEVEL_TT.lib``)             build ``top5``, commit ``2f67868``    build ``port3``, commit ``33a5508``
+netlist (``LEVEL.v``)                     build ``top5``, commit ``2f67868``    build ``port3``, commit ``ed29d4d``
+SPEF (``LEVEL.spef``)                     build ``top5``, commit ``2f67868``    build ``port3``, commit ``ed29d4d``
+SDC (``LEVEL.func.sdc``, ``.shift.sdc``)  checkout of the hand-off              checkout of the hand-off
+========================================  ====================================  =====================================
+
+Release run: **(to be filled in at release: run name and commit)**
+
+The Liberty views and the timing of the top rest in part on the SRAM's
+typical view, so their SRAM arcs are estimates.
+
+Open items
+----------
+
+==========================================  ==============================================================
+Item                                        Figure
+==========================================  ==============================================================
+top not signed off                          ``top_whole2`` gives SIGNOFF FAIL: the exceptions check (3 of 27
+                                            shift exceptions matched no path) and the mutants check
+shift-mode hold across the hierarchy        misses by 91.6 ps at SS and 65.3 ps at FF at the partitions'
+                                            chain outputs (``make check-flat``, build ``top5``)
+mutants at the top                          25 of 30 caught, at least 26 needed (``top_mut1``)
+placed cells                                148,515 against about 113,000 (build ``top5``)
+constraints read the sign-off environment   ``at_mean_arrival`` (see *Constraints*)
+clock gates in shift mode                   with ``scan_en`` held at 1 by case analysis, the timer finds no
+                                            rising clock arrival at 31,368 of the 46,661 flops (trial run
+                                            of the clock report on build ``top5`` at FF), because the kit's
+                                            clock gate has only a falling arc under its enabled condition.
+                                            A timer in shift mode must leave ``scan_en`` free, as the
+                                            clock report does, or show that those flops are clocked.
+==========================================  ==============================================================

@@ -106,6 +106,35 @@ check-scan: $(CELL_MODELS)
 		$(call scan_level,dmt_port,8,$(SCAN_PORT_INPUT),scan_port) \
 		$(call scan_level,dmt_top,37,$(SCAN_TOP_INPUT) $(SCAN_PORT_INPUT),scan_top)
 
+# generated documents: the clock report across the hierarchy and the Gray bus list
+DOC_PORT_BUILD ?= $(BUILD)
+# read once, before either document is written into the tree
+ifndef DOC_COMMIT
+DOC_COMMIT := $(shell git describe --always --dirty --abbrev=7)
+endif
+DOC_PORT_NETLIST ?= $(DOC_PORT_BUILD)/flow/dmt_port/final.v
+DOC_PORT_SPEF ?= $(DOC_PORT_BUILD)/flow/dmt_port/final.spef
+DOC_PORT_DEF ?= $(DOC_PORT_BUILD)/flow/dmt_port/final.def
+DOC_MODES = func shift
+
+.PHONY: docs doc-clocks doc-gray
+docs: doc-clocks doc-gray
+
+doc-clocks:
+	@$(CHECK_PYTHON) scripts/clock_report.py --sta "$(STA)" --work $(CHECKS_BUILD)/clock_report --corners $(CHECK_CORNERS) \
+		--top-netlist $(FLAT_TOP_NETLIST) --port-netlist $(DOC_PORT_NETLIST) \
+		--top-spef $(FLAT_TOP_SPEF) --port-spef $(DOC_PORT_SPEF) --instances $(PARTITION_COPIES) \
+		$(foreach mode,$(DOC_MODES),--mode $(mode) "$(FLAT_TOP_SDC_$(mode))") \
+		$(foreach corner,$(CHECK_CORNERS),--lib $(corner) $(SRAM_LIB)) \
+		--build $(notdir $(abspath $(BUILD))) --port-build $(notdir $(abspath $(DOC_PORT_BUILD))) \
+		--commit $(DOC_COMMIT) --output doc/clock_report.rst
+
+doc-gray:
+	@$(CHECK_PYTHON) scripts/gray_report.py --openroad "$(OPENROAD)" --work $(CHECKS_BUILD)/gray_report \
+		--def $(DOC_PORT_DEF) --spef $(DOC_PORT_SPEF) --sdc $(PORT_CHECK_SDC) \
+		--corners $(CHECK_CORNERS) --instances $(PARTITION_COPIES) \
+		--build $(notdir $(abspath $(DOC_PORT_BUILD))) --commit $(DOC_COMMIT) --output doc/gray_buses.rst
+
 # each bad input must fail, and for the reason it was made for
 CHECK_CASES = tests/cases/checks
 expect_failure = output=$$($(1) 2>&1); status=$$?; \
@@ -116,7 +145,9 @@ expect_failure = output=$$($(1) 2>&1); status=$$?; \
 	fi
 
 .PHONY: check-scripts-fails check-slvt-fails check-xreset-fails check-gray-fails check-clocks-fails check-flat-fails check-scan-fails
+.PHONY: doc-clocks-fails doc-gray-fails
 check-scripts-fails: check-slvt-fails check-xreset-fails check-gray-fails check-clocks-fails check-flat-fails check-scan-fails
+check-scripts-fails: doc-clocks-fails doc-gray-fails
 
 check-slvt-fails:
 	@$(call expect_failure,$(CHECK_PYTHON) scripts/slvt_share.py --level dmt_port $(CHECK_CASES)/slvt_over.v,SLVT 50.0% of cells,slvt_over.v)
@@ -147,3 +178,16 @@ check-scan-fails: $(CELL_MODELS)
 	@$(call expect_failure,$(CHECK_PYTHON) scripts/scan_chains.py --work $(CHECKS_BUILD)/cases/scan \
 		$(call scan_level,dmt_port,8,$(CHECK_CASES)/scan_gated.v,scan_port), \
 		chain 5: scan_out never repeats,scan_gated.v)
+
+doc-clocks-fails:
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/clock_report.py --logs $(CHECK_CASES)/clock_report_cut \
+		--instances $(PARTITION_COPIES) --mode func - --mode shift - \
+		--build cases --port-build cases --commit cases --output $(CHECKS_BUILD)/cases/clock_report.rst,clock_report_FF: unread line,clock_report_cut)
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/clock_report.py --logs $(CHECK_CASES)/clock_report_unclocked \
+		--instances $(PARTITION_COPIES) --mode func - --mode shift - \
+		--build cases --port-build cases --commit cases --output $(CHECKS_BUILD)/cases/clock_report.rst,5181 clock pins of u_port0 have no rising arrival,clock_report_unclocked)
+
+doc-gray-fails:
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/gray_report.py --def - --sdc - --work $(CHECKS_BUILD)/cases/gray_report \
+		--logs $(CHECK_CASES)/gray_lane_missing --instances $(PARTITION_COPIES) \
+		--build cases --commit cases --output $(CHECKS_BUILD)/cases/gray_buses.rst,buses found on lanes,gray_lane_missing)

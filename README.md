@@ -15,7 +15,8 @@ ASAP7 for a 1.0 GHz core clock.
 The picture is the routed top of build `top5` (*Top timing closure* in `runs/`),
 RTL of commit `5e5a83d`, layout scripts of commit `2f67868`.
 The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, and the review of the plan is in `doc/design_review.rst`.
+`doc/interface.rst`, the review of the plan is in `doc/design_review.rst`, and chip
+integration is described in `doc/integration.rst`.
 
 **The design is not signed off.** The partition is: its whole sign-off run
 (`port_whole1`) gives SIGNOFF PASS. The top's whole run (`top_whole2`, build `top5`)
@@ -117,7 +118,8 @@ sign-off at both levels.
 | `make checks` | the project's own checks (SLVT share, unknown outputs after reset, Gray buses, clock trees, flat timing, scan shift) |
 | `make check-scripts-fails` | each own check on its bad input, where it must fail |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS (partitions merged into the top), LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels in `build/handoff`; fails on a missing view |
+| `make docs` | the clock report and the Gray bus list in `doc/`, generated from the final layouts (`doc-clocks`, `doc-gray`) |
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform of the
 flow scripts in `$FLOW_HOME`, and the tools named in `tools/README.rst`, which also
@@ -136,5 +138,5 @@ says which tool runs each step. `build/` may be a link to a cache folder.
 | `tools/` | tool commands, synthesis script, equivalence jobs |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design descriptions for the sign-off command |
-| `doc/` | specification, interface, review, integration notes |
+| `doc/` | specification, interface, review, integration notes, and the generated clock report and Gray bus list |
 | `runs/` | run table, run records and the sign-off figures of record |
