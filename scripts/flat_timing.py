@@ -19,11 +19,13 @@ def run_mode(args, mode, top_sdc, port_sdc, corner):
         "FLAT_TOP_SDC": " ".join(os.path.abspath(path) for path in top_sdc.split()),
         "FLAT_PORT_SDC": " ".join(os.path.abspath(path) for path in port_sdc.split()),
         "FLAT_INSTANCES": " ".join(args.instances),
+        "FLAT_SEQ_DIR": os.path.abspath(args.seq_dir),
     })
     lines, log_path = run_script(args.sta, "flat_timing.tcl", env, args.work, f"flat_{mode}_{corner}", args.timeout)
     slacks = {}
     annotation = None
     exceptions = 0
+    unclocked = None
     done = False
     for line in lines:
         fields = line.split()
@@ -36,6 +38,8 @@ def run_mode(args, mode, top_sdc, port_sdc, corner):
             annotation = (int(fields[2]), int(fields[4]), fields[5] if len(fields) == 6 else "")
         elif fields[1] == "exceptions" and len(fields) == 5 and fields[4]:
             exceptions += 1
+        elif fields[1] == "unclocked" and len(fields) == 4:
+            unclocked = (int(fields[2]), fields[3])
         elif fields[1] == "DONE":
             done = True
         else:
@@ -44,6 +48,10 @@ def run_mode(args, mode, top_sdc, port_sdc, corner):
         raise RunError(f"flat {mode} {corner}: report not finished ({log_path})")
     if annotation is None:
         raise RunError(f"flat {mode} {corner}: no parasitic annotation report ({log_path})")
+    if unclocked is None:
+        raise RunError(f"flat {mode} {corner}: no count of unclocked flops ({log_path})")
+    if unclocked[0]:
+        raise RunError(f"flat {mode} {corner}: {unclocked[0]} flops see no rising clock, such as {unclocked[1]}")
     if exceptions != len(args.instances):
         raise RunError(f"flat {mode} {corner}: partition exceptions replayed with its clocks found on "
                        f"{exceptions} of {len(args.instances)} copies")
@@ -62,11 +70,14 @@ def main():
     parser.add_argument("--mode", nargs=3, action="append", required=True, metavar=("NAME", "TOP_SDC", "PORT_SDC"))
     parser.add_argument("--lib", nargs=2, action="append", default=[], metavar=("CORNER", "FILE"))
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--seq-dir", required=True, help="sequential libraries, clock gate arcs without the scan_en condition")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
     paths = [args.top_netlist, args.port_netlist, args.top_spef, args.port_spef]
+    paths += [os.path.join(args.seq_dir, f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib")
+              for vt in ("RVT", "LVT", "SLVT") for corner in args.corners]
     paths += [path for _, top_sdc, port_sdc in args.mode for path in (top_sdc + " " + port_sdc).split()]
     paths += [path for _, path in args.lib]
     missing = [path for path in paths if not os.path.isfile(path)]

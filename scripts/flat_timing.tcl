@@ -5,7 +5,7 @@ foreach vt {RVT LVT SLVT} {
   foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$version.lib.gz
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $::env(FLAT_SEQ_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
@@ -184,6 +184,21 @@ foreach instance $::env(FLAT_INSTANCES) {
   }
   puts "FLAT exceptions $instance clocks [join [dict values $::partition::clock_names] ,]"
 }
+
+# every flop must see its clock rise, or its paths go untimed
+set unclocked 0
+set example -
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    incr unclocked
+    set example [get_full_name $pin]
+  }
+}
+puts "FLAT unclocked $unclocked $example"
 
 # worst setup and hold slack by the capturing clock
 foreach clock [all_clocks] {

@@ -88,8 +88,14 @@ FLAT_MODES ?= func shift
 FLAT_TOP_SDC_func = constraints/dmt_top.func.sdc
 FLAT_TOP_SDC_shift = constraints/dmt_top.shift.sdc constraints/dmt_top.shift_flat.sdc
 
+# The kit's clock gates pass only a falling clock once scan_en is held at 1,
+# so the own timing runs read sequential libraries without that condition.
+SEQ_MODELS = $(CHECKS_BUILD)/liberty
+SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach corner,$(CHECK_CORNERS),$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
 check-flat:
-	@$(CHECK_PYTHON) scripts/flat_timing.py --sta "$(STA)" --work $(CHECKS_BUILD)/flat --corners $(CHECK_CORNERS) \
+	@$(CHECK_PYTHON) scripts/icg_model.py --out $(SEQ_MODELS) $(SEQ_LIBS)
+	@$(CHECK_PYTHON) scripts/flat_timing.py --sta "$(STA)" --work $(CHECKS_BUILD)/flat --corners $(CHECK_CORNERS) --seq-dir $(SEQ_MODELS) \
 		--top-netlist $(FLAT_TOP_NETLIST) --port-netlist $(FLAT_PORT_NETLIST) \
 		--top-spef $(FLAT_TOP_SPEF) --port-spef $(FLAT_PORT_SPEF) --instances $(PARTITION_COPIES) \
 		$(foreach mode,$(FLAT_MODES),--mode $(mode) "$(FLAT_TOP_SDC_$(mode))" constraints/dmt_port.$(mode).sdc) \
@@ -168,7 +174,10 @@ check-clocks-fails:
 		over their limits: partition rx_clk_0,lane_slow for clocks)
 
 check-flat-fails:
-	@$(call expect_failure,$(CHECK_PYTHON) scripts/flat_timing.py --sta "$(STA)" --work $(CHECKS_BUILD)/cases/flat \
+	@$(CHECK_PYTHON) scripts/icg_model.py --out $(SEQ_MODELS) $(SEQ_LIBS) > /dev/null
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/icg_model.py --out $(CHECKS_BUILD)/cases/liberty $(CHECK_CASES)/flat_slow/top.v, \
+		no conditional falling arc,icg_model on a netlist)
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/flat_timing.py --sta "$(STA)" --work $(CHECKS_BUILD)/cases/flat --seq-dir $(SEQ_MODELS) \
 		--top-netlist $(CHECK_CASES)/flat_slow/top.v --port-netlist $(CHECK_CASES)/flat_slow/port.v \
 		--top-spef $(CHECK_CASES)/flat_slow/top.spef --port-spef $(CHECK_CASES)/flat_slow/port.spef --instances u_port0 \
 		--mode func $(CHECK_CASES)/flat_slow/top.sdc $(CHECK_CASES)/flat_slow/port.sdc, \
