@@ -21,12 +21,15 @@ ci:
 	BUILD=$(BUILD) scripts/ci.sh
 
 # every level from the netlist to GDS, then the sign-off command and the
-# project's own checks; a failure here is the next piece of work. With -j 2
-# or more the partition's sign-off runs beside the top's layout, and the top
-# is signed off once the partition's whole run has passed.
+# project's own checks; a failure here is the next piece of work. With -j 3
+# the partition's sign-off runs beside the top's layout, the top is signed
+# off once the partition's whole run has passed, and the own checks run
+# beside the top's sign-off.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-port signoff-top
-signoff: signoff-port signoff-top
+.PHONY: signoff signoff-port signoff-top signoff-checks
+signoff: signoff-port signoff-top signoff-checks
+
+signoff-checks: final-port views-port final-top
 	$(MAKE) --no-print-directory checks check-floorplan
 
 signoff-port: final-port views-port
