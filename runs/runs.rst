@@ -22,6 +22,8 @@ top4                          5b3a15f   top, repaired    +36.8 ps     0         
 port_whole1 (sign-off)        a1ded56   port, final      +66.7 ps     0          +4.4 ps    -         -    SIGNOFF PASS
 top5                          2f67868   top, repaired    +55.3 ps     0          +13.1 ps   0         0    42,831 cells
 top_whole2 (sign-off)         2f67868   top, final       +61.2 ps     0          +12.7 ps   -         -    SIGNOFF FAIL
+top5_exc2 (exceptions only)   5a223f9   top, final       -            -          -          -         -    24 exceptions
+top6                          f3e02f6   top, repaired    +45.2 ps     0          +12.5 ps   9 edges   0    38,596 cells
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -33,3 +35,4 @@ Records:
 * *Partition sign-off*
 * *Top timing closure*
 * *Top sign-off*
+* *Top repair cells and the scan clock*
