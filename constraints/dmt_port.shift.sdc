@@ -48,7 +48,16 @@ set_false_path -hold -from [get_cells {*u_buffer.wr_gray_q* *u_buffer.rd_gray_q*
 set lane_status [get_pins {*u_ready_sync.meta_q*/D *u_lock_sync.meta_q*/D *u_error_sync.meta_q*/D}]
 set_max_delay 1000 -ignore_clock_latency -to $lane_status
 set_false_path -hold -to $lane_status
+# The two hold drops above rest on scan_en being held high in this mode.
+# The scan shift simulation (make check-scan) holds scan_en high and
+# compares scan_out with scan_in delayed by each chain's length, which
+# counts every flop on the partition's chains, these synchronizers included,
+# so each is seen to load its scan input and never D.
 # reset synchronizer clears
 set reset_clears [get_pins {*reset_sync.meta_q*/RESET* *reset_sync.sync_q*/RESET*}]
 set_max_delay 1000 -ignore_clock_latency -to $reset_clears
 set_false_path -hold -to $reset_clears
+# That drop is proved by the structure. A reset synchronizer's output is
+# scan_mode | sync_q, held at 1 here by the case analysis on scan_mode, so
+# whatever state a clear leaves in the synchronizer, which is on no chain,
+# reaches no other flop and no port.
