@@ -397,6 +397,10 @@ proc scan_reorder_by_leaf {chains first_stage} {
         lappend units [list $flop]
       }
     }
+    # The last flop keeps its place, since the repair may have let functional
+    # loads share the scan-out buffer behind it.
+    set last [lindex $units end]
+    set units [lrange $units 0 end-1]
     set leaves {}
     set groups [dict create]
     foreach unit $units {
@@ -412,6 +416,7 @@ proc scan_reorder_by_leaf {chains first_stage} {
         lappend ordered {*}$unit
       }
     }
+    lappend ordered {*}$last
 
     set old_nets {}
     set net [$block findNet $head]
@@ -422,16 +427,12 @@ proc scan_reorder_by_leaf {chains first_stage} {
       $si connect $net
       set net [[$flop findITerm QN] getNet]
     }
-    set out [[$block findInst "scan_out_buffer_$chain"] findITerm A]
-    lappend old_nets [$out getNet]
-    $out disconnect
-    $out connect $net
     foreach old $old_nets {
       incr removed [expr {[llength [$block getInsts]]}]
       remove_unloaded_buffers $old
       incr removed [expr {-[llength [$block getInsts]]}]
     }
-    incr crossings [expr {[llength $leaves] - 1}]
+    incr crossings [llength $leaves]
     puts "scan: chain $chain reordered over [llength $leaves] leaf nets, [llength $ordered] flops"
   }
   puts "scan: $crossings links between leaf nets, $removed buffers left without loads removed"
