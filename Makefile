@@ -33,10 +33,10 @@ signoff-checks: final-port views-port final-top
 	$(MAKE) --no-print-directory checks check-floorplan
 
 signoff-port: final-port views-port
-	signoff run signoff/dmt_port.toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/dmt_port.toml -j 6 $(SIGNOFF_FLAGS)
 
 signoff-top: final-top signoff-port
-	signoff run signoff/dmt_top.toml -j 5 $(SIGNOFF_FLAGS)
+	signoff run signoff/dmt_top.toml -j 7 $(SIGNOFF_FLAGS)
 
 # hand-off views of both levels
 # The top's GDS holds the partitions' layouts, and each SRAM is an empty cell
