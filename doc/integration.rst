@@ -17,7 +17,7 @@ Pins
 ----
 
 Positions are the pin centres in um from the die's lower left corner, along
-the edge named. They are read from the top's LEF abstract of the release run ``release1``.
+the edge named. They are read from the top's LEF abstract of the release run ``release2``.
 
 =================  =====  =====  =====  =================================================
 Interface          Edge   Layer  Pins   Position
@@ -55,31 +55,31 @@ Clocks
 ------
 
 Every port but the clocks has a buffer at its pin. The latencies below are
-the clock report's (*Clock report*, release run ``release1``), from the
+the clock report's (*Clock report*, release run ``release2``), from the
 block's pin to the register clock pins, without derates.
 
 =============  =======================  =======================  ===============================================
 Clock pin      SS latency ps            FF latency ps            Outside the block
 =============  =======================  =======================  ===============================================
-``clk_core``   327.8 mean, 313.5 to     206.7 mean, 191.9 to     the export block's registers must see the same
-               355.5 (top registers)    227.0 (top registers)    latency, within the 100 ps skew limit
+``clk_core``   328.6 mean, 314.3 to     206.8 mean, 191.2 to     the export block's registers must see the same
+               356.4 (top registers)    227.1 (top registers)    latency, within the 100 ps skew limit
 ``rx_clk_N``   175.8 to 195.1 latest    110.6 to 123.3 latest    none, data is timed at the pin, 0.15 to 1.2 ns
                by lane                  by lane                  after the rising edge there
-``reg_clk``    153.3 mean               94.9 mean                the 4.0 ns register port budgets are referred
+``reg_clk``    153.5 mean               94.9 mean                the 4.0 ns register port budgets are referred
                                                                  to this latency
-``scan_clk``   715.4 mean at the top,   409.3 mean at the top,   the tester's 2.0 ns budgets are referred to the
-               623.8 to 896.9 in all    334.0 to 486.0 in all    top's mean
+``scan_clk``   735.6 mean at the top,   403.6 mean at the top,   the tester's 2.0 ns budgets are referred to the
+               557.9 to 897.1 in all    302.3 to 476.8 in all    top's mean
 =============  =======================  =======================  ===============================================
 
 ``clk_core`` is taken from the chip's core tree at the north pin. Its
 insertion delay across the hierarchy, to every register and SRAM clock pin,
-is 300.1 to 355.5 ps at SS (55.4 ps skew) and 191.3 to 227.0 ps at FF
-(35.6 ps skew), within the limits of 595 ps and 100 ps. The result stream
+is 300.4 to 356.4 ps at SS (56.0 ps skew) and 191.0 to 227.1 ps at FF
+(36.2 ps skew), within the limits of 595 ps and 100 ps. The result stream
 and ``res_ready`` are constrained as a registered interface with 450 ps of
 output delay and 400 ps of input delay, referred to the top's register
 clock pin that lies closest to the mean latency. The export block holds
 those budgets only when its own registers see ``clk_core`` at that latency.
-The SRAM clock pins see 300.1 to 332.3 ps at SS, an estimate, because the
+The SRAM clock pins see 300.4 to 332.4 ps at SS, an estimate, because the
 macro has a typical view only.
 
 Each ``rx_clk_N`` comes from the PHY with its data and is asynchronous to
@@ -92,7 +92,7 @@ pointer buses*, generated from the partition's layout of the release run.
 In shift mode each partition's ``scan_clk`` pin is delayed at the top by a
 chain of buffers, so that the partition's flops, which its own tree reaches
 236 ps after its pin at SS, see the clock about when the top's flops do. The
-partitions' flops see it 87 to 130 ps after the top's on average at SS
+partitions' flops see it 61 to 110 ps after the top's on average at SS
 (clock report), and flat timing meets hold in shift mode at SS and FF.
 
 Power
@@ -185,7 +185,7 @@ Chain ports    Clock domain         Flops in each chain
 =============  ===================  =====================================
 
 P is the partition, 0 to 3. The chain lengths are those of the scan shift
-check on the final netlists of the release run ``release1``. Each chain
+check on the final netlists of the release run ``release2``. Each chain
 starts behind three hold delay cells, and the scan shift check shifts a
 pattern through all 37 chains and compares every bit. At the top the chains
 are stitched again once the clock tree is built, so that flops on one leaf
@@ -228,17 +228,17 @@ at SS, TT and FF alike. The constraints are copied from the checkout.
 ========================================  ====================================  =====================================
 View                                      ``dmt_top``                           ``dmt_port``
 ========================================  ====================================  =====================================
-GDS (``LEVEL.gds``)                       ``release1``, commit ``e86ef0c``      ``release1``, commit ``e86ef0c``
-LEF abstract (``LEVEL.lef``)              ``release1``, commit ``e86ef0c``      ``release1``, commit ``e86ef0c``
-Liberty SS and FF (``LEVEL_SS.lib``)      ``release1``, commit ``e86ef0c``      ``release1``, commit ``e86ef0c``
-Liberty TT (``LEVEL_TT.lib``)             ``release1``, commit ``e86ef0c``      ``release1``, commit ``e86ef0c``
-netlist (``LEVEL.v``)                     ``release1``, commit ``e86ef0c``      ``release1``, commit ``e86ef0c``
-SPEF (``LEVEL.spef``)                     ``release1``, commit ``e86ef0c``      ``release1``, commit ``e86ef0c``
+GDS (``LEVEL.gds``)                       ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
+LEF abstract (``LEVEL.lef``)              ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
+Liberty SS and FF (``LEVEL_SS.lib``)      ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
+Liberty TT (``LEVEL_TT.lib``)             ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
+netlist (``LEVEL.v``)                     ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
+SPEF (``LEVEL.spef``)                     ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
 SDC (``LEVEL.func.sdc``, ``.shift.sdc``)  checkout of the hand-off              checkout of the hand-off
 ========================================  ====================================  =====================================
 
-Every view comes from the release run ``release1``: ``make signoff`` and
-``make handoff`` from a clean checkout of commit ``e86ef0c`` (record in
+Every view comes from the release run ``release2``: ``make signoff`` and
+``make handoff`` from a clean checkout of commit ``4be7b1e`` (record in
 *Release 1.0*).
 
 The Liberty views and the timing of the top rest in part on the SRAM's

@@ -68,26 +68,48 @@ buffers until the partition's flops arrive with the top's on average::
 The figures are estimated from placement, before the repair stage that
 follows; flat timing is the judge.
 
+The first re-stitch broke one functional net
+--------------------------------------------
+
+The first release run (``release1``, commit ``e86ef0c``) rebuilt ``top6``
+exactly, and the top's sign-off run stopped on the equivalence check::
+
+  FAIL  equiv        5 of 6 items passed, 618 s
+          fail macros: 1 of 2920 macro inputs differ from the synthesised netlist: u_table.g_bank[2].g_half1.u_sram.u_ram/addr_in[0]
+
+The placement repair had let that SRAM address pin share the buffer that
+drives ``scan_out[32]``, since both carried the true value of the chain's
+last flop. The first re-stitch moved that buffer's input to the chain's new
+last flop, which the scan shift check cannot see and the flow's timing does
+not mind. Commit ``0aed2cd`` keeps each chain's last flop at the end and
+moves SI pins only; the scan-out buffers stay as the repair left them. On a
+trial of the clock stage with the fix, every SRAM and partition input pin
+(5,896) is driven by the same flop or port, with the same polarity, as
+before the re-stitch, where the same comparison on ``top6`` finds the one
+pin above. The second release run judges it with the sign-off check.
+
 Before and after
 ----------------
 
-==========================  ===============  ===============
-Top, final netlist          ``top5``         ``top6``
-==========================  ===============  ===============
-standard cells              42,831           38,596
-buffers                     11,218           6,648
-hold buffers                6,007            1,303
-  on scan links             5,541            842
-  at SRAM pins              123              84
-inverters                   5,393            5,605
-hold buffers inserted at    830 / 2,459 /    187 / 378 /
-clock / groute / repair     2,718            738
-worst setup, SS             +55.3 ps         +45.2 ps
-worst hold, FF              +13.1 ps         +12.5 ps
-==========================  ===============  ===============
+==========================  ===============  ===============  ===============
+Top, final netlist          ``top5``         ``top6``         ``release2``
+==========================  ===============  ===============  ===============
+commit                      ``2f67868``      ``f3e02f6``      ``4be7b1e``
+standard cells              42,831           38,596           38,599
+buffers                     11,218           6,648            6,597
+hold buffers                6,007            1,303            1,335
+  on scan links             5,541            842              850
+  at SRAM pins              123              84               99
+inverters                   5,393            5,605            5,633
+hold buffers inserted at    830 / 2,459 /    187 / 378 /      184 / 427 /
+clock / groute / repair     2,718            738              724
+worst setup, SS             +55.3 ps         +45.2 ps         +51.5 ps
+worst hold, FF              +13.1 ps         +12.5 ps         +17.2 ps
+==========================  ===============  ===============  ===============
 
 Setup and hold are the flow's own figures after the final stage, with the
-partitions by their views.
+partitions by their views. ``release2`` is the second release run, whose
+top differs from ``top6`` by the fix above.
 
 Flat timing in shift mode
 -------------------------
