@@ -105,13 +105,13 @@ shared between the levels, because their drops add.
 ==========  ======  ===================================  ===================================  ==============
 Level       Share   VDD reached                          VSS reached                          Run
 ==========  ======  ===================================  ===================================  ==============
-top         2%      0.70% (4.92 mV), estimate            0.94% (6.60 mV), estimate            ``top_whole2``
-partition   1%      0.199% (1.39 mV)                     0.186% (1.30 mV)                     ``port_whole1``
+top         2%      0.70% (4.87 mV), estimate            0.95% (6.62 mV), estimate            ``release2``
+partition   1%      0.199% (1.39 mV)                     0.186% (1.30 mV)                     ``release2``
 ==========  ======  ===================================  ===================================  ==============
 
-The block draws 102.2 mW in the workload run (four ports at line rate), at
+The block draws 102.1 mW in the workload run (four ports at line rate), at
 the typical corner, with each partition counted at the 6.58 mW of its own
-run (``top_whole2`` and ``port_whole1``). Both the power and the top's IR
+run (``release2``). Both the power and the top's IR
 drop are estimates, because the SRAMs' power comes from their typical-only
 Liberty view.
 
@@ -250,17 +250,21 @@ Open items
 ==========================================  ==============================================================
 Item                                        Figure
 ==========================================  ==============================================================
-top not signed off                          ``top_whole2`` gives SIGNOFF FAIL: the exceptions check (3 of 27
-                                            shift exceptions matched no path) and the mutants check
-shift-mode hold across the hierarchy        misses by 91.6 ps at SS and 65.3 ps at FF at the partitions'
-                                            chain outputs (``make check-flat``, build ``top5``)
-mutants at the top                          25 of 30 caught, at least 26 needed (``top_mut1``)
-placed cells                                148,515 against about 113,000 (build ``top5``)
+top not signed off                          ``release2`` gives SIGNOFF FAIL: 27 checks pass, slack fails
+                                            on shift-mode output hold at ``reg_rdata`` (-10.0 ps at FF,
+                                            22 endpoints) and the mutants check is open. Commit
+                                            ``f7236d7`` balances the register port's scan clock; trial
+                                            build ``top8`` with it passes the slack check (39 of 39)
+shift-mode hold across the hierarchy        misses by 33.1 ps at SS and 30.4 ps at FF at ``reg_rdata[3]``
+                                            (``make check-flat``, ``release2``); ``top8`` meets it
+                                            (+32.6 ps at SS, +5.2 ps at FF)
+mutants at the top                          25 of 30 caught, at least 26 needed (``release2``)
+placed cells                                144,283 against about 113,000 (``release2``)
 constraints read the sign-off environment   ``at_mean_arrival`` (see *Constraints*)
-clock gates in shift mode                   with ``scan_en`` held at 1 by case analysis, the timer finds no
-                                            rising clock arrival at 31,368 of the 46,661 flops (trial run
-                                            of the clock report on build ``top5`` at FF), because the kit's
-                                            clock gate has only a falling arc under its enabled condition.
-                                            A timer in shift mode must leave ``scan_en`` free, as the
-                                            clock report does, or show that those flops are clocked.
+clock gates in shift mode                   with ``scan_en`` held at 1 by case analysis, the kit's clock
+                                            gate passes only a falling clock edge, so a timer that reads
+                                            the kit's libraries as they are finds no rising clock at the
+                                            flops behind the gates (31,368 of 46,661 in flat timing of
+                                            ``top6`` at FF). The project's flat timing reads copies without
+                                            that condition, and the clock report leaves ``scan_en`` free.
 ==========================================  ==============================================================

@@ -105,10 +105,13 @@ hold buffers inserted at    830 / 2,459 /    187 / 378 /      184 / 427 /
 clock / groute / repair     2,718            738              724
 worst setup, SS             +55.3 ps         +45.2 ps         +51.5 ps
 worst hold, FF              +13.1 ps         +12.5 ps         +17.2 ps
+cell area, sign-off         7,015.3 um2      -                6,657.4 um2
+power, sign-off             102.2 mW         -                102.1 mW
 ==========================  ===============  ===============  ===============
 
 Setup and hold are the flow's own figures after the final stage, with the
-partitions by their views. ``release2`` is the second release run, whose
+partitions by their views; cell area and power are the sign-off command's
+(``top_whole2`` and ``release2``). ``release2`` is the second release run, whose
 top differs from ``top6`` by the fix above.
 
 Flat timing in shift mode
@@ -138,3 +141,23 @@ kit's libraries as they are, it fails as it should::
 
 The ``top5`` figures of shift-mode flat timing were taken before this
 change and so left those flops untimed.
+
+In ``release2`` the same check missed hold by 33.1 ps at SS and 30.4 ps at
+FF at ``reg_rdata[3]``, and the top's sign-off slack check by 10.0 ps at FF
+on the same outputs. The register port's flops take ``scan_clk`` through
+the reg_clk mux and a two-level tree, far ahead of the core's flops, and
+``top6`` had met them by 2.6 ps only by chance of its layout. Commit
+``f7236d7`` extends the balance stage to the top's clock muxes: the flops
+are grouped by the mux at the root of their tree, and the scan input of
+each smaller group's mux is delayed until its flops arrive with the
+largest group's. On trial build ``top8`` (``release2``'s routed top through
+the new balance stage)::
+
+  balance: 9202 flops under _33578_ at 846.4 ps on average
+  balance: 87 flops under _36189_ at 638.7 ps on average
+  balance: _36189_ from 638.7 ps to 836.9 ps behind 8 cells
+
+  shift  SS     scan_clk       608.5      32.6  pass
+  shift  FF     scan_clk       709.6       5.2  pass
+
+and the sign-off slack check alone (``top8_slack``) passes 39 of 39 items.

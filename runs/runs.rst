@@ -24,6 +24,10 @@ top5                          2f67868   top, repaired    +55.3 ps     0         
 top_whole2 (sign-off)         2f67868   top, final       +61.2 ps     0          +12.7 ps   -         -    SIGNOFF FAIL
 top5_exc2 (exceptions only)   5a223f9   top, final       -            -          -          -         -    24 exceptions
 top6                          f3e02f6   top, repaired    +45.2 ps     0          +12.5 ps   9 edges   0    38,596 cells
+release1 (stopped)            e86ef0c   top, final       -            -          -          -         -    equiv fails
+release2, partition           4be7b1e   port, final      +66.7 ps     0          +4.4 ps    -         -    SIGNOFF PASS
+release2, top                 4be7b1e   top, final       +59.3 ps     0          -10.0 ps   6 edges   0    SIGNOFF FAIL
+top8                          f7236d7   top, repaired    +51.5 ps     0          +17.3 ps   6 edges   0    38,607 cells
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -36,3 +40,4 @@ Records:
 * *Top timing closure*
 * *Top sign-off*
 * *Top repair cells and the scan clock*
+* *Release 1.0*
