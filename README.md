@@ -22,8 +22,8 @@ integration is described in `doc/integration.rst`, with the generated
 checkout of it with an empty `build/` (run `release2`, record *Release 1.0* in `runs/`,
 1 h 49 min for `make signoff`). The partition is signed off: SIGNOFF PASS, 27 checks passed.
 **The top is not signed off**: SIGNOFF FAIL with 27 checks passed. The slack check fails one item, shift-mode output hold at the register port's read data (-10.0 ps at FF, 22 endpoints), and the mutants check is open (25 of 30 caught, bar 26). Commit `f7236d7`, after the release, balances the register port's scan clock; trial build `top8` with it passes the slack check (39 of 39) and flat shift timing, and has not been through a whole clean run. The RTL is frozen at commit `5e5a83d`. Every figure below comes from
-`release2` unless another run is named; later commits change only documents and
-comments.
+`release2` unless another run is named. Later commits change documents and
+constraint comments, and the balance stage of the top's flow (`f7236d7`).
 
 ## Targets and results
 
