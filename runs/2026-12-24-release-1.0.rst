@@ -81,6 +81,21 @@ the sign-off slack check alone (run ``top8_slack``) passes 39 of 39 items
 (setup +59.3 ps, hold +18.3 ps) and flat shift timing meets hold at SS
 (+32.6 ps) and FF (+5.2 ps).
 
+The sign-off command was then run whole on ``top8`` (run ``top8_whole``,
+commit ``1c7cfd7``, partition report of ``release2``)::
+
+  PASS  slack        39 of 39 items passed, 1090 s
+  OPEN  mutants      1 of 2 items passed, 3811 s
+  PASS  drc          3 of 3 items passed, 3928 s
+  FAIL  record       19 of 20 items passed, 0 s
+          fail hold_slack_ns: 0.01829, recorded as -0.009973 (within 0.02)
+  SIGNOFF FAIL dmt_top (not signed off): 28 passed; failed: record; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+The record check fails only because the figures of record are
+``release2``'s, whose hold slack the fix moved from -10.0 ps to +18.3 ps;
+``top8`` is a trial, so its figures were not recorded. A whole clean run
+with ``f7236d7`` has not been made.
+
 The mutants check stays open at 25 of 30, with the argument for each
 survivor in the open items.
 

@@ -21,7 +21,7 @@ integration is described in `doc/integration.rst`, with the generated
 **Release 1.0 is commit `4be7b1e`.** `make signoff` and `make handoff` ran on a clean
 checkout of it with an empty `build/` (run `release2`, record *Release 1.0* in `runs/`,
 1 h 49 min for `make signoff`). The partition is signed off: SIGNOFF PASS, 27 checks passed.
-**The top is not signed off**: SIGNOFF FAIL with 27 checks passed. The slack check fails one item, shift-mode output hold at the register port's read data (-10.0 ps at FF, 22 endpoints), and the mutants check is open (25 of 30 caught, bar 26). Commit `f7236d7`, after the release, balances the register port's scan clock; trial build `top8` with it passes the slack check (39 of 39) and flat shift timing, and has not been through a whole clean run. The RTL is frozen at commit `5e5a83d`. Every figure below comes from
+**The top is not signed off**: SIGNOFF FAIL with 27 checks passed. The slack check fails one item, shift-mode output hold at the register port's read data (-10.0 ps at FF, 22 endpoints), and the mutants check is open (25 of 30 caught, bar 26). Commit `f7236d7`, after the release, balances the register port's scan clock; trial build `top8` with it passes the slack check (39 of 39) and flat shift timing; its whole sign-off run (`top8_whole`) passes 28 checks, leaves mutants open and fails only the record check against `release2`'s figures. It has not been through a whole clean run. The RTL is frozen at commit `5e5a83d`. Every figure below comes from
 `release2` unless another run is named. Later commits change documents and
 constraint comments, and the balance stage of the top's flow (`f7236d7`).
 
@@ -86,7 +86,7 @@ Open (listed in `signoff/pending` where the sign-off command sees them):
   register port's flops were clocked well ahead of the core's. Fixed after the release in
   commit `f7236d7` (the balance stage delays that mux's scan input); trial `top8`, built
   from `release2`'s routed top, passes the sign-off slack check and flat timing in both
-  modes. A whole sign-off run of `top8` is recorded in *Release 1.0* where it finished.
+  modes. The whole sign-off run of `top8` (`top8_whole`) passes 28 checks, with mutants open and the record check failing against `release2`'s figures.
 - Mutants at the top: 25 of 30 drawn mutants are caught (bar 26) and 20 of 20 in
   control logic. The runs `skew_limit` and `skew_beyond` added for the elastic buffer
   catch none of the survivors; why each survives is in `signoff/pending`.
