@@ -46,9 +46,11 @@ Elastic buffer depth and skew tolerance
   never holds a lane for much more than 8 blocks, and a buffer then holds at
   most 9 blocks, 3 below its depth. A larger skew is handled by deskew (see
   *Skew beyond the deskew range*). The port does not align, and it raises no
-  lane error. A buffer can overflow only when the core stops reading it for
-  longer, for example while the other lanes hold their markers for a lane
-  whose clock has stopped, until the watchdog marks that lane down.
+  lane error. A buffer can overflow only when the core reads it more slowly
+  than its lane writes for longer, for example while the other lanes hold
+  their markers for a lane whose clock has stopped, until the watchdog marks
+  that lane down, or while another lane of the port delivers blocks more
+  slowly (see *Lane watchdog*).
 
 Table fill
   The table holds 4,096 entries and the stash four. The throughput targets are
@@ -233,10 +235,24 @@ Elastic buffer
   dropped and counted as a lane error. The core side reads an entry at least
   two core cycles after its pointer has crossed.
 
+  The head of the buffer, where a held lane keeps its marker or its next
+  block, is a register beside the ``EB_DEPTH`` entries, so a lane that is not
+  read holds ``EB_DEPTH`` + 1 blocks, and every later write is dropped and
+  counted until the write side sees the read pointer move. A block is written
+  at the second ``rx_clk_K`` edge after the edge that captures its last bit,
+  and the write side sees the read pointer two of its own edges late. Blocks
+  still in the capture register or the gearbox when a lane clock stops are
+  written when it runs again, against the read pointer seen before it
+  stopped.
+
 Lane watchdog
   A lane is up when its block lock, synchronized into ``clk_core``, is set and
   its write pointer has moved within the last 26 core cycles (four block
   times). A lane that is down holds the port out of alignment.
+  A lane that delivers blocks more slowly than the others, but whose write
+  pointer still moves within 26 core cycles, stays up, and the port stays
+  aligned. The other lanes' buffers then fill at the difference in rates and
+  overflow.
 
 Alignment, deskew and reorder
   Each lane looks for markers at the head of its buffer. Two markers of the
@@ -442,6 +458,11 @@ what the operation did not use.
   image is sent to the bank (anything issued with that place reaches the
   queue at least four edges later), and a result credit when its record moves
   to the output register. A returned credit can be used from the next cycle.
+  The result FIFO has eight places, one for each result credit, so while
+  ``res_ready`` is held low issue stops with nine records held, eight in the
+  FIFO and one in the output register. A stash entry loaded at a decide edge
+  can be taken by a relocation step that issues at the next edge, while older
+  entries are still moving.
 
 ======  =======  ===================================================================
 Edge    Stage    Work

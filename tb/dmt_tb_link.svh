@@ -10,6 +10,18 @@
   int lane_map [4][4];
   logic [65:0] lane_q [16][$];
   int lane_tag [16][$];
+  int lane_row [16][$];
+  int lane_end_bits [16][$];
+  int lane_end_row [16][$];
+  // row of the last block completed by the last word taken, and the same one, two and three words earlier
+  int lane_rows_done [16][4];
+  bit lane_hold [16];
+  bit lane_half [16];
+  bit lane_paused [16];
+  int lane_skipped [16];
+  int lane_skip_until [16];
+  real lane_write_ns [16];
+  int port_rows [4];
   int lane_trace_left [16];
   int lane_trace_id [16];
   int bad_header_left [16];
@@ -121,7 +133,9 @@
         block[2] = !block[2];
       lane_q[4 * p + k].push_back(block);
       lane_tag[4 * p + k].push_back(tag[lane_map[p][k]]);
+      lane_row[4 * p + k].push_back(port_rows[p]);
     end
+    port_rows[p]++;
   endfunction
 
   // lane stream
@@ -139,6 +153,8 @@
         make_row(l / 4);
       blk = lane_q[l].pop_front();
       tag = lane_tag[l].pop_front();
+      lane_end_bits[l].push_back(lane_bits[l] + 66);
+      lane_end_row[l].push_back(lane_row[l].pop_front());
       if (bad_header_left[l] > 0) begin
         blk[1:0] = bad_header_left[l][0] ? 2'b00 : 2'b11;
         bad_header_left[l]--;
@@ -154,6 +170,11 @@
     lane_bits[l] += length;
   endfunction
 
+  function automatic void lane_bits_taken(int l, int n);
+    foreach (lane_end_bits[l][k])
+      lane_end_bits[l][k] -= n;
+  endfunction
+
   function automatic logic [31:0] lane_word(int l);
     logic [31:0] w;
     if (!lane_live[l])
@@ -163,6 +184,14 @@
     w = lane_acc[l][31:0];
     lane_acc[l] = lane_acc[l] >> 32;
     lane_bits[l] -= 32;
+    lane_bits_taken(l, 32);
+    for (int k = 3; k > 0; k--)
+      lane_rows_done[l][k] = lane_rows_done[l][k - 1];
+    lane_rows_done[l][0] = lane_rows_done[l][1];
+    while (lane_end_bits[l].size() > 0 && lane_end_bits[l][0] <= 0) begin
+      void'(lane_end_bits[l].pop_front());
+      lane_rows_done[l][0] = lane_end_row[l].pop_front();
+    end
     if (lane_trace_id[l] >= 0) begin
       lane_trace_left[l] -= 32;
       if (lane_trace_left[l] <= 0) begin
@@ -187,6 +216,7 @@
     while (lane_q[l].size() > keep) begin
       void'(lane_q[l].pop_front());
       void'(lane_tag[l].pop_front());
+      void'(lane_row[l].pop_front());
     end
   endfunction
 
@@ -199,6 +229,7 @@
     end
     lane_acc[l] = '0;
     lane_bits[l] = 0;
+    lane_bits_taken(l, -n);
     while (n > 0) begin
       chunk = n > 64 ? 64 : n;
       lane_pre[l].push_front({64'd0, rand64() & ((64'd1 << chunk) - 64'd1)});
@@ -215,26 +246,38 @@
       step = n < lane_bits[l] ? n : lane_bits[l];
       lane_acc[l] = lane_acc[l] >> step;
       lane_bits[l] -= step;
+      lane_bits_taken(l, step);
+      while (lane_end_bits[l].size() > 0 && lane_end_bits[l][0] <= 0) begin
+        void'(lane_end_bits[l].pop_front());
+        void'(lane_end_row[l].pop_front());
+      end
       n -= step;
     end
   endfunction
 
-  // one quarter period of a port: lane j rises, lane j+2 falls, lane j+3 takes its next word
+  // one quarter period of a port: lane j rises, lane j+2 falls, lane j+3 takes its next word.
+  // a paused lane keeps its clock low and its data waits, so the decision is taken with the word.
+  // a block is written at the second edge after the one that captures its last bit
   function automatic void port_tick(int p, int j);
     int l;
     l = 4 * p + j;
     if (!lane_run[l]) begin
       lane_stopped[l] = 1'b1;
-    end else begin
+    end else if (!lane_paused[l]) begin
       if (lane_stopped[l])
         lane_restart(l);
       lane_stopped[l] = 1'b0;
       rx_clk[l] = 1'b1;
+      if (lane_rows_done[l][2] != lane_rows_done[l][3])
+        lane_write_ns[l] = $realtime;
     end
     l = 4 * p + (j + 2) % 4;
     rx_clk[l] = 1'b0;
     l = 4 * p + (j + 3) % 4;
-    if (lane_run[l])
+    lane_paused[l] = lane_hold[l] || lane_skipped[l] < lane_skip_until[l] || (lane_half[l] && !lane_paused[l]);
+    if (lane_paused[l])
+      lane_skipped[l]++;
+    else if (lane_run[l])
       rx_data[l] = lane_word(l);
   endfunction
 
@@ -255,8 +298,10 @@
       for (int k = 0; k < 4; k++)
         lane_map[p][k] = k;
     end
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       port_phase[p] = rand_real() * LANE_PERIOD;
+      port_rows[p] = 0;
+    end
     for (int l = 0; l < 16; l++) begin
       lane_run[l] = 1'b1;
       lane_stopped[l] = 1'b0;
@@ -267,5 +312,15 @@
       lane_trace_id[l] = -1;
       bad_header_left[l] = 0;
       marker_spoil[l].delete();
+      lane_row[l].delete();
+      lane_end_bits[l].delete();
+      lane_end_row[l].delete();
+      lane_rows_done[l] = '{default: -1};
+      lane_hold[l] = 1'b0;
+      lane_half[l] = 1'b0;
+      lane_paused[l] = 1'b0;
+      lane_skipped[l] = 0;
+      lane_skip_until[l] = 0;
+      lane_write_ns[l] = 0.0;
     end
   endfunction

@@ -432,6 +432,77 @@
     end
   endtask
 
+  // two evictors granted on consecutive cycles, so that the second entry waits while the first one moves
+  task automatic chains_paired(output logic [63:0] used [$]);
+    logic [63:0] members [2][4];
+    logic [63:0] member [4];
+    logic [63:0] evictor [2];
+    logic [63:0] lost [2];
+    int blockers [$];
+    int x [2];
+    int y [2];
+    bit taken;
+    real t_release;
+    int first;
+    int gap [2];
+    used.delete();
+    for (int k = 0; k < 2; k++) begin
+      do begin
+        x[k] = free_bucket();
+        y[k] = partner_bucket(x[k]);
+        taken = 1'b0;
+        foreach (digest_used[d])
+          if (hash2(d) == 10'(y[k]) && hash1(d) != 10'(x[k]))
+            taken = 1'b1;
+      end while (taken);
+      fill_cycle(k + 1, x[k], y[k], member);
+      members[k] = member;
+      used = {used, member[0], member[1], member[2], member[3]};
+    end
+    for (int k = 0; k < 9; k++)
+      blockers.push_back(send_record(3, digest_in(free_bucket(), -1, -1, -1), rand_below(60), rand_below(64), 100,
+                                     tap_time(0), 0));
+    reg_write_to(top_addr(R_CHAIN_LIMIT), 32'd1);
+    quiesce(100.0);
+
+    // nine delay records fill the result fifo and the output register, and both evictors wait in port 0's places
+    set_ready(2);
+    foreach (blockers[k])
+      void'(send_again(1 + k % 3, blockers[k], other_tap(sights[blockers[k]].tap), 0));
+    wait_links_empty(20000.0);
+    #(100.0);
+    for (int k = 0; k < 2; k++) begin
+      evictor[k] = digest_in(x[k], y[k], -1, -1);
+      used.push_back(evictor[k]);
+      void'(send_record(0, evictor[k], rand_below(60), rand_below(64), 100, tap_time(0), 0));
+      void'(chain_loser(members[k], evictor[k], 1, lost[k]));
+    end
+    wait_links_empty(20000.0);
+    #(100.0);
+    t_release = $realtime;
+    set_ready(0);
+    quiesce(100.0);
+
+    // the second step must take the cycle after the first one, although the first entry is still moving
+    first = n_result;
+    while (first > 0 && res_time[first - 1] > t_release)
+      first--;
+    if (n_result - first != 11) begin
+      fail($sformatf("paired chains: %0d results after the release, expected 9 delay records and 2 losses",
+                     n_result - first));
+    end else begin
+      for (int k = 0; k < 2; k++)
+        if (res_word[first + 9 + k][127:126] != 2'd3 || res_word[first + 9 + k][63:0] != lost[k])
+          fail($sformatf("paired chains: result %0d after the release is kind %0d for %016h, expected kind 3 for %016h",
+                         10 + k, res_word[first + 9 + k][127:126], res_word[first + 9 + k][63:0], lost[k]));
+      for (int k = 0; k < 2; k++)
+        gap[k] = int'((res_time[first + 9 + k] - res_time[first + 8]) / core_period);
+      if (gap[0] != 3 || gap[1] != 4)
+        fail($sformatf("paired chains: losses left %0d and %0d cycles after the last delay record, expected 3 and 4",
+                       gap[0], gap[1]));
+    end
+  endtask
+
   // blockers that fill the result fifo
   task automatic blockers_then(input int per_port);
     int firsts [4][$];
@@ -520,6 +591,8 @@
     chain_exact(5, 5, used);
     cluster = {cluster, used};
     chains_together(8, used);
+    cluster = {cluster, used};
+    chains_paired(used);
     cluster = {cluster, used};
 
     // lookups of digests while they move between two full buckets
@@ -1359,6 +1432,59 @@
       end
   endtask
 
+  localparam int OVERFLOW_ROWS = 22;
+  localparam int FULL_ROWS = 13;
+
+  // lane 0 at half its clock rate, so that rows are read at its pace and the other three buffers fill and then
+  // drop every write beyond their depth, with the port still aligned. lane 0 then stops, and the others stop
+  // once the last row read has crossed to their write side, so that each is full and none is drained before the
+  // watchdog takes lane 0 down. blocks still in a stopped lane's gearbox are left out: they are written when its
+  // clock returns
+  task automatic overflow_port(input int p, output int dropped);
+    int first;
+    int read_row;
+    int written_row;
+    real stopped_ns;
+    first = lane_rows_done[4 * p][0];
+    lane_half[4 * p] = 1'b1;
+    while (lane_rows_done[4 * p][0] < first + OVERFLOW_ROWS)
+      #(LANE_PERIOD / 4.0);
+    lane_hold[4 * p] = 1'b1;
+    lane_half[4 * p] = 1'b0;
+    #(2.0 * LANE_PERIOD);
+    read_row = lane_rows_done[4 * p][2];
+    stopped_ns = lane_write_ns[4 * p];
+
+    // the last row read reaches the other write sides within about 15 ns, and the drain after the watchdog
+    // not before 35 ns
+    if ($realtime < stopped_ns + 27.0)
+      #(stopped_ns + 27.0 - $realtime);
+    else
+      fail($sformatf("lane 0 of port %0d held %0.1f ns after its last write, 27 ns at most", p, $realtime - stopped_ns));
+    for (int k = 1; k < 4; k++)
+      lane_hold[4 * p + k] = 1'b1;
+    #(2.0 * LANE_PERIOD);
+    dropped = 0;
+    for (int k = 1; k < 4; k++) begin
+      written_row = lane_rows_done[4 * p + k][2];
+      if (written_row - read_row <= FULL_ROWS)
+        fail($sformatf("lane %0d of port %0d holds rows %0d to %0d and did not overflow", k, p, read_row + 1, written_row));
+      dropped += written_row - read_row - FULL_ROWS;
+    end
+    #(stopped_ns + 60.0 - $realtime);
+  endtask
+
+  // lane 0 first, and the others once they have waited as long as lane 0 did, so that all four are in step again
+  function automatic void restart_lanes();
+    for (int p = 0; p < 4; p++) begin
+      lane_hold[4 * p] = 1'b0;
+      for (int k = 1; k < 4; k++) begin
+        lane_skip_until[4 * p + k] = lane_skipped[4 * p];
+        lane_hold[4 * p + k] = 1'b0;
+      end
+    end
+  endfunction
+
   // every lane at the edges of its own limits: a buffer held near full by skew, markers missed and found, and a
   // reset of that lane alone
   task automatic run_lane_margins();
@@ -1372,6 +1498,7 @@
     bit chosen [logic [63:0]];
     real marker_ns;
     int skew;
+    int dropped [4];
     watchdog_ns = 60000.0;
     pool_gap_ns = 800.0;
     pool_target = 200;
@@ -1380,8 +1507,32 @@
     set_ppm(2, 40);
     set_ppm(3, -40);
     power_up(40.0, 40.0, 60.0);
-    bring_up(4'hF, 16, 1'b1);
+    for (int p = 0; p < 4; p++)
+      am_spacing_tx[p] = 16;
+    program_ports(4'hF, 16);
+    for (int p = 0; p < 4; p++)
+      set_offset(p, rand64());
+    wait_aligned(4'hF, 8000.0);
+    fork
+      prime_ports(4'hF);
+      read_port_counters(R_LANE_ERRORS, errors0);
+    join
     zero_baseline(0.0);
+
+    // buffers past full, counted while every lane is still stopped; the ports realign below
+    fork
+      overflow_port(0, dropped[0]);
+      overflow_port(1, dropped[1]);
+      overflow_port(2, dropped[2]);
+      overflow_port(3, dropped[3]);
+    join
+    read_port_counters(R_LANE_ERRORS, errors1);
+    for (int p = 0; p < 4; p++)
+      if (errors1[p] - errors0[p] != 32'(dropped[p]))
+        fail($sformatf("port %0d counted %0d lane errors for %0d writes into full buffers", p, errors1[p] - errors0[p],
+                       dropped[p]));
+    restart_lanes();
+    note("buffer overflow done");
 
     // two lanes of each port early by nearly the skew tolerance, then the other two; the framers may slip
     // here, so no records are sent until the lane resets below have restarted them
