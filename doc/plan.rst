@@ -312,7 +312,11 @@ Descrambler
 Record FIFO
   Records wait for the top in a 16-record FIFO. A record that finds the FIFO
   full is dropped and counted. The FIFO sends a record to the top only while it
-  holds a credit (see *Record transfer*).
+  holds a credit (see *Record transfer*). A record that the framer completes at a
+  ``clk_core`` edge is written into the FIFO at the next edge, and an empty
+  FIFO that holds a credit sends it from the edge after that. Its record place
+  at the top captures it one edge later, so without contention its delay
+  record is in the output register nine edges after the framer completed it.
 
 Top
 ---
@@ -570,6 +574,12 @@ Reset              Minimum  Effect
                             port's record FIFO, registers and counters keep their contents.
 ``reg_rst_n``      40 ns    the register port on ``reg_clk`` and the core side of its handshake
 =================  =======  ======================================================================
+
+A lane reset takes effect at the first ``clk_core`` edge after it asserts,
+when the lane's read side and its port's alignment, descrambler and framer
+are cleared. A record that the framer would have completed at that edge is
+lost, and one that it completed at an earlier edge goes to the record FIFO
+and is delivered.
 
 Each minimum is at least two periods of the slowest clock that the reset must
 clear, plus the synchronizers' two stages. A lane's write side leaves reset only

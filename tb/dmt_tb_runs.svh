@@ -892,6 +892,109 @@
         vanish_until[p] = 1.0e12;
   endtask
 
+  // a lane reset takes effect at the first core edge after it asserts, and the framer completes no record from that
+  // edge on. a completed record is seen on res_valid 9.5 cycles later without contention, so the time from a
+  // record's last word on the lanes to its delay record is measured at several clock phases first, and the reset
+  // of lane 3 of port 1 is then placed half a cycle before the edge at which the framer completes a record
+  task automatic reset_at_completion();
+    int first [$];
+    int probe [$];
+    int id;
+    int chosen;
+    int results;
+    bit measured;
+    longint first_step;
+    longint last_step;
+    real from_wire;
+    real low;
+    real high;
+    real grid;
+    real due;
+    real aim;
+    real took_effect;
+    real t_end;
+
+    for (int k = 0; k < 12; k++)
+      first.push_back(send_first(0, 0));
+    quiesce(100.0);
+
+    // one record in every second row, with its last word in lane 2, the last lane of a row to be written. a lane
+    // traces one block at a time, so the rows between keep the traces apart. the first six are measured
+    for (int k = 0; k < 12; k++) begin
+      probe.push_back(send_again(1, first[k], other_tap(sights[first[k]].tap),
+                                 k < 6 ? F_TRACE : F_TRACE | F_MAY_VANISH));
+      repeat (5)
+        push_control(1, IDLE_TYPE);
+    end
+    t_end = $realtime + 500.0;
+    do begin
+      @(negedge clk_core);
+      measured = 1'b1;
+      for (int k = 0; k < 6; k++)
+        if (!res_head.exists(sights[probe[k]].digest))
+          measured = 1'b0;
+    end while (!measured && $realtime < t_end);
+    grid = $realtime;
+    low = -1.0e9;
+    high = 1.0e9;
+    for (int k = 0; k < 6; k++) begin
+      id = probe[k];
+      if (!res_head.exists(sights[id].digest) || sights[id].wire_time < 0.0) begin
+        fail($sformatf("record %0d of port 1 gave no delay record before its lane reset", id));
+        return;
+      end
+      from_wire = res_valid_time[res_head[sights[id].digest]] - sights[id].wire_time;
+      low = from_wire - core_period > low ? from_wire - core_period : low;
+      high = from_wire < high ? from_wire : high;
+    end
+    if (low >= high) begin
+      fail($sformatf("the lanes to res_valid times of port 1 spread over more than a cycle (%0.3f to %0.3f ns)",
+                     high, low + core_period));
+      return;
+    end
+    note($sformatf("port 1 takes %0.3f to %0.3f ns from the lanes to res_valid", high, low + core_period));
+
+    // the first later record whose delay record falls on one known falling edge is the one aimed at
+    chosen = -1;
+    for (int k = 6; k < 12; k++) begin
+      id = probe[k];
+      while (sights[id].wire_time < 0.0)
+        @(negedge clk_core);
+      first_step = longint'($floor((sights[id].wire_time + low - 0.002 - grid) / core_period)) + 1;
+      last_step = longint'($ceil((sights[id].wire_time + high + core_period + 0.002 - grid) / core_period)) - 1;
+      due = grid + first_step * core_period;
+      if (first_step == last_step && due - 10.0 * core_period > $realtime + 0.1) begin
+        chosen = k;
+        break;
+      end
+      set_flags(id, F_TRACE);
+    end
+    if (chosen < 0) begin
+      fail("no record of port 1 had a delay record time known to the cycle");
+      return;
+    end
+
+    aim = due - 10.0 * core_period;
+    results = n_result;
+    #(aim - $realtime);
+    rx_rst_n[7] = 1'b0;
+    vanish_until[1] = 1.0e12;
+    @(posedge clk_core);
+    took_effect = $realtime;
+    #(aim + 20.0 - $realtime);
+    rx_rst_n[7] = 1'b1;
+    note($sformatf("lane 3 of port 1 reset at %0.3f ns, half a cycle before its framer completes record %0d (due at %0.3f ns)",
+                   aim, probe[chosen], due));
+
+    for (int r = results; r < n_result; r++)
+      if (res_valid_time[r] > took_effect + 9.0 * core_period)
+        fail($sformatf("a delay record of port 1 was seen at %0.3f ns, %0.1f cycles after the lane reset took effect (8.5 at most)",
+                       res_valid_time[r], (res_valid_time[r] - took_effect) / core_period));
+    for (int k = 0; k < chosen; k++)
+      if (!res_head.exists(sights[probe[k]].digest))
+        fail($sformatf("record %0d of port 1, completed before its lane reset, was lost", probe[k]));
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] offset_lo;
@@ -950,6 +1053,9 @@
     foreach (waiting[k])
       void'(send_again(k % 4, waiting[k], other_tap(sights[waiting[k]].tap), 0));
 
+    // a lane reset at the edge where the framer completes a record; the port realigns with the next step
+    reset_at_completion();
+
     // lane resets alone in traffic: a whole port, and a lane with its clock stopped
     fork
       run_traffic(4'hF, 0.15, 1.0e6);
@@ -957,7 +1063,7 @@
         #(200.0);
         lanes_lost(4'b0100);
         pulse_rx_reset(16'h0F00, 20.0);
-        recover(4'b0100);
+        recover(4'b0110);
         lanes_lost(4'b1000);
         lane_run[12] = 1'b0;
         #(100.0);
