@@ -17,7 +17,7 @@ Pins
 ----
 
 Positions are the pin centres in um from the die's lower left corner, along
-the edge named. They are read from the top's LEF abstract of the release run ``release2``.
+the edge named. They are read from the top's LEF abstract of the release run ``release5``.
 
 =================  =====  =====  =====  =================================================
 Interface          Edge   Layer  Pins   Position
@@ -55,7 +55,7 @@ Clocks
 ------
 
 Every port but the clocks has a buffer at its pin. The latencies below are
-the clock report's (*Clock report*, release run ``release2``), from the
+the clock report's (*Clock report*, release run ``release5``), from the
 block's pin to the register clock pins, without derates.
 
 =============  =======================  =======================  ===============================================
@@ -65,10 +65,10 @@ Clock pin      SS latency ps            FF latency ps            Outside the blo
                356.4 (top registers)    227.1 (top registers)    latency, within the 100 ps skew limit
 ``rx_clk_N``   175.8 to 195.1 latest    110.6 to 123.3 latest    none, data is timed at the pin, 0.15 to 1.2 ns
                by lane                  by lane                  after the rising edge there
-``reg_clk``    153.5 mean               94.9 mean                the 4.0 ns register port budgets are referred
+``reg_clk``    153.5 mean               95.0 mean                the 4.0 ns register port budgets are referred
                                                                  to this latency
-``scan_clk``   735.6 mean at the top,   403.6 mean at the top,   the tester's 2.0 ns budgets are referred to the
-               557.9 to 897.1 in all    302.3 to 476.8 in all    top's mean
+``scan_clk``   740.8 mean at the top,   407.5 mean at the top,   the tester's 2.0 ns budgets are referred to the
+               712.3 to 897.1 in all    391.7 to 476.8 in all    top's mean
 =============  =======================  =======================  ===============================================
 
 ``clk_core`` is taken from the chip's core tree at the north pin. Its
@@ -92,7 +92,9 @@ pointer buses*, generated from the partition's layout of the release run.
 In shift mode each partition's ``scan_clk`` pin is delayed at the top by a
 chain of buffers, so that the partition's flops, which its own tree reaches
 236 ps after its pin at SS, see the clock about when the top's flops do. The
-partitions' flops see it 61 to 110 ps after the top's on average at SS
+reg_clk mux's scan input is delayed in the same way, so that the register
+port's flops, behind their own short tree, see it with the core's. The
+partitions' flops see it 57 to 104 ps after the top's on average at SS
 (clock report), and flat timing meets hold in shift mode at SS and FF.
 
 Power
@@ -105,13 +107,13 @@ shared between the levels, because their drops add.
 ==========  ======  ===================================  ===================================  ==============
 Level       Share   VDD reached                          VSS reached                          Run
 ==========  ======  ===================================  ===================================  ==============
-top         2%      0.70% (4.87 mV), estimate            0.95% (6.62 mV), estimate            ``release2``
-partition   1%      0.199% (1.39 mV)                     0.186% (1.30 mV)                     ``release2``
+top         2%      0.70% (4.87 mV), estimate            0.95% (6.62 mV), estimate            ``release5``
+partition   1%      0.199% (1.39 mV)                     0.186% (1.30 mV)                     ``release5``
 ==========  ======  ===================================  ===================================  ==============
 
 The block draws 102.1 mW in the workload run (four ports at line rate), at
 the typical corner, with each partition counted at the 6.58 mW of its own
-run (``release2``). Both the power and the top's IR
+run (``release5``). Both the power and the top's IR
 drop are estimates, because the SRAMs' power comes from their typical-only
 Liberty view.
 
@@ -185,7 +187,7 @@ Chain ports    Clock domain         Flops in each chain
 =============  ===================  =====================================
 
 P is the partition, 0 to 3. The chain lengths are those of the scan shift
-check on the final netlists of the release run ``release2``. Each chain
+check on the final netlists of the release run ``release5``. Each chain
 starts behind three hold delay cells, and the scan shift check shifts a
 pattern through all 37 chains and compares every bit. At the top the chains
 are stitched again once the clock tree is built, so that flops on one leaf
@@ -228,18 +230,18 @@ at SS, TT and FF alike. The constraints are copied from the checkout.
 ========================================  ====================================  =====================================
 View                                      ``dmt_top``                           ``dmt_port``
 ========================================  ====================================  =====================================
-GDS (``LEVEL.gds``)                       ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
-LEF abstract (``LEVEL.lef``)              ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
-Liberty SS and FF (``LEVEL_SS.lib``)      ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
-Liberty TT (``LEVEL_TT.lib``)             ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
-netlist (``LEVEL.v``)                     ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
-SPEF (``LEVEL.spef``)                     ``release2``, commit ``4be7b1e``      ``release2``, commit ``4be7b1e``
+GDS (``LEVEL.gds``)                       ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
+LEF abstract (``LEVEL.lef``)              ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
+Liberty SS and FF (``LEVEL_SS.lib``)      ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
+Liberty TT (``LEVEL_TT.lib``)             ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
+netlist (``LEVEL.v``)                     ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
+SPEF (``LEVEL.spef``)                     ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
 SDC (``LEVEL.func.sdc``, ``.shift.sdc``)  checkout of the hand-off              checkout of the hand-off
 ========================================  ====================================  =====================================
 
-Every view comes from the release run ``release2``: ``make signoff`` and
-``make handoff`` from a clean checkout of commit ``4be7b1e`` (record in
-*Release 1.0*).
+Every view comes from the release run ``release5``: ``make signoff`` and
+``make handoff`` from a clean checkout of commit ``75ca533`` (record in
+*Release 1.1*).
 
 The Liberty views and the timing of the top rest in part on the SRAM's
 typical view, so their SRAM arcs are estimates.
@@ -250,16 +252,9 @@ Open items
 ==========================================  ==============================================================
 Item                                        Figure
 ==========================================  ==============================================================
-top not signed off                          ``release2`` gives SIGNOFF FAIL: 27 checks pass, slack fails
-                                            on shift-mode output hold at ``reg_rdata`` (-10.0 ps at FF,
-                                            22 endpoints) and the mutants check is open. Commit
-                                            ``f7236d7`` balances the register port's scan clock; trial
-                                            build ``top8`` with it passes the slack check (39 of 39)
-shift-mode hold across the hierarchy        misses by 33.1 ps at SS and 30.4 ps at FF at ``reg_rdata[3]``
-                                            (``make check-flat``, ``release2``); ``top8`` meets it
-                                            (+32.6 ps at SS, +5.2 ps at FF)
-mutants at the top                          25 of 30 caught, at least 26 needed (``release2``)
-placed cells                                144,283 against about 113,000 (``release2``)
+surviving mutant at the top                 29 of 30 caught (bar 26); the CRC error counter's saturation
+                                            acts only after 2^32 - 1 errors (``release5``)
+placed cells                                144,291 against about 113,000 (``release5``)
 constraints read the sign-off environment   ``at_mean_arrival`` (see *Constraints*)
 clock gates in shift mode                   with ``scan_en`` held at 1 by case analysis, the kit's clock
                                             gate passes only a falling clock edge, so a timer that reads

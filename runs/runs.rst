@@ -28,6 +28,9 @@ release1 (stopped)            e86ef0c   top, final       -            -         
 release2, partition           4be7b1e   port, final      +66.7 ps     0          +4.4 ps    -         -    SIGNOFF PASS
 release2, top                 4be7b1e   top, final       +59.3 ps     0          -10.0 ps   6 edges   0    SIGNOFF FAIL
 top8                          f7236d7   top, repaired    +51.5 ps     0          +17.3 ps   6 edges   0    38,607 cells
+ci5 (function checks)         1cc2670   top, RTL         -            -          -          -         -    29 of 30 mutants
+release5, partition           75ca533   port, final      +66.7 ps     0          +4.4 ps    -         -    SIGNOFF PASS
+release5, top                 75ca533   top, final       +59.3 ps     0          +18.3 ps   6 edges   0    SIGNOFF PASS
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -41,3 +44,5 @@ Records:
 * *Top sign-off*
 * *Top repair cells and the scan clock*
 * *Release 1.0*
+* *Mutants at the top*
+* *Release 1.1*

@@ -22,16 +22,16 @@ dmt_top,bench_cycles,25949
 dmt_top,bench_lookup_latency_cycles,6
 dmt_top,bench_sustained_records_per_cycle,0.8324
 dmt_top,bench_table_fill_entries,1003
-dmt_top,cell_area_um2,6657.37
+dmt_top,cell_area_um2,6657.64
 dmt_top,core_area_um2,51890.8
 dmt_top,die_area_um2,87004.1
 dmt_top,excepted_endpoints,303
 dmt_top,exceptions,24
-dmt_top,hold_slack_ns,-0.009973
+dmt_top,hold_slack_ns,0.01829
 dmt_top,max_delays_ns,1
 dmt_top,period_ns,1
-dmt_top,power_mw,102.144
+dmt_top,power_mw,102.145
 dmt_top,setup_slack_ns,0.059288
 dmt_top,synth_cells,30516
 dmt_top,timed_endpoints,41974
-dmt_top,wire_length_um,895360
+dmt_top,wire_length_um,895367

@@ -12,18 +12,20 @@ ASAP7 for a 1.0 GHz core clock.
 
 ![Routed top: four partitions along the south edge, eight SRAMs in facing pairs along the north edge, table logic between](doc/images/dmt_top_final.png)
 
-The picture is the routed top of the release run `release2` (commit `4be7b1e`).
+The picture is the routed top of the release run `release5` (commit `75ca533`).
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is in `doc/design_review.rst`, and chip
 integration is described in `doc/integration.rst`, with the generated
 `doc/clock_report.rst` and `doc/gray_buses.rst`.
 
-**Release 1.0 is commit `4be7b1e`.** `make signoff` and `make handoff` ran on a clean
-checkout of it with an empty `build/` (run `release2`, record *Release 1.0* in `runs/`,
-1 h 49 min for `make signoff`). The partition is signed off: SIGNOFF PASS, 27 checks passed.
-**The top is not signed off**: SIGNOFF FAIL with 27 checks passed. The slack check fails one item, shift-mode output hold at the register port's read data (-10.0 ps at FF, 22 endpoints), and the mutants check is open (25 of 30 caught, bar 26). Commit `f7236d7`, after the release, balances the register port's scan clock; trial build `top8` with it passes the slack check (39 of 39) and flat shift timing; its whole sign-off run (`top8_whole`) passes 28 checks, leaves mutants open and fails only the record check against `release2`'s figures. It has not been through a whole clean run. The RTL is frozen at commit `5e5a83d`. Every figure below comes from
-`release2` unless another run is named. Later commits change documents and
-constraint comments, and the balance stage of the top's flow (`f7236d7`).
+**Release 1.1 is commit `75ca533`, and both levels are signed off.** `make signoff`
+and `make handoff` ran on a clean checkout of it with an empty `build/` (run
+`release5`, record *Release 1.1* in `runs/`, 1 h 54 min for `make signoff`): SIGNOFF PASS
+for the partition (27 checks) and for the top (29 checks), with the locked limits and
+the die area goals, and every own check passes. Release 1.0 (commit `4be7b1e`, run
+`release2`) had left the top failing one shift-mode hold item and the mutants check.
+The RTL is frozen at commit `5e5a83d`. Every figure below comes from `release5` unless
+another run is named. Later commits change documents and the open items only.
 
 ## Targets and results
 
@@ -33,12 +35,12 @@ constraint comments, and the balance stage of the top's flow (`f7236d7`).
 | Burst records per core cycle, 64 or more back to back | at least 1.0 | 1.0000 (72 in 72 cycles) | bench `burst` |
 | Lookup latency, input register to output register | at most 7 cycles | 6 | bench `latency` (`LATENCY_LAST`) |
 | Partition timing, both modes, SS, TT and FF, extracted | no negative slack | +66.7 ps setup, +4.4 ps hold | partition sign-off (SIGNOFF PASS) |
-| Top timing, both modes, SS, TT and FF, extracted | no negative slack | +59.3 ps setup; hold +18.3 ps in func, -10.0 ps in shift at FF (`reg_rdata`, 1 of 39 items fails) | top sign-off |
+| Top timing, both modes, SS, TT and FF, extracted | no negative slack | +59.3 ps setup, +18.3 ps hold (39 of 39 items) | top sign-off (SIGNOFF PASS) |
 | Flat timing across the hierarchy, func, SS and FF | no negative slack | +52.3 ps setup SS, +5.2 ps hold FF | `make check-flat` |
-| Flat timing across the hierarchy, shift, SS and FF | no negative slack | +608.5 ps setup; hold -33.1 ps SS, -30.4 ps FF at `reg_rdata[3]` (trial `top8`: +32.6 ps SS, +5.2 ps FF) | `make check-flat` |
+| Flat timing across the hierarchy, shift, SS and FF | no negative slack | +608.5 ps setup; hold +32.6 ps SS, +5.2 ps FF | `make check-flat` |
 | clk_core insertion, pin to any flop or SRAM pin | at most 595 ps | 356.4 ps at SS, 227.1 ps at FF, partitions included | `make check-clocks`, *Clock report* |
 | clk_core skew across the hierarchy | at most 100 ps | 56.0 ps at SS, 36.2 ps at FF (no derates) | `make check-clocks`, *Clock report* |
-| Each rx_clk insertion and skew | at most 350 ps and 80 ps | at most 200.2 ps and 16.9 ps (SS) | `make check-clocks` |
+| Each rx_clk insertion and skew | at most 350 ps and 80 ps | at most 195.1 ps and 17.0 ps (SS), partition pin included | `make check-clocks`, *Clock report* |
 | Gray pointer buses (32): source to synchronizer, bit skew | at most 800 ps and 300 ps | worst 157.9 ps and 86.5 ps (SS), 74.0 ps and 44.7 ps (FF) | `make check-gray`, *Gray pointer buses* |
 | Buffer storage into the core side | at most 1.0 ns | worst 580.3 ps (SS) | `make check-gray` |
 | SLVT share of cells | at most 25% | 2.4% partition, 1.6% top (final netlists) | `make check-slvt` |
@@ -48,9 +50,9 @@ constraint comments, and the balance stage of the top's flow (`f7236d7`).
 | Top utilization and aspect | 52%, 1.5 to 1.7 | 51.5%, 1.514 | floorplan check |
 | Channels between partitions | at most 12 um | 4.32 um | floorplan check |
 | Die area, fixed at RTL freeze | at most 7,745.0 and 87,004.2 um2 | 7,744.9 and 87,004.1 um2 | sign-off goals |
-| Cells, 4 partitions and the top | about 113,000 placed (4 x 24,000 + 17,000); plan corrected from synthesis to 126,516 (4 x 24,000 + 30,516) | synthesized 4 x 22,995 + 30,516 = 122,496; placed 4 x 26,421 + 38,599 = 144,283 | synthesis, `make check-slvt` |
+| Cells, 4 partitions and the top | about 113,000 placed (4 x 24,000 + 17,000); plan corrected from synthesis to 126,516 (4 x 24,000 + 30,516) | synthesized 4 x 22,995 + 30,516 = 122,496; placed 4 x 26,421 + 38,607 = 144,291 | synthesis, `make check-slvt` |
 | Scan: every flop on a chain, each chain shifts | all 37 chains | 37 top chains and 8 per partition shift and compare; 9,283 top and 9,323 partition flops on chains | `make check-scan` |
-| No unknown control output after reset | none | none in 2,000 cycles, RTL and synthesized netlists of both levels; final netlists of both levels also pass (run by hand on `release2`) | `make check-xreset` |
+| No unknown control output after reset | none | none in 2,000 cycles, RTL and synthesized netlists of both levels; final netlists of both levels also passed, run by hand on `release2` | `make check-xreset` |
 
 The outline, fixed at RTL freeze: partition 86.4 x 89.64 um, top die
 362.88 x 239.76 um (87,004 um2); the arithmetic is in the Floorplan section of the
@@ -63,13 +65,19 @@ Closed:
   operations and pipeline, and a reference model. The specification states the top's
   planned size from synthesis by unit and what a port does beyond the skew tolerance.
 - Full RTL of both levels, frozen at commit `5e5a83d` with the outline.
-- The partition is signed off in the release run (SIGNOFF PASS, 27 checks).
+- Both levels are signed off in the release run `release5`: SIGNOFF PASS for the
+  partition (27 checks) and the top (29 checks).
 - Both levels from netlist to GDS in one `make signoff` from a clean checkout, with a
   scripted repair stage on the routed database. At the top the scan chains are
   re-stitched along the clock tree's leaves once it is built, which cut the hold
   buffers from 6,007 to 1,335, and each partition's `scan_clk` pin is balanced
-  against the top's tree, which closed flat shift-mode hold (record *Top repair cells
-  and the scan clock*).
+  against the top's tree, as is the reg_clk mux's scan input, which closed flat
+  shift-mode hold and the top's shift-mode output hold (records *Top repair cells and
+  the scan clock*, *Release 1.1*).
+- Mutants at the top: 29 of 30 drawn mutants caught (bar 26) and 20 of 20 in control
+  logic. The bench checks relocation timing, buffer overflow and the entry into a lane
+  reset to the cycle, as the specification now states them (record *Mutants at the
+  top*).
 - Hand-off: `make handoff` writes GDS (partitions merged into the top), LEF, Liberty
   at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels; the clock
   report and the Gray bus list are generated from the release run.
@@ -77,21 +85,16 @@ Closed:
   modes at SS and FF, clock insertion and skew, Gray buses, SLVT share, scan shift
   through every chain, floorplan, and unknown outputs after reset; each passes and
   each was seen to fail on a bad input (`make check-scripts-fails`).
-- CI (`make ci`) passed in a fresh clone of commit `4be7b1e` (11 passed, 0 failed,
-  28 minutes beside the release run on five cores).
+- CI (`make ci`): run on the commit that records release 1.1, result below.
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
-- The top's shift-mode output hold at `reg_rdata` (sign-off slack, -10.0 ps at FF; flat
-  timing -33.1 ps at SS). In shift mode the reg_clk mux fed a two-level tree, so the
-  register port's flops were clocked well ahead of the core's. Fixed after the release in
-  commit `f7236d7` (the balance stage delays that mux's scan input); trial `top8`, built
-  from `release2`'s routed top, passes the sign-off slack check and flat timing in both
-  modes. The whole sign-off run of `top8` (`top8_whole`) passes 28 checks, with mutants open and the record check failing against `release2`'s figures.
-- Mutants at the top: 25 of 30 drawn mutants are caught (bar 26) and 20 of 20 in
-  control logic. The runs `skew_limit` and `skew_beyond` added for the elastic buffer
-  catch none of the survivors; why each survives is in `signoff/pending`.
-- Placed cells are 144,283 against the first estimate of about 113,000 and the
+- The one surviving mutant at the top, the CRC error counter's saturation (18), acts only
+  after 2^32 - 1 errors; the bench cannot preset a counter, and 2^32 records take about
+  21 s of simulated time per port. It is within the bar and stays unchecked.
+- Placed cells are 144,291 against the first estimate of about 113,000 and the
   corrected plan of 126,516 (`signoff/pending`).
+- The bench runs take 41 s together in `release5`, just over the sign-off command's
+  advice of 40 s.
 - The constraints take their port budgets from `at_mean_arrival` of the sign-off
   environment, so a timer outside it must replace them (*Integration notes*).
 - The kit's clock gates pass only a falling clock edge once `scan_en` is held at 1;
