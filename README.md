@@ -85,7 +85,8 @@ Closed:
   modes at SS and FF, clock insertion and skew, Gray buses, SLVT share, scan shift
   through every chain, floorplan, and unknown outputs after reset; each passes and
   each was seen to fail on a bad input (`make check-scripts-fails`).
-- CI (`make ci`): run on the commit that records release 1.1, result below.
+- CI (`make ci`) passed in a fresh clone of commit `d8f8408`, which records release 1.1
+  (run `ci6`: 11 passed, 0 failed, 919 s on an idle machine).
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
 - The one surviving mutant at the top, the CRC error counter's saturation (18), acts only
