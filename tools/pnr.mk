@@ -27,6 +27,12 @@ ifeq ($(notdir $(SCRIPT)),balance.tcl)
 PNR_ALLOW := $(PNR_ALLOW),STA-3793
 endif
 
+# The ECO stage edits nets that carry the release's extracted parasitics.
+# Their wires are estimated until they are routed and extracted again.
+ifeq ($(SCRIPT),flow/dmt_top_eco1/eco.tcl)
+PNR_ALLOW := $(PNR_ALLOW),STA-3192
+endif
+
 ifdef BLOCK
 include flow/$(BLOCK)/config.mk
 export THREADS = $(PNR_THREADS)

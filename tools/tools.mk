@@ -71,3 +71,13 @@ equiv-port: $(PORT_SYNTH_DIR)/synth.v tools/equiv/dmt_port.yaml
 
 equiv-top: $(TOP_SYNTH_DIR)/synth.v tools/equiv/dmt_top.yaml
 	@$(call run_equivalence,dmt_top,$(TOP_SYNTH_DIR),$(TOP_RTL),$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port)
+
+# functional ECO 1: the patched copy's RTL, synthesized as the ECO's reference
+ECO1_SYNTH_DIR ?= $(SYNTH_BUILD)/dmt_top_eco1
+ECO1_RTL = $(patsubst build/%,$(BUILD)/%,$(call design_files,designs/dmt_top_eco1.json))
+
+.PHONY: synth-eco1
+synth-eco1: $(ECO1_SYNTH_DIR)/synth.v
+
+$(ECO1_SYNTH_DIR)/synth.v: $(BUILD)/eco1/tree.sha constraints/dmt_top.func.sdc tools/synth.tcl designs/dmt_top_eco1.json
+	@$(call run_synthesis,dmt_top,$(ECO1_RTL),$(ECO1_SYNTH_DIR),constraints/dmt_top.func.sdc,$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port,)
