@@ -120,7 +120,16 @@ Address   Name                Type  Reset         Content
 0x034     ``AGED``            CNT                 loss records by aging
 0x038     ``CHAIN_LOSSES``    CNT                 loss records by relocation limit
 0x03C     ``RELOCATIONS``     CNT                 relocation steps decided
+0x040     ``PORT_ENABLE``     RW    0xF           bit P enables port P at the grant, bits 3:0;
+                                                  bits 31:4 read 0 (release 1.2)
 ========  ==================  ====  ============  ==================================================
+
+``PORT_ENABLE`` is set to 0xF by ``core_rst_n`` only; ``reg_rst_n`` and lane
+resets leave it. A write reaches the grant at a fixed edge after the request,
+given in the specification (*Port enable*). While a port's bit is 0 its
+records wait at the top and in its record FIFO, and those that find the FIFO
+full are dropped and counted in its ``DROPS``. Setting the bit again delivers
+the held records in their order.
 
 Port registers (units 1 to 4):
 
@@ -172,4 +181,9 @@ Register request during ``core_rst_n``                     waits, and completes 
 Lane reset during traffic                                  only that port stops and then realigns; a record
                                                            in flight in its framer is lost, records already in
                                                            its record FIFO are delivered
+Write to ``PORT_ENABLE`` with a record of that port        the grant at the fifth core edge after the request
+waiting                                                    reaches the core side is the first to use the new
+                                                           bit (specification, *Port enable*)
+``PORT_ENABLE`` = 0 with records waiting                   no lookup issues; ``LOOKUPS`` is unchanged, aging
+                                                           and relocation steps go on
 =========================================================  ======================================================

@@ -336,6 +336,31 @@ Grant
   starting after the last port served, and only while the table can issue a
   lookup.
 
+Port enable (release 1.2)
+  From release 1.2 the grant sees a port's head record only while the port's
+  bit of ``PORT_ENABLE`` is 1. A disabled port is not a candidate, and a
+  lookup issues only when an enabled port has a record, so with every bit 0
+  no lookup issues while relocation and aging steps go on as before. The
+  order among the enabled ports is unchanged: the grant starts after the last
+  port served. A disabled port's records wait in its two places. No credit
+  returns, so its 16-record FIFO fills, and further records are dropped there
+  and counted in its ``DROPS``. Nothing already at the top is lost. Setting
+  the bit again releases the held records in order (the older place, the
+  younger place, then the FIFO), then new ones, with the timestamps that they
+  were framed with. ``core_rst_n`` sets every bit. ``reg_rst_n`` and lane
+  resets leave them. With every bit 1 the block behaves as release 1.1.
+
+  The bits are flops beside the record places, written by the core side of
+  the register port. Let edge A be the first ``clk_core`` edge after the
+  register side's request flop rises (the first ``reg_clk`` edge after
+  ``reg_req`` rises with ``reg_ack`` low). The request synchronizer passes it
+  at A+1, the held access is taken at A+2 and decoded at A+3, and the top
+  registers are written at A+4. The grant at edge A+4 therefore still uses
+  the old bit, and the grant at A+5 is the first to use the new one. A record
+  of a port enabled by the write that waits in its place with the table ready
+  leaves it at A+5 (edge 1 of the lookup), and one of a port disabled by the
+  write can leave at A+4 at the latest.
+
 Hashes
   Each hash gives a bank (bits 9 and 8) and a row (bits 7 to 0). With the digest
   d split into 10-bit chunks c_k = d[10k+9:10k] for k = 0 to 5 and c_6 =
@@ -717,3 +742,50 @@ insertion delay and skew across the hierarchy, Gray bus delay and skew, flat
 timing across the hierarchy, utilization and outline, SLVT share, a scan shift
 through every chain, and a short four-state simulation in which no control
 output is unknown after reset.
+
+Functional ECO 1: port enable
+-----------------------------
+
+Release 1.2 adds ``PORT_ENABLE`` (see *Port enable*) as a functional ECO on
+release 1.1's routed top. The RTL, bench and layout scripts of release 1.1
+stay as they are, so that the build still gives release 1.1. The RTL and bench
+change is a patch that the build applies to a copy, and the ECO stage edits
+the release's final database. The partition is not touched.
+
+The edit adds four scan flops with their synchronous set, the decode of a
+core-side write and read of word 0x040, an OR of the enable bits into the read
+data register's input (where the read multiplexer gives zero for that word),
+and a gate on each port's head valid. The gated valid feeds every register
+that sees the port through the grant: the round-robin mask, the candidates,
+``lookup_valid``, the credit return, the issue register and the held record's
+selects. The place's own valid flops and clock gates keep the ungated valid,
+so a disabled port's record stays in its place. The edit finds these loads by
+tracing each load of the valid flop to the registers that it reaches, and
+reads them in either polarity (a NOR of the two flop outputs gives the gated
+valid, an OR its inverse).
+
+Each new flop stands beside its port's record places and takes ``clk_core``
+from the leaf net that clocks the place's valid flop, so the new sinks fall
+inside the tree's skew and slew. The write strobe, write data and read-back
+are the long wires, and each has a full core cycle from a register. The flops
+join the top core-clock chain that passes nearest to them, each ahead of the
+nearest chain flop on its leaf net, so that chain grows by four and keeps its
+polarity. New cells go into free sites near their loads after the fill there
+is taken out, no cell of the release moves, and only nets whose pins change
+are routed again. Paths left below the repair margins are repaired with the
+release's cells held, and the fill is placed again.
+
+The sizes planned for the edit are the sign-off goals of the ECO:
+
+==========================  ========  ===================================================
+Figure                      Planned   Content
+==========================  ========  ===================================================
+cells added                 at most   41 for the edit (4 flops, 9 decode, 7 gates and a
+                            60        data buffer a port), up to 19 repair buffers
+cells removed               at most   repeaters of a valid net left without loads
+                            4
+cells moved                 0
+nets rerouted               at most   41 new nets and the release's nets that gain or
+                            100       lose pins (valid nets, read data inputs, clock leaf,
+                                      scan enable, reset, address, data and chain nets)
+==========================  ========  ===================================================
