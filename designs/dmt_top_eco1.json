@@ -237,7 +237,8 @@
       "+test=lanes",
       "+test=registers",
       "+test=repeat",
-      "+test=lane_margins"
+      "+test=lane_margins",
+      "+test=port_enable"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,

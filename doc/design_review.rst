@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone. Each
 row gives a failing case that was worked through the plan, its severity, the
 fix now in the specification, and the test or run that covers it. Bench runs
 are named by their ``+test=`` argument, models by their file in the model
-folder. Rows R10 to R14 come from a second reading of the plan.
+folder. Rows R10 to R14 come from a second reading of the plan, and rows E1
+and E2 from the review of functional ECO 1 (port enable, release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,33 @@ folder. Rows R10 to R14 come from a second reading of the plan.
        gap that brings the result pins down to the band. Facing pairs keep
        their shared 14 um channels.
      - floorplan check in CI; run record *First placement of both levels*
+   * - E1
+     - ``PORT_ENABLE`` = 0xB with port 2's places full. With only the grant's
+       candidate gated, ``lookup_valid`` (the OR of every place's valid) stays
+       1 in the cycles in which no enabled port has a record, so a lookup of
+       digest 0 from tap 0 issues with an empty grant, ``LOOKUPS`` and
+       ``REPEATS`` count it, the round-robin mask is loaded with 0000, and the
+       phantom lookups take the slots that aging and relocation need. Gating
+       the valid flop for all its loads instead makes the place drop or
+       overwrite its waiting record and lose its credit.
+     - high
+     - The enable gates the head valid as the grant sees it: the round-robin
+       mask, the candidates, ``lookup_valid`` and everything behind the grant.
+       The place's own next-state logic and clock gate keep the ungated valid.
+     - bench run ``port_enable`` (one port disabled at line rate, all ports
+       disabled with records waiting, the enable edge to the cycle);
+       equivalence of the ECO'd netlist with the patched RTL in the ECO's
+       sign-off run
+   * - E2
+     - The new flops clocked from the register file's leaf buffer: the places
+       of ``u_port3`` lie far east of it, and a branch of that length adds
+       about 105 ps of latency and 250 ps of slew (estimates from the kit's M5
+       wire values), against the 100 ps skew limit and the clock slew limit,
+       and slows the leaf's own sinks.
+     - medium
+     - Each new flop stands beside its port's places and takes the clock of
+       the leaf net that clocks the place's valid flop. The long wires are the
+       write strobe, write data and read-back, which have a full cycle.
+     - the ECO's sign-off clocks check and the clock report on the ECO'd top;
+       slack of the valid-to-issue paths before and after the edit (run record
+       *Functional ECO 1*)

@@ -780,8 +780,8 @@ The sizes planned for the edit are the sign-off goals of the ECO:
 ==========================  ========  ===================================================
 Figure                      Planned   Content
 ==========================  ========  ===================================================
-cells added                 at most   41 for the edit (4 flops, 9 decode, 7 gates and a
-                            60        data buffer a port), up to 19 repair buffers
+cells added                 at most   up to 41 for the edit (4 flops, 9 decode, up to 7
+                            60        gates and a data buffer a port), up to 19 for repair
 cells removed               at most   repeaters of a valid net left without loads
                             4
 cells moved                 0
