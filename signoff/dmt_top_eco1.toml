@@ -17,13 +17,9 @@ synth = "$build/synth/dmt_top_eco1/synth.v"
 def = "$build/flow/dmt_top_eco1/final.def"
 gds = "$build/flow/dmt_top_eco1/final.gds"
 
-# Fill is taken out where the new cells go and placed again around them, so
-# fill cells near the edits differ from the start.
 [frozen]
 start = "$build/flow/dmt_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill gives way to the ECO's new cells and is placed again around them"
 
 # sizes planned for the edit in the specification (Port enable, ECO 1)
 [[goal]]

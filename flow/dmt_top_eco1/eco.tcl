@@ -90,7 +90,9 @@ for {set port 0} {$port < 4} {incr port} {
   set data_buffer [eco_cell BUFx4_ASAP7_75t_R eco1_port_enable_data_$port [inst_xy $data] [list A [pin_net $data QN]]]
   set data_net [eco_output $data_buffer Y port_enable_data_n_$port]
 
-  set flop [eco_cell SDFHx1_ASAP7_75t_R "u_record_places.port_enable_q\[$port\]\$_SDFFE_PP1P_" $at \
+  # the flop takes the name that synthesis gives it, bus brackets escaped as
+  # the database keeps them
+  set flop [eco_cell SDFHx1_ASAP7_75t_R "u_record_places.port_enable_q\\\[$port\\\]\$_SDFFE_PP1P_" $at \
     [list CLK [pin_net $head CLK] SE [pin_net $head SE]]]
   set stored_n [eco_output $flop QN port_enable_n_$port]
 
@@ -108,19 +110,9 @@ for {set port 0} {$port < 4} {incr port} {
   set kept 0
   set gated(1) NULL
   set gated(0) NULL
-  foreach entry [valid_loads $valid_n 0] {
-    lassign $entry iterm polarity
+  foreach entry [valid_loads $valid_n 0 $port] {
+    lassign $entry iterm polarity kinds
     set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      set kinds [list [register_kind $inst [[$iterm getMTerm] getName] $port]]
-    } else {
-      set kinds {}
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend kinds {*}[reached_kinds [$output getNet] $port]
-        }
-      }
-    }
     set load "[$inst getName]/[[$iterm getMTerm] getName]"
     if {"grant" ni $kinds} {
       puts "eco: port $port keeps $load on the valid ([join [lsort -unique $kinds] {, }])"
@@ -136,10 +128,8 @@ for {set port 0} {$port < 4} {incr port} {
         set gated(0) [eco_output $gate Y port_enable_head_n_$port]
       }
     }
-    set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $gated($polarity)
-    remove_unloaded_buffers $old
     lset moved $polarity [expr {[lindex $moved $polarity] + 1}]
     puts "eco: port $port moves $load to the gated valid ([join [lsort -unique $kinds] {, }])"
   }

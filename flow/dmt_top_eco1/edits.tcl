@@ -130,20 +130,38 @@ proc register_kind {inst pin port} {
   return grant
 }
 
-# loads of a valid flop's output, through its repeaters, with the polarity
-# that each load reads (1 where it reads the valid itself)
-proc valid_loads {net polarity} {
+# register kinds that a load of the valid reaches
+proc load_kinds {iterm port} {
+  set inst [$iterm getInst]
+  if {[is_register $inst]} {
+    return [list [register_kind $inst [[$iterm getMTerm] getName] $port]]
+  }
+  set kinds {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend kinds {*}[reached_kinds [$output getNet] $port]
+    }
+  }
+  return [lsort -unique $kinds]
+}
+
+# Loads of a valid flop's output with the polarity that each reads (1 where
+# it reads the valid itself) and the register kinds behind it. A repeater
+# whose loads all lie behind the grant counts as one load, so that it is
+# gated whole and stays in use; one that also serves the place is split.
+proc valid_loads {net polarity port} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_repeater $inst] && ![is_register $inst]} {
+    set kinds [load_kinds $iterm $port]
+    if {[is_repeater $inst] && ![is_register $inst] && ("place" in $kinds || "scan" in $kinds)} {
       set inverting [string match INV* [[$inst getMaster] getName]]
-      lappend loads {*}[valid_loads [pin_net $inst Y] [expr {$polarity ^ $inverting}]]
+      lappend loads {*}[valid_loads [pin_net $inst Y] [expr {$polarity ^ $inverting}] $port]
     } else {
-      lappend loads [list $iterm $polarity]
+      lappend loads [list $iterm $polarity $kinds]
     }
   }
   return $loads
