@@ -32,7 +32,7 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-port signoff-top signoff-eco1 signoff-checks
 
 signoff-checks: final-port views-port final-top final-eco1 synth-eco1 eco1-tree
-	$(MAKE) --no-print-directory checks checks-eco1 check-floorplan
+	$(MAKE) --no-print-directory checks checks-eco1 check-floorplan check-floorplan-eco1
 
 signoff-port: final-port views-port
 	signoff run signoff/dmt_port.toml -j 6 $(SIGNOFF_FLAGS)

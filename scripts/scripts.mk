@@ -9,13 +9,17 @@ ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 PARTITION_COPIES = u_port0 u_port1 u_port2 u_port3
 CHECK_CORNERS = SS FF
 
+# the top under check: the released top, or the ECO'd top with its patched RTL
+TOP_LEVEL ?= dmt_top
+TOP_DESIGN ?= designs/dmt_top.json
+
 # the latest layout of a block, and the parasitics extracted from it
 LAYOUT_STAGES = final routed clocked placed
 latest_def = $(or $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/flow/$(1)/$(stage).def))),$(BUILD)/flow/$(1)/placed.def)
 spef_of = $(wildcard $(basename $(1)).spef)
 
 PORT_CHECK_DEF ?= $(call latest_def,dmt_port)
-TOP_CHECK_DEF ?= $(call latest_def,dmt_top)
+TOP_CHECK_DEF ?= $(call latest_def,$(TOP_LEVEL))
 PORT_CHECK_SPEF ?= $(call spef_of,$(PORT_CHECK_DEF))
 TOP_CHECK_SPEF ?= $(call spef_of,$(TOP_CHECK_DEF))
 PORT_CHECK_SDC ?= constraints/dmt_port.func.sdc
@@ -26,22 +30,24 @@ SRAM_LIB = $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib
 TOP_VIEW_ARGS = --top-lef $(PORT_VIEWS)/dmt_port.lef --top-lef $(SRAM_LEF) \
 	$(foreach corner,$(CHECK_CORNERS),--top-lib $(corner) $(PORT_VIEWS)/dmt_port_$(corner).lib --top-lib $(corner) $(SRAM_LIB))
 
-check_design_files = $(shell $(CHECK_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+# a design file names generated sources under build/, which stand in $(BUILD)
+check_design_files = $(patsubst build/%,$(BUILD)/%,$(shell $(CHECK_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 .PHONY: checks check-slvt check-xreset check-gray check-clocks check-flat check-scan
 checks: check-slvt check-xreset check-gray check-clocks check-flat check-scan
 
 # threshold voltage share of each level
 SLVT_PORT_INPUT ?= $(or $(firstword $(wildcard $(BUILD)/flow/dmt_port/final.v $(PORT_CHECK_DEF))),$(BUILD)/synth/dmt_port/synth.v)
-SLVT_TOP_INPUT ?= $(or $(firstword $(wildcard $(BUILD)/flow/dmt_top/final.v $(TOP_CHECK_DEF))),$(BUILD)/synth/dmt_top/synth.v)
+SLVT_TOP_INPUT ?= $(or $(firstword $(wildcard $(BUILD)/flow/$(TOP_LEVEL)/final.v $(TOP_CHECK_DEF))),$(BUILD)/synth/$(TOP_LEVEL)/synth.v)
 
 check-slvt:
 	@$(CHECK_PYTHON) scripts/slvt_share.py --level dmt_port $(SLVT_PORT_INPUT) --level dmt_top $(SLVT_TOP_INPUT)
 
-# unknown control outputs after reset, from the RTL and the synthesized netlists
+# unknown control outputs after reset, from the RTL and the final netlists of each level
 XRESET_CYCLES ?= 2000
-XRESET_PORT_NETLIST ?= $(BUILD)/synth/dmt_port/synth.v
-XRESET_TOP_NETLIST ?= $(BUILD)/synth/dmt_top/synth.v
+XRESET_LEVELS ?= port top
+XRESET_PORT_NETLIST ?= $(BUILD)/flow/dmt_port/final.v
+XRESET_TOP_NETLIST ?= $(BUILD)/flow/$(TOP_LEVEL)/final.v
 XRESET_MODELS = tb/models/fakeram7_256x256.v tb/models/ICGx1_ASAP7_75t_R.v
 CELL_MODELS = $(foreach flavour,R L SL,$(CHECKS_BUILD)/cells/cells_$(flavour).v) $(CHECKS_BUILD)/cells/empty.v
 with_harness = $(foreach TB_TOP,$(1),$(SIM_FLAGS))
@@ -59,12 +65,13 @@ $(CHECKS_BUILD)/cells/empty.v:
 
 xreset_run = --run $(1) "$(2)" "$(SIM) $(2) $(3) $(call with_harness,$(4)) $(5) +check_cycles=$(XRESET_CYCLES)"
 
+xreset_runs_port = $(call xreset_run,rtl-port,$(call check_design_files,designs/dmt_port.json),$(XRESET_MODELS) scripts/xreset_port.sv,xreset_port,) \
+	$(call xreset_run,netlist-port,$(XRESET_PORT_NETLIST),$(CELL_MODELS) $(XRESET_MODELS) scripts/xreset_port.sv,xreset_port,$(SIM_NETLIST_FLAGS))
+xreset_runs_top = $(call xreset_run,rtl-top,$(call check_design_files,$(TOP_DESIGN)),$(XRESET_MODELS) scripts/xreset_top.sv,xreset_top,) \
+	$(call xreset_run,netlist-top,$(XRESET_TOP_NETLIST) $(XRESET_PORT_NETLIST),$(CELL_MODELS) $(XRESET_MODELS) scripts/xreset_top.sv,xreset_top,$(SIM_NETLIST_FLAGS))
+
 check-xreset: $(CELL_MODELS)
-	@$(CHECK_PYTHON) scripts/xreset.py --work $(CHECKS_BUILD)/xreset \
-		$(call xreset_run,rtl-port,$(call check_design_files,designs/dmt_port.json),$(XRESET_MODELS) scripts/xreset_port.sv,xreset_port,) \
-		$(call xreset_run,rtl-top,$(call check_design_files,designs/dmt_top.json),$(XRESET_MODELS) scripts/xreset_top.sv,xreset_top,) \
-		$(call xreset_run,netlist-port,$(XRESET_PORT_NETLIST),$(CELL_MODELS) $(XRESET_MODELS) scripts/xreset_port.sv,xreset_port,$(SIM_NETLIST_FLAGS)) \
-		$(call xreset_run,netlist-top,$(XRESET_TOP_NETLIST) $(XRESET_PORT_NETLIST),$(CELL_MODELS) $(XRESET_MODELS) scripts/xreset_top.sv,xreset_top,$(SIM_NETLIST_FLAGS))
+	@$(CHECK_PYTHON) scripts/xreset.py --work $(CHECKS_BUILD)/xreset $(foreach level,$(XRESET_LEVELS),$(xreset_runs_$(level)))
 
 # Gray pointer buses and buffer storage, inside the partition
 check-gray:
@@ -81,9 +88,9 @@ check-clocks:
 
 # flat timing of the top with every partition copy, from the final netlists and parasitics
 FLAT_PORT_NETLIST ?= $(BUILD)/flow/dmt_port/final.v
-FLAT_TOP_NETLIST ?= $(BUILD)/flow/dmt_top/final.v
+FLAT_TOP_NETLIST ?= $(BUILD)/flow/$(TOP_LEVEL)/final.v
 FLAT_PORT_SPEF ?= $(BUILD)/flow/dmt_port/final.spef
-FLAT_TOP_SPEF ?= $(BUILD)/flow/dmt_top/final.spef
+FLAT_TOP_SPEF ?= $(BUILD)/flow/$(TOP_LEVEL)/final.spef
 FLAT_MODES ?= func shift
 FLAT_TOP_SDC_func = constraints/dmt_top.func.sdc
 FLAT_TOP_SDC_shift = constraints/dmt_top.shift.sdc constraints/dmt_top.shift_flat.sdc
@@ -103,7 +110,7 @@ check-flat:
 
 # a shift through every chain of the stitched levels
 SCAN_PORT_INPUT ?= $(or $(wildcard $(BUILD)/flow/dmt_port/final.v),$(PORT_CHECK_DEF))
-SCAN_TOP_INPUT ?= $(or $(wildcard $(BUILD)/flow/dmt_top/final.v),$(TOP_CHECK_DEF))
+SCAN_TOP_INPUT ?= $(or $(wildcard $(BUILD)/flow/$(TOP_LEVEL)/final.v),$(TOP_CHECK_DEF))
 scan_level = --level $(1) $(2) "$(3)" "$(SIM) NETLISTS $(CELL_MODELS) $(XRESET_MODELS) scripts/$(4).sv $(call with_harness,$(4)) $(SIM_NETLIST_FLAGS)"
 
 check-scan: $(CELL_MODELS)
@@ -112,8 +119,28 @@ check-scan: $(CELL_MODELS)
 		$(call scan_level,dmt_port,8,$(SCAN_PORT_INPUT),scan_port) \
 		$(call scan_level,dmt_top,37,$(SCAN_TOP_INPUT) $(SCAN_PORT_INPUT),scan_top)
 
+# The ECO'd top gets every check that reads the top, in a folder of its own.
+# The Gray buses lie inside the partition, which the ECO leaves as it is, so
+# the check of the released top covers both.
+ECO1_LEVEL = dmt_top_eco1
+ECO1_DESIGN = designs/dmt_top_eco1.json
+ECO1_CHECKS = $(BUILD)/checks_eco1
+
+.PHONY: checks-eco1 check-floorplan-eco1
+checks-eco1:
+	@$(MAKE) --no-print-directory check-slvt check-xreset check-clocks check-flat check-scan \
+		TOP_LEVEL=$(ECO1_LEVEL) TOP_DESIGN=$(ECO1_DESIGN) CHECKS_BUILD=$(ECO1_CHECKS) XRESET_LEVELS=top
+
+# the ECO'd top has no placed DEF, so its routed layout is held to the floorplan
+# rules, with the outline's utilization from the release's synthesis
+check-floorplan-eco1:
+	$(CHECK_FLOORPLAN) --def $(BUILD)/flow/$(ECO1_LEVEL)/final.def --config flow/dmt_top/config.mk --netlist $(TOP_NETLIST) \
+		--partition-lef $(PORT_BUILD)/views/dmt_port.lef
+
 # generated documents: the clock report across the hierarchy and the Gray bus list
 DOC_PORT_BUILD ?= $(BUILD)
+DOC_TOP_BUILD ?= $(BUILD)
+DOC_TOP_LEVEL ?= dmt_top_eco1
 # read once, before either document is written into the tree
 ifndef DOC_COMMIT
 DOC_COMMIT := $(shell git describe --always --dirty --abbrev=7)
@@ -121,6 +148,8 @@ endif
 DOC_PORT_NETLIST ?= $(DOC_PORT_BUILD)/flow/dmt_port/final.v
 DOC_PORT_SPEF ?= $(DOC_PORT_BUILD)/flow/dmt_port/final.spef
 DOC_PORT_DEF ?= $(DOC_PORT_BUILD)/flow/dmt_port/final.def
+DOC_TOP_NETLIST ?= $(DOC_TOP_BUILD)/flow/$(DOC_TOP_LEVEL)/final.v
+DOC_TOP_SPEF ?= $(DOC_TOP_BUILD)/flow/$(DOC_TOP_LEVEL)/final.spef
 DOC_MODES = func shift
 
 .PHONY: docs doc-clocks doc-gray
@@ -128,12 +157,12 @@ docs: doc-clocks doc-gray
 
 doc-clocks:
 	@$(CHECK_PYTHON) scripts/clock_report.py --sta "$(STA)" --work $(CHECKS_BUILD)/clock_report --corners $(CHECK_CORNERS) \
-		--top-netlist $(FLAT_TOP_NETLIST) --port-netlist $(DOC_PORT_NETLIST) \
-		--top-spef $(FLAT_TOP_SPEF) --port-spef $(DOC_PORT_SPEF) --instances $(PARTITION_COPIES) \
+		--top-netlist $(DOC_TOP_NETLIST) --port-netlist $(DOC_PORT_NETLIST) \
+		--top-spef $(DOC_TOP_SPEF) --port-spef $(DOC_PORT_SPEF) --instances $(PARTITION_COPIES) \
 		$(foreach mode,$(DOC_MODES),--mode $(mode) "$(FLAT_TOP_SDC_$(mode))") \
 		$(foreach corner,$(CHECK_CORNERS),--lib $(corner) $(SRAM_LIB)) \
-		--build $(notdir $(abspath $(BUILD))) --port-build $(notdir $(abspath $(DOC_PORT_BUILD))) \
-		--commit $(DOC_COMMIT) --output doc/clock_report.rst
+		--build $(notdir $(abspath $(DOC_TOP_BUILD))) --top-level $(DOC_TOP_LEVEL) \
+		--port-build $(notdir $(abspath $(DOC_PORT_BUILD))) --commit $(DOC_COMMIT) --output doc/clock_report.rst
 
 doc-gray:
 	@$(CHECK_PYTHON) scripts/gray_report.py --openroad "$(OPENROAD)" --work $(CHECKS_BUILD)/gray_report \

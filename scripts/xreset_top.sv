@@ -150,7 +150,7 @@ module xreset_top;
             unknown_read_data = unknown_read_data + 1;
     end
 
-    // four-phase reads: the top's identifier and status, then each port's identifier
+    // four-phase reads: the top's identifier, status and port enables, then each port's identifier
     integer reads_done = 0;
     integer reads_asked = 0;
 
@@ -183,6 +183,7 @@ module xreset_top;
         #(release_ns + 1.0);
         register_read(16'h0000);
         register_read(16'h0004);
+        register_read(16'h0040);
         register_read(16'h1000);
         register_read(16'h2000);
         register_read(16'h3000);
