@@ -31,7 +31,8 @@ ECO1_ENV = NETLIST= SDC_FILE=$(abspath $(TOP_SDC)) RESULTS_DIR=$(abspath $(ECO1_
 
 ECO1_SCRIPTS = flow/dmt_top_eco1/edits.tcl flow/dmt_top_eco1/report.tcl flow/common/eco.tcl $(TOP_SETTINGS)
 
-$(ECO1_BUILD)/edited.odb: $(ECO1_START) $(TOP_BUILD)/final.spef flow/dmt_top_eco1/eco.tcl $(ECO1_SCRIPTS)
+# the release's final stage writes its parasitics beside the database
+$(ECO1_BUILD)/edited.odb: $(ECO1_START) flow/dmt_top_eco1/eco.tcl $(ECO1_SCRIPTS)
 	@mkdir -p $(ECO1_BUILD)/reports
 	$(ECO1_ENV) CORNER="SS FF" $(call layout_step,dmt_top,flow/dmt_top_eco1/eco.tcl,$(ECO1_BUILD)/logs/eco.log)
 
