@@ -79,5 +79,10 @@ ECO1_RTL = $(patsubst build/%,$(BUILD)/%,$(call design_files,designs/dmt_top_eco
 .PHONY: synth-eco1
 synth-eco1: $(ECO1_SYNTH_DIR)/synth.v
 
-$(ECO1_SYNTH_DIR)/synth.v: $(BUILD)/eco1/tree.sha constraints/dmt_top.func.sdc tools/synth.tcl designs/dmt_top_eco1.json
+# The registers take the names that the release's synthesis gave them, with
+# the tag of the cell kind included, which the ECO'd layout keeps, so that
+# the equivalence check pairs them.
+$(ECO1_SYNTH_DIR)/synth.v: $(BUILD)/eco1/tree.sha $(TOP_SYNTH_DIR)/synth.v constraints/dmt_top.func.sdc tools/synth.tcl \
+		designs/dmt_top_eco1.json scripts/register_names.py
 	@$(call run_synthesis,dmt_top,$(ECO1_RTL),$(ECO1_SYNTH_DIR),constraints/dmt_top.func.sdc,$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port,)
+	python3 scripts/register_names.py --like $(TOP_SYNTH_DIR)/synth.v $@
