@@ -754,8 +754,9 @@ the release's final database. The partition is not touched.
 
 The edit adds four scan flops with their synchronous set, the decode of a
 core-side write and read of word 0x040, an OR of the enable bits into the read
-data register's input (where the read multiplexer gives zero for that word),
-and a gate on each port's head valid. The gated valid feeds every register
+data register's input in the state in which that register takes the top's
+read multiplexer (which gives zero for that word), and a gate on each port's
+head valid. The gated valid feeds every register
 that sees the port through the grant: the round-robin mask, the candidates,
 ``lookup_valid``, the credit return, the issue register and the held record's
 selects. The place's own valid flops and clock gates keep the ungated valid,
@@ -780,12 +781,12 @@ The sizes planned for the edit are the sign-off goals of the ECO:
 ==========================  ========  ===================================================
 Figure                      Planned   Content
 ==========================  ========  ===================================================
-cells added                 at most   up to 41 for the edit (4 flops, 9 decode, up to 7
-                            60        gates and a data buffer a port), up to 19 for repair
+cells added                 at most   up to 43 for the edit (4 flops, 11 decode, up to 6
+                            60        gates and a data buffer a port), up to 17 for repair
 cells removed               at most   repeaters of a valid net left without loads
                             4
 cells moved                 0
-nets rerouted               at most   41 new nets and the release's nets that gain or
+nets rerouted               at most   43 new nets and the release's nets that gain or
                             100       lose pins (valid nets, read data inputs, clock leaf,
                                       scan enable, reset, address, data and chain nets)
 ==========================  ========  ===================================================

@@ -31,7 +31,10 @@ set ::eco_new_cells {}
 remove_fillers
 
 # core-side access to word 0x040 (bits 11 to 2 of the address are 0x010),
-# decoded beside the register port's access flops
+# decoded beside the register port's access flops. A write needs the top
+# strobe, as the other top registers do. The read data register loads the
+# top's read multiplexer in state TOP (2) of a read, whatever the strobe, so
+# the read-back term decodes that state.
 set address_low {}
 set address_high {}
 foreach bit {2 3 4 5} {
@@ -43,7 +46,11 @@ foreach bit {7 8 9 10 11} {
 set address_set [eco_find "u_reg_port.access_addr_q\\\[6\\\]*"]
 set top_valid [eco_find "u_reg_port.top_valid_q*"]
 set access_write [eco_find "u_reg_port.access_write_q*"]
-set decode_at [centroid [concat $address_low $address_high $address_set $top_valid $access_write]]
+set state {}
+foreach bit {0 1 2} {
+  lappend state [eco_find "u_reg_port.state_q\\\[$bit\\\]*"]
+}
+set decode_at [centroid [concat $address_low $address_high $address_set $top_valid $access_write $state]]
 
 set high_zero [eco_cell AND5x1_ASAP7_75t_R eco1_port_enable_high_zero $decode_at \
   [list A [pin_net [lindex $address_high 0] QN] B [pin_net [lindex $address_high 1] QN] \
@@ -56,18 +63,26 @@ set low_zero [eco_cell AND4x1_ASAP7_75t_R eco1_port_enable_low_zero $decode_at \
 set low_zero_net [eco_output $low_zero Y port_enable_low_zero]
 set word_bit [eco_cell INVx1_ASAP7_75t_R eco1_port_enable_word_bit $decode_at [list A [pin_net $address_set QN]]]
 set word_bit_net [eco_output $word_bit Y port_enable_word_bit]
+set word [eco_cell AND3x1_ASAP7_75t_R eco1_port_enable_word $decode_at \
+  [list A $high_zero_net B $low_zero_net C $word_bit_net]]
+set word_net [eco_output $word Y port_enable_word]
+
 set valid [eco_cell INVx1_ASAP7_75t_R eco1_port_enable_top_valid $decode_at [list A [pin_net $top_valid QN]]]
 set valid_net [eco_output $valid Y port_enable_top_valid]
-set access [eco_cell AND4x1_ASAP7_75t_R eco1_port_enable_access $decode_at \
-  [list A $high_zero_net B $low_zero_net C $word_bit_net D $valid_net]]
-set access_net [eco_output $access Y port_enable_access]
 set write_bit [eco_cell INVx1_ASAP7_75t_R eco1_port_enable_write_bit $decode_at [list A [pin_net $access_write QN]]]
 set write_bit_net [eco_output $write_bit Y port_enable_write_bit]
-set write [eco_cell AND2x4_ASAP7_75t_R eco1_port_enable_write $decode_at [list A $access_net B $write_bit_net]]
+set write [eco_cell AND3x4_ASAP7_75t_R eco1_port_enable_write $decode_at [list A $word_net B $valid_net C $write_bit_net]]
 set write_net [eco_output $write Y port_enable_write]
-set hold [eco_cell NAND2x2_ASAP7_75t_R eco1_port_enable_hold $decode_at [list A $access_net B $write_bit_net]]
+set hold [eco_cell NAND3x2_ASAP7_75t_R eco1_port_enable_hold $decode_at [list A $word_net B $valid_net C $write_bit_net]]
 set hold_net [eco_output $hold Y port_enable_hold]
-set read [eco_cell AND2x2_ASAP7_75t_R eco1_port_enable_read $decode_at [list A $access_net B [pin_net $access_write QN]]]
+
+set state_bit [eco_cell INVx1_ASAP7_75t_R eco1_port_enable_state_bit $decode_at [list A [pin_net [lindex $state 1] QN]]]
+set state_bit_net [eco_output $state_bit Y port_enable_state_bit]
+set top_state [eco_cell AND3x1_ASAP7_75t_R eco1_port_enable_top_state $decode_at \
+  [list A [pin_net [lindex $state 0] QN] B $state_bit_net C [pin_net [lindex $state 2] QN]]]
+set top_state_net [eco_output $top_state Y port_enable_top_state]
+set read [eco_cell AND3x1_ASAP7_75t_R eco1_port_enable_read $decode_at \
+  [list A $word_net B $top_state_net C [pin_net $access_write QN]]]
 set read_net [eco_output $read Y port_enable_read]
 
 # the core reset as the top's flops see it, in both polarities, from the
