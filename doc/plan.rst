@@ -776,7 +776,10 @@ is taken out, no cell of the release moves, and only nets whose pins change
 are routed again. Paths left below the repair margins are repaired with the
 release's cells held, and the fill is placed again.
 
-The sizes planned for the edit are the sign-off goals of the ECO:
+The sizes planned for the edit are the sign-off goals of the ECO. A first
+plan allowed 100 rerouted nets. It left out the neighbours that the router
+moves to make room, about 20 in the third trial (*Functional ECO 1*), and
+the plan below includes them.
 
 ==========================  ========  ===================================================
 Figure                      Planned   Content
@@ -786,7 +789,9 @@ cells added                 at most   up to 43 for the edit (4 flops, 11 decode,
 cells removed               at most   repeaters of a valid net left without loads
                             4
 cells moved                 0
-nets rerouted               at most   43 new nets and the release's nets that gain or
-                            100       lose pins (valid nets, read data inputs, clock leaf,
-                                      scan enable, reset, address, data and chain nets)
+nets rerouted               at most   43 new nets, about 45 of the release's nets that gain
+                            120       or lose pins (valid nets, read data inputs, clock
+                                      leaves, scan enables, reset, address, state, data and
+                                      chain nets), and up to 32 neighbours that the router
+                                      reroutes to make room
 ==========================  ========  ===================================================

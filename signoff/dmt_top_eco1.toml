@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 120
 
 [[mode]]
 name = "func"
