@@ -31,6 +31,9 @@ top8                          f7236d7   top, repaired    +51.5 ps     0         
 ci5 (function checks)         1cc2670   top, RTL         -            -          -          -         -    29 of 30 mutants
 release5, partition           75ca533   port, final      +66.7 ps     0          +4.4 ps    -         -    SIGNOFF PASS
 release5, top                 75ca533   top, final       +59.3 ps     0          +18.3 ps   6 edges   0    SIGNOFF PASS
+eco1 trial 1                  a7426ac   ECO, final       +41.0 ps     0          +17.1 ps   -         0    41 cells added
+eco1 trial 2                  42e18f0   ECO, final       +43.4 ps     0          +17.3 ps   -         0    equiv fails
+eco1 trial 3                  043f2c0   ECO, final       +43.5 ps     0          +17.2 ps   -         0    106 nets rerouted
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -46,3 +49,4 @@ Records:
 * *Release 1.0*
 * *Mutants at the top*
 * *Release 1.1*
+* *Functional ECO 1*
