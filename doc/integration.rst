@@ -3,6 +3,8 @@ Integration notes
 
 The block is delivered as the top ``dmt_top`` with its four partition
 instances (``u_port0`` to ``u_port3``) already placed and routed inside it.
+Release 1.2 hands off the top with functional ECO 1, which adds the register
+``PORT_ENABLE``, and release 1.1's partition.
 Chip integration places the top as one hard macro, with its south edge
 against the PHY strip and its north edge facing the export block. The die is
 362.88 x 239.76 um. Signals use M1 to M7, and M8 and M9 carry only the top's
@@ -17,7 +19,8 @@ Pins
 ----
 
 Positions are the pin centres in um from the die's lower left corner, along
-the edge named. They are read from the top's LEF abstract of the release run ``release5``.
+the edge named. They are read from the ECO'd top's LEF abstract of the release run ``release8``.
+The ECO keeps every pin of release 1.1.
 
 =================  =====  =====  =====  =================================================
 Interface          Edge   Layer  Pins   Position
@@ -55,31 +58,31 @@ Clocks
 ------
 
 Every port but the clocks has a buffer at its pin. The latencies below are
-the clock report's (*Clock report*, release run ``release5``), from the
+the clock report's (*Clock report*, ECO'd top of the release run ``release8``), from the
 block's pin to the register clock pins, without derates.
 
 =============  =======================  =======================  ===============================================
 Clock pin      SS latency ps            FF latency ps            Outside the block
 =============  =======================  =======================  ===============================================
-``clk_core``   328.6 mean, 314.3 to     206.8 mean, 191.2 to     the export block's registers must see the same
-               356.4 (top registers)    227.1 (top registers)    latency, within the 100 ps skew limit
+``clk_core``   328.6 mean, 314.2 to     206.8 mean, 191.2 to     the export block's registers must see the same
+               356.4 (top registers)    227.2 (top registers)    latency, within the 100 ps skew limit
 ``rx_clk_N``   175.8 to 195.1 latest    110.6 to 123.3 latest    none, data is timed at the pin, 0.15 to 1.2 ns
                by lane                  by lane                  after the rising edge there
-``reg_clk``    153.5 mean               95.0 mean                the 4.0 ns register port budgets are referred
+``reg_clk``    153.7 mean               95.0 mean                the 4.0 ns register port budgets are referred
                                                                  to this latency
-``scan_clk``   740.8 mean at the top,   407.5 mean at the top,   the tester's 2.0 ns budgets are referred to the
-               712.3 to 897.1 in all    391.7 to 476.8 in all    top's mean
+``scan_clk``   740.7 mean at the top,   407.4 mean at the top,   the tester's 2.0 ns budgets are referred to the
+               712.1 to 897.1 in all    391.6 to 476.8 in all    top's mean
 =============  =======================  =======================  ===============================================
 
 ``clk_core`` is taken from the chip's core tree at the north pin. Its
 insertion delay across the hierarchy, to every register and SRAM clock pin,
-is 300.4 to 356.4 ps at SS (56.0 ps skew) and 191.0 to 227.1 ps at FF
+is 300.3 to 356.4 ps at SS (56.1 ps skew) and 191.0 to 227.2 ps at FF
 (36.2 ps skew), within the limits of 595 ps and 100 ps. The result stream
 and ``res_ready`` are constrained as a registered interface with 450 ps of
 output delay and 400 ps of input delay, referred to the top's register
 clock pin that lies closest to the mean latency. The export block holds
 those budgets only when its own registers see ``clk_core`` at that latency.
-The SRAM clock pins see 300.4 to 332.4 ps at SS, an estimate, because the
+The SRAM clock pins see 300.3 to 332.4 ps at SS, an estimate, because the
 macro has a typical view only.
 
 Each ``rx_clk_N`` comes from the PHY with its data and is asynchronous to
@@ -107,13 +110,13 @@ shared between the levels, because their drops add.
 ==========  ======  ===================================  ===================================  ==============
 Level       Share   VDD reached                          VSS reached                          Run
 ==========  ======  ===================================  ===================================  ==============
-top         2%      0.70% (4.87 mV), estimate            0.95% (6.62 mV), estimate            ``release5``
-partition   1%      0.199% (1.39 mV)                     0.186% (1.30 mV)                     ``release5``
+top         2%      0.70% (4.87 mV), estimate            0.95% (6.62 mV), estimate            ``release8``
+partition   1%      0.199% (1.39 mV)                     0.186% (1.30 mV)                     ``release8``
 ==========  ======  ===================================  ===================================  ==============
 
-The block draws 102.1 mW in the workload run (four ports at line rate), at
+The block draws 102.2 mW in the workload run (four ports at line rate), at
 the typical corner, with each partition counted at the 6.58 mW of its own
-run (``release5``). Both the power and the top's IR
+run (ECO'd top of ``release8``). Both the power and the top's IR
 drop are estimates, because the SRAMs' power comes from their typical-only
 Liberty view.
 
@@ -163,9 +166,15 @@ Register                            Address                                     
 ``EPOCH_CYCLES``                    0x0008                                      0x00100000  aging epoch length
 ``WINDOW``                          0x000C                                      16          aging window in epochs
 ``CHAIN_LIMIT``                     0x0010                                      16          relocation steps before loss
+``PORT_ENABLE``                     0x0040                                      0xF         0 in a port's bit takes it out
+                                                                                            of matching (release 1.2)
 ==================================  ==========================================  ==========  ===============================
 
-Counters are cleared by a write of any value.
+Counters are cleared by a write of any value. ``PORT_ENABLE`` is set again
+only by ``core_rst_n``. While a port's bit is 0 its records wait at the top
+and in its record FIFO, and further ones are dropped and counted in its
+``DROPS``, so software that takes a tap out for re-cabling reads that
+counter afterwards.
 
 Test
 ----
@@ -182,12 +191,15 @@ Chain ports    Clock domain         Flops in each chain
 =============  ===================  =====================================
 8P to 8P+3     lanes 4P to 4P+3     1,038
 8P+4 to 8P+7   ``clk_core`` in P    1,285 to 1,300
-32 to 35       ``clk_core``, top    2,299 or 2,300
+32 to 35       ``clk_core``, top    2,299 to 2,303 (chain 33 holds the
+                                    four flops of ``PORT_ENABLE``)
 36             ``reg_clk``          85
 =============  ===================  =====================================
 
 P is the partition, 0 to 3. The chain lengths are those of the scan shift
-check on the final netlists of the release run ``release5``. Each chain
+check on the final netlists of the release run ``release8``, and
+``dmt_top.scan_chains`` in the hand-off lists each top chain's flops in
+shift order. Each chain
 starts behind three hold delay cells, and the scan shift check shifts a
 pattern through all 37 chains and compares every bit. At the top the chains
 are stitched again once the clock tree is built, so that flops on one leaf
@@ -228,20 +240,22 @@ at SS, TT and FF alike. The constraints are copied from the checkout.
 ``MANIFEST`` lists the commit of the checkout and a checksum of every file.
 
 ========================================  ====================================  =====================================
-View                                      ``dmt_top``                           ``dmt_port``
+View                                      ``dmt_top`` (ECO'd top)               ``dmt_port``
 ========================================  ====================================  =====================================
-GDS (``LEVEL.gds``)                       ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
-LEF abstract (``LEVEL.lef``)              ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
-Liberty SS and FF (``LEVEL_SS.lib``)      ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
-Liberty TT (``LEVEL_TT.lib``)             ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
-netlist (``LEVEL.v``)                     ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
-SPEF (``LEVEL.spef``)                     ``release5``, commit ``75ca533``      ``release5``, commit ``75ca533``
+GDS (``LEVEL.gds``)                       ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
+LEF abstract (``LEVEL.lef``)              ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
+Liberty SS and FF (``LEVEL_SS.lib``)      ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
+Liberty TT (``LEVEL_TT.lib``)             ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
+netlist (``LEVEL.v``)                     ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
+SPEF (``LEVEL.spef``)                     ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
+scan chains (``dmt_top.scan_chains``)     ``release8``, commit ``e0d2127``      -
 SDC (``LEVEL.func.sdc``, ``.shift.sdc``)  checkout of the hand-off              checkout of the hand-off
 ========================================  ====================================  =====================================
 
-Every view comes from the release run ``release5``: ``make signoff`` and
-``make handoff`` from a clean checkout of commit ``75ca533`` (record in
-*Release 1.1*).
+Every view comes from the release run ``release8``: ``make signoff`` and
+``make handoff`` from a clean checkout of commit ``e0d2127`` (record in
+*Release 1.2*). The top's views are those of the ECO'd top, whose name stays
+``dmt_top``. The partition's layout equals release 1.1's.
 
 The Liberty views and the timing of the top rest in part on the SRAM's
 typical view, so their SRAM arcs are estimates.
@@ -252,9 +266,10 @@ Open items
 ==========================================  ==============================================================
 Item                                        Figure
 ==========================================  ==============================================================
-surviving mutant at the top                 29 of 30 caught (bar 26); the CRC error counter's saturation
-                                            acts only after 2^32 - 1 errors (``release5``)
-placed cells                                144,291 against about 113,000 (``release5``)
+surviving mutant at the top                 29 of 30 caught (bar 26) on the patched RTL; the CRC error
+                                            counter's saturation acts only after 2^32 - 1 errors
+                                            (``release8``)
+placed cells                                144,333 against about 113,000 (``release8``)
 constraints read the sign-off environment   ``at_mean_arrival`` (see *Constraints*)
 clock gates in shift mode                   with ``scan_en`` held at 1 by case analysis, the kit's clock
                                             gate passes only a falling clock edge, so a timer that reads

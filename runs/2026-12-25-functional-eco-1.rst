@@ -137,28 +137,33 @@ Slack through the grant
 
 Worst slack in ps from each place's valid flop to the issue register through
 the grant and the hashes, and to the issue choice through ``lookup_valid``
-(``reports/eco1_enable_paths_*.rpt``), in trial 2. The gates on the valid
-were the same in trial 3.
+(``reports/eco1_enable_paths_before.rpt`` and ``_final.rpt``), in the
+release run ``release8``, whose layout equals trial 3's:
 
 ====  =========  ============  ============  ============  ============
 Port  To         Setup SS      Setup SS      Hold FF       Hold FF
                  before        after         before        after
 ====  =========  ============  ============  ============  ============
-0     hashes     165.4         136.7         98.5          104.1
-0     choice     515.3         492.9         98.4          105.5
-1     hashes     159.7         138.7         94.6          101.2
-1     choice     527.7         501.8         94.7          102.6
-2     hashes     164.2         127.3         107.5         113.4
-2     choice     489.5         464.1         105.2         114.8
-3     hashes     149.9         120.4         99.7          112.9
-3     choice     504.2         462.5         86.7          103.3
+0     hashes     165.4         136.0         98.5          104.1
+0     choice     515.3         492.2         98.4          105.5
+1     hashes     159.7         144.2         94.6          102.7
+1     choice     527.7         498.4         94.7          104.0
+2     hashes     164.2         124.7         107.5         125.2
+2     choice     489.5         446.7         105.2         123.9
+3     hashes     149.9         124.4         99.7          110.4
+3     choice     504.2         469.7         86.7          100.6
 ====  =========  ============  ============  ============  ============
 
-The gate costs 21 to 42 ps on these paths, which had 150 ps or more to spare.
-The worst clk_core setup slack of the top went from 51.5 to 43.4 ps at SS in
-the layout tool's timing, and its worst hold at FF from 17.2 to 17.3 ps. The
+The gate costs 11 to 43 ps on these paths, which had 150 ps or more to spare.
+The worst clk_core setup slack of the top went from 51.5 to 43.5 ps at SS in
+the layout tool's timing, and its worst hold at FF stayed at 17.2 ps. The
 clock tree gained four sinks (9,202 to 9,206 registers on clk_core) with its
 insertion and skew unchanged to 0.1 ps, since each new flop hangs on the leaf
 net that clocks its place's valid flop.
 
 Figures of the release run, and what was not checked, are in *Release 1.2*.
+
+The new cells, highlighted over the band between the register port (west) and
+the record places (east), in the release run ``release8``:
+
+.. image:: ../doc/images/dmt_top_eco1_cells.png

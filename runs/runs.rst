@@ -34,6 +34,10 @@ release5, top                 75ca533   top, final       +59.3 ps     0         
 eco1 trial 1                  a7426ac   ECO, final       +41.0 ps     0          +17.1 ps   -         0    41 cells added
 eco1 trial 2                  42e18f0   ECO, final       +43.4 ps     0          +17.3 ps   -         0    equiv fails
 eco1 trial 3                  043f2c0   ECO, final       +43.5 ps     0          +17.2 ps   -         0    106 nets rerouted
+release8, partition           e0d2127   port, final      +66.7 ps     0          +4.4 ps    -         -    SIGNOFF PASS
+release8, top                 e0d2127   top, final       +59.3 ps     0          +18.3 ps   6 edges   0    SIGNOFF PASS
+release8, ECO'd top           e0d2127   ECO, final       +58.2 ps     0          +18.2 ps   -         0    SIGNOFF PASS
+ci8 (CI)                      e0d2127   all, CI          -            -          -          -         -    15 of 15 steps
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -50,3 +54,4 @@ Records:
 * *Mutants at the top*
 * *Release 1.1*
 * *Functional ECO 1*
+* *Release 1.2*

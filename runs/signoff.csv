@@ -35,3 +35,21 @@ dmt_top,setup_slack_ns,0.059288
 dmt_top,synth_cells,30516
 dmt_top,timed_endpoints,41974
 dmt_top,wire_length_um,895367
+dmt_top_eco1,bench_burst_records_per_cycle,1
+dmt_top_eco1,bench_cycles,25949
+dmt_top_eco1,bench_lookup_latency_cycles,6
+dmt_top_eco1,bench_sustained_records_per_cycle,0.8324
+dmt_top_eco1,bench_table_fill_entries,1003
+dmt_top_eco1,cell_area_um2,6663.02
+dmt_top_eco1,core_area_um2,51890.8
+dmt_top_eco1,die_area_um2,87004.1
+dmt_top_eco1,excepted_endpoints,303
+dmt_top_eco1,exceptions,24
+dmt_top_eco1,hold_slack_ns,0.018159
+dmt_top_eco1,max_delays_ns,1
+dmt_top_eco1,period_ns,1
+dmt_top_eco1,power_mw,102.153
+dmt_top_eco1,setup_slack_ns,0.058171
+dmt_top_eco1,synth_cells,30600
+dmt_top_eco1,timed_endpoints,41990
+dmt_top_eco1,wire_length_um,897181
