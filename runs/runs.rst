@@ -38,6 +38,7 @@ release8, partition           e0d2127   port, final      +66.7 ps     0         
 release8, top                 e0d2127   top, final       +59.3 ps     0          +18.3 ps   6 edges   0    SIGNOFF PASS
 release8, ECO'd top           e0d2127   ECO, final       +58.2 ps     0          +18.2 ps   -         0    SIGNOFF PASS
 ci8 (CI)                      e0d2127   all, CI          -            -          -          -         -    15 of 15 steps
+ci9 (CI)                      5d56271   all, CI          -            -          -          -         -    15 of 15 steps
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:

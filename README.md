@@ -107,7 +107,9 @@ Closed:
   netlists; each passes and each was seen to fail on a bad input
   (`make check-scripts-fails`).
 - CI (`make ci`) passed in a fresh clone of commit `e0d2127` (run `ci8`: 15 passed,
-  0 failed, 1,848 s on five cores beside the release run).
+  0 failed, 1,848 s on five cores beside the release run) and of commit `5d56271`,
+  which records release 1.2 (run `ci9`: 15 passed, 0 failed, 1,460 s on an idle
+  machine).
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
 - The one surviving mutant, the CRC error counter's saturation (18), acts only after
