@@ -35,6 +35,10 @@ endif
 
 ifdef BLOCK
 include flow/$(BLOCK)/config.mk
+# a speed grade's settings over its level's
+ifneq ($(GRADE_CONFIG_$(BLOCK)),)
+include $(GRADE_CONFIG_$(BLOCK))
+endif
 export THREADS = $(PNR_THREADS)
 
 .PHONY: layout-step

@@ -86,3 +86,19 @@ $(ECO1_SYNTH_DIR)/synth.v: $(BUILD)/eco1/tree.sha $(TOP_SYNTH_DIR)/synth.v const
 		designs/dmt_top_eco1.json scripts/register_names.py
 	@$(call run_synthesis,dmt_top,$(ECO1_RTL),$(ECO1_SYNTH_DIR),constraints/dmt_top.func.sdc,$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port,)
 	python3 scripts/register_names.py --like $(TOP_SYNTH_DIR)/synth.v $@
+
+# speed grade 1100: the frozen partition and the ECO's patched top, each
+# synthesized against the grade's constraints
+G1100_PORT_SYNTH_DIR ?= $(SYNTH_BUILD)/dmt_port_1100
+G1100_TOP_SYNTH_DIR ?= $(SYNTH_BUILD)/dmt_top_1100
+G1100_TOP_RTL = $(patsubst build/%,$(BUILD)/%,$(call design_files,designs/dmt_top_1100.json))
+
+.PHONY: synth-port-1100 synth-top-1100
+synth-port-1100: $(G1100_PORT_SYNTH_DIR)/synth.v
+synth-top-1100: $(G1100_TOP_SYNTH_DIR)/synth.v
+
+$(G1100_PORT_SYNTH_DIR)/synth.v: $(PORT_RTL) constraints/dmt_port_1100.func.sdc tools/synth.tcl designs/dmt_port_1100.json
+	@$(call run_synthesis,dmt_port,$(PORT_RTL),$(G1100_PORT_SYNTH_DIR),constraints/dmt_port_1100.func.sdc,,,)
+
+$(G1100_TOP_SYNTH_DIR)/synth.v: $(BUILD)/g1100/tree.sha constraints/dmt_top_1100.func.sdc tools/synth.tcl designs/dmt_top_1100.json
+	@$(call run_synthesis,dmt_top,$(G1100_TOP_RTL),$(G1100_TOP_SYNTH_DIR),constraints/dmt_top_1100.func.sdc,$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port,)
