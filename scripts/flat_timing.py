@@ -21,6 +21,9 @@ def run_mode(args, mode, top_sdc, port_sdc, corner):
         "FLAT_INSTANCES": " ".join(args.instances),
         "FLAT_SEQ_DIR": os.path.abspath(args.seq_dir),
     })
+    if args.endpoints:
+        os.makedirs(args.endpoints, exist_ok=True)
+        env["FLAT_ENDPOINTS"] = os.path.abspath(os.path.join(args.endpoints, f"endpoints_{mode}_{corner}.txt"))
     lines, log_path = run_script(args.sta, "flat_timing.tcl", env, args.work, f"flat_{mode}_{corner}", args.timeout)
     slacks = {}
     annotation = None
@@ -72,6 +75,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--seq-dir", required=True, help="sequential libraries, clock gate arcs without the scan_en condition")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--endpoints", help="folder for every failing setup endpoint of each mode and corner")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 

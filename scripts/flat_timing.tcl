@@ -213,4 +213,9 @@ foreach clock [all_clocks] {
     puts [format "FLAT slack %s %s %.2f %s" [get_name $clock] $check $slack [get_full_name [get_property $path endpoint]]]
   }
 }
+# every failing setup endpoint, where asked for
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+  source [file dirname [info script]]/endpoints.tcl
+  write_endpoints $::env(FLAT_ENDPOINTS)
+}
 puts "FLAT DONE"
