@@ -18,13 +18,14 @@ LAYOUT_STAGES = final routed clocked placed
 latest_def = $(or $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/flow/$(1)/$(stage).def))),$(BUILD)/flow/$(1)/placed.def)
 spef_of = $(wildcard $(basename $(1)).spef)
 
-PORT_CHECK_DEF ?= $(call latest_def,dmt_port)
+PORT_LEVEL ?= dmt_port
+PORT_CHECK_DEF ?= $(call latest_def,$(PORT_LEVEL))
 TOP_CHECK_DEF ?= $(call latest_def,$(TOP_LEVEL))
 PORT_CHECK_SPEF ?= $(call spef_of,$(PORT_CHECK_DEF))
 TOP_CHECK_SPEF ?= $(call spef_of,$(TOP_CHECK_DEF))
 PORT_CHECK_SDC ?= constraints/dmt_port.func.sdc
 TOP_CHECK_SDC ?= constraints/dmt_top.func.sdc
-PORT_VIEWS ?= $(BUILD)/flow/dmt_port/views
+PORT_VIEWS ?= $(BUILD)/flow/$(PORT_LEVEL)/views
 SRAM_LEF = $(ASAP7_DIR)/lef/fakeram7_256x256.lef
 SRAM_LIB = $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib
 TOP_VIEW_ARGS = --top-lef $(PORT_VIEWS)/dmt_port.lef --top-lef $(SRAM_LEF) \
@@ -37,7 +38,7 @@ check_design_files = $(patsubst build/%,$(BUILD)/%,$(shell $(CHECK_PYTHON) -c 'i
 checks: check-slvt check-xreset check-gray check-clocks check-flat check-scan
 
 # threshold voltage share of each level
-SLVT_PORT_INPUT ?= $(or $(firstword $(wildcard $(BUILD)/flow/dmt_port/final.v $(PORT_CHECK_DEF))),$(BUILD)/synth/dmt_port/synth.v)
+SLVT_PORT_INPUT ?= $(or $(firstword $(wildcard $(BUILD)/flow/$(PORT_LEVEL)/final.v $(PORT_CHECK_DEF))),$(BUILD)/synth/$(PORT_LEVEL)/synth.v)
 SLVT_TOP_INPUT ?= $(or $(firstword $(wildcard $(BUILD)/flow/$(TOP_LEVEL)/final.v $(TOP_CHECK_DEF))),$(BUILD)/synth/$(TOP_LEVEL)/synth.v)
 
 check-slvt:
@@ -46,7 +47,7 @@ check-slvt:
 # unknown control outputs after reset, from the RTL and the final netlists of each level
 XRESET_CYCLES ?= 2000
 XRESET_LEVELS ?= port top
-XRESET_PORT_NETLIST ?= $(BUILD)/flow/dmt_port/final.v
+XRESET_PORT_NETLIST ?= $(BUILD)/flow/$(PORT_LEVEL)/final.v
 XRESET_TOP_NETLIST ?= $(BUILD)/flow/$(TOP_LEVEL)/final.v
 XRESET_MODELS = tb/models/fakeram7_256x256.v tb/models/ICGx1_ASAP7_75t_R.v
 CELL_MODELS = $(foreach flavour,R L SL,$(CHECKS_BUILD)/cells/cells_$(flavour).v) $(CHECKS_BUILD)/cells/empty.v
@@ -87,13 +88,15 @@ check-clocks:
 		$(TOP_VIEW_ARGS)
 
 # flat timing of the top with every partition copy, from the final netlists and parasitics
-FLAT_PORT_NETLIST ?= $(BUILD)/flow/dmt_port/final.v
+FLAT_PORT_NETLIST ?= $(BUILD)/flow/$(PORT_LEVEL)/final.v
 FLAT_TOP_NETLIST ?= $(BUILD)/flow/$(TOP_LEVEL)/final.v
-FLAT_PORT_SPEF ?= $(BUILD)/flow/dmt_port/final.spef
+FLAT_PORT_SPEF ?= $(BUILD)/flow/$(PORT_LEVEL)/final.spef
 FLAT_TOP_SPEF ?= $(BUILD)/flow/$(TOP_LEVEL)/final.spef
 FLAT_MODES ?= func shift
-FLAT_TOP_SDC_func = constraints/dmt_top.func.sdc
-FLAT_TOP_SDC_shift = constraints/dmt_top.shift.sdc constraints/dmt_top.shift_flat.sdc
+FLAT_TOP_SDC_func ?= constraints/dmt_top.func.sdc
+FLAT_TOP_SDC_shift ?= constraints/dmt_top.shift.sdc constraints/dmt_top.shift_flat.sdc
+FLAT_PORT_SDC_func ?= constraints/dmt_port.func.sdc
+FLAT_PORT_SDC_shift ?= constraints/dmt_port.shift.sdc
 
 # The kit's clock gates pass only a falling clock once scan_en is held at 1,
 # so the own timing runs read sequential libraries without that condition.
@@ -105,11 +108,11 @@ check-flat:
 	@$(CHECK_PYTHON) scripts/flat_timing.py --sta "$(STA)" --work $(CHECKS_BUILD)/flat --corners $(CHECK_CORNERS) --seq-dir $(SEQ_MODELS) \
 		--top-netlist $(FLAT_TOP_NETLIST) --port-netlist $(FLAT_PORT_NETLIST) \
 		--top-spef $(FLAT_TOP_SPEF) --port-spef $(FLAT_PORT_SPEF) --instances $(PARTITION_COPIES) \
-		$(foreach mode,$(FLAT_MODES),--mode $(mode) "$(FLAT_TOP_SDC_$(mode))" constraints/dmt_port.$(mode).sdc) \
+		$(foreach mode,$(FLAT_MODES),--mode $(mode) "$(FLAT_TOP_SDC_$(mode))" $(FLAT_PORT_SDC_$(mode))) \
 		$(foreach corner,$(CHECK_CORNERS),--lib $(corner) $(SRAM_LIB))
 
 # a shift through every chain of the stitched levels
-SCAN_PORT_INPUT ?= $(or $(wildcard $(BUILD)/flow/dmt_port/final.v),$(PORT_CHECK_DEF))
+SCAN_PORT_INPUT ?= $(or $(wildcard $(BUILD)/flow/$(PORT_LEVEL)/final.v),$(PORT_CHECK_DEF))
 SCAN_TOP_INPUT ?= $(or $(wildcard $(BUILD)/flow/$(TOP_LEVEL)/final.v),$(TOP_CHECK_DEF))
 scan_level = --level $(1) $(2) "$(3)" "$(SIM) NETLISTS $(CELL_MODELS) $(XRESET_MODELS) scripts/$(4).sv $(call with_harness,$(4)) $(SIM_NETLIST_FLAGS)"
 
@@ -145,9 +148,12 @@ DOC_TOP_LEVEL ?= dmt_top_eco1
 ifndef DOC_COMMIT
 DOC_COMMIT := $(shell git describe --always --dirty --abbrev=7)
 endif
-DOC_PORT_NETLIST ?= $(DOC_PORT_BUILD)/flow/dmt_port/final.v
-DOC_PORT_SPEF ?= $(DOC_PORT_BUILD)/flow/dmt_port/final.spef
-DOC_PORT_DEF ?= $(DOC_PORT_BUILD)/flow/dmt_port/final.def
+DOC_PORT_LEVEL ?= $(PORT_LEVEL)
+DOC_PORT_NETLIST ?= $(DOC_PORT_BUILD)/flow/$(DOC_PORT_LEVEL)/final.v
+DOC_PORT_SPEF ?= $(DOC_PORT_BUILD)/flow/$(DOC_PORT_LEVEL)/final.spef
+DOC_PORT_DEF ?= $(DOC_PORT_BUILD)/flow/$(DOC_PORT_LEVEL)/final.def
+DOC_CLOCK_REPORT ?= doc/clock_report.rst
+DOC_GRAY_REPORT ?= doc/gray_buses.rst
 DOC_TOP_NETLIST ?= $(DOC_TOP_BUILD)/flow/$(DOC_TOP_LEVEL)/final.v
 DOC_TOP_SPEF ?= $(DOC_TOP_BUILD)/flow/$(DOC_TOP_LEVEL)/final.spef
 DOC_MODES = func shift
@@ -162,13 +168,13 @@ doc-clocks:
 		$(foreach mode,$(DOC_MODES),--mode $(mode) "$(FLAT_TOP_SDC_$(mode))") \
 		$(foreach corner,$(CHECK_CORNERS),--lib $(corner) $(SRAM_LIB)) \
 		--build $(notdir $(abspath $(DOC_TOP_BUILD))) --top-level $(DOC_TOP_LEVEL) \
-		--port-build $(notdir $(abspath $(DOC_PORT_BUILD))) --commit $(DOC_COMMIT) --output doc/clock_report.rst
+		--port-build $(notdir $(abspath $(DOC_PORT_BUILD))) --commit $(DOC_COMMIT) --output $(DOC_CLOCK_REPORT)
 
 doc-gray:
 	@$(CHECK_PYTHON) scripts/gray_report.py --openroad "$(OPENROAD)" --work $(CHECKS_BUILD)/gray_report \
 		--def $(DOC_PORT_DEF) --spef $(DOC_PORT_SPEF) --sdc $(PORT_CHECK_SDC) \
 		--corners $(CHECK_CORNERS) --instances $(PARTITION_COPIES) \
-		--build $(notdir $(abspath $(DOC_PORT_BUILD))) --commit $(DOC_COMMIT) --output doc/gray_buses.rst
+		--build $(notdir $(abspath $(DOC_PORT_BUILD))) --port-level $(DOC_PORT_LEVEL) --commit $(DOC_COMMIT) --output $(DOC_GRAY_REPORT)
 
 # each bad input must fail, and for the reason it was made for
 CHECK_CASES = tests/cases/checks

@@ -19,6 +19,9 @@ set die_width $::env(DIE_WIDTH)
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0) / $core_width}]
 set die_height [expr {ceil(($core_height + 2 * $margin) / 0.54) * 0.54}]
+if {[info exists ::env(DIE_HEIGHT)]} {
+  set die_height $::env(DIE_HEIGHT)
+}
 puts [format "outline: cells %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $die_width $die_height $core_width [expr {$die_height - 2 * $margin}] \
   [expr {100.0 * $cell_area / ($core_width * ($die_height - 2 * $margin))}]]

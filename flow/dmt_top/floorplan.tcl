@@ -54,6 +54,9 @@ if {$row_width > $core_width} {
 set outside_area [expr {($cell_area + $sram_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_height [expr {(4 * $port_width * $port_height + $outside_area) / $core_width}]
 set core_height [expr {ceil($core_height / 2.16) * 2.16}]
+if {[info exists ::env(CORE_HEIGHT)]} {
+  set core_height $::env(CORE_HEIGHT)
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
