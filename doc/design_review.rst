@@ -5,8 +5,9 @@ The plan was reviewed before design work against the requirements alone. Each
 row gives a failing case that was worked through the plan, its severity, the
 fix now in the specification, and the test or run that covers it. Bench runs
 are named by their ``+test=`` argument, models by their file in the model
-folder. Rows R10 to R14 come from a second reading of the plan, and rows E1
-and E2 from the review of functional ECO 1 (port enable, release 1.2).
+folder. Rows R10 to R14 come from a second reading of the plan, rows E1
+and E2 from the review of functional ECO 1 (port enable, release 1.2), and
+rows G1 to G4 from the review of speed grade 1100 (``clk_core`` at 909 ps).
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +185,59 @@ and E2 from the review of functional ECO 1 (port enable, release 1.2).
      - the ECO's sign-off clocks check and the clock report on the ECO'd top;
        slack of the valid-to-issue paths before and after the edit (run record
        *Functional ECO 1*)
+   * - G1
+     - The power check runs the workload with ``clk_core`` at the SDC's
+       period, within 1%. Left at the bench's 1.0 ns, the grade fails that
+       check and would be judged on 1.0 GHz activity. Run at 0.909 ns, the
+       four ports at line rate give 0.8324 x 0.909 = 0.757 records per cycle,
+       the workload's own bound of 0.83 per cycle fails the run, and power and
+       IR fail at both grade levels.
+     - high
+     - The line-rate requirement is restated as 0.83 records per ns. The
+       grade's own bench patch changes only the workload's bound to match.
+       The sign-off bench keeps 1.0 ns, where the per-cycle goals apply, and
+       each grade configuration names the workload at 0.909 ns as its power
+       run.
+     - power and IR checks of ``dmt_port_1100`` and ``dmt_top_1100`` at
+       0.909 ns; make target ``bench-1100`` (all twelve runs at 0.909 ns)
+   * - G2
+     - Both released tops take the partition's LEF, Liberty and GDS from
+       release 1.2's partition build and its sign-off report for the levels
+       check. A grade top set up like ``dmt_top_eco1`` would time the
+       partition by its 1.0 ns Liberty, count its power from the 1.0 ns run
+       and pass the levels check, since the RTL is the same and the LEF
+       equal. The partition's internal paths (+61 ps at 1.0 ns, -30.0 ps at
+       909 ps in run ``first909``) would never be seen. The own checks
+       default to the same partition and to the 1.0 ns constraints.
+     - high
+     - The grade's top takes ``dmt_port_1100``'s views and sign-off report,
+       and the grade's own checks read its partition netlist and parasitics
+       and the grade's constraints of both levels.
+     - levels check of ``dmt_top_1100`` against ``dmt_port_1100``'s run;
+       flat timing of the grade
+   * - G3
+     - The partition's worst path at 1.0 ns is a quiet scan input in
+       ``func`` (500 ps outside) through three hold delay cells of about
+       112 ps each, at +59.8 ps. At 909 ps it is about -31 ps (-26.7 ps in
+       run ``first909``). Shift-mode hold at the fast corner needs all three
+       cells, and SLVT, placement and boundary buffering do not reach the
+       path. The top gives its own scan pins 100 ps and spends up to 255 ps
+       to a partition's scan input and 267 ps from its scan output.
+     - medium
+     - The partition's scan budget in ``func`` is derived from the top's
+       path, 100 ps plus 300 ps, so 400 ps outside instead of 500 ps
+       (specification, *Speed grade 1100*).
+     - slack check of ``dmt_port_1100``; flat timing of the grade in
+       ``func``
+   * - G4
+     - Releases 1.0 to 1.2 ran the sign-off build with ``--record``, under
+       which the record check writes ``runs/signoff.csv`` and compares
+       nothing. A release run made that way for the grade would record again
+       any drift that the grade's edits to shared flow scripts cause in
+       release 1.2's figures.
+     - low
+     - In the release run the three release 1.2 configurations run without
+       ``--record``, so their figures are compared with the recorded ones,
+       and only ``dmt_port_1100`` and ``dmt_top_1100`` are recorded.
+     - record check of ``dmt_port``, ``dmt_top`` and ``dmt_top_eco1`` in the
+       release run, made without ``--record`` for them

@@ -83,6 +83,33 @@ through, with the same timing. Records flow by credits (specification,
 *Record transfer*). The register bus carries one access at a time; the
 partition answers ``cfg_ack`` two cycles after ``cfg_valid``.
 
+Speed grade 1100
+----------------
+
+Speed grade 1100 has the ports, registers and function above, with
+``clk_core`` at 909 ps (1.1 GHz) at both levels. The top's port budgets are
+unchanged in ns. The partition's budgets on ``clk_core`` and on its scan pins
+in functional mode are derived again for 909 ps in the specification
+(*Speed grade 1100*). Shift mode is unchanged. Each figure is the delay
+outside the pin on the clock named, and for lane data the valid window after
+the lane clock rises.
+
+===============================================  ============  ==============  ==============
+Pins                                             Clock         Release 1.2     Grade 1100
+===============================================  ============  ==============  ==============
+top ``res_valid``, ``res_data``                  ``clk_core``  output 450 ps   output 450 ps
+top ``res_ready``                                ``clk_core``  input 400 ps    input 400 ps
+top ``reg_*``                                    ``reg_clk``   4.0 ns          4.0 ns
+top ``rx_data_N``                                ``rx_clk_N``  0.15 to 1.2 ns  0.15 to 1.2 ns
+top ``scan_in``, ``scan_out`` in ``func``        chain clock   100 ps          100 ps
+partition ``rec_*``, ``cfg_*``                   ``clk_core``  400 ps          400 ps
+partition ``scan_in``, ``scan_out`` in ``func``  chain clock   500 ps          400 ps
+===============================================  ============  ==============  ==============
+
+The grade therefore leaves 459 ps of the period inside the top for the
+result outputs and 509 ps for ``res_ready`` (550 ps and 600 ps at 1.0 ns),
+and 509 ps inside the partition for its records and register bus (600 ps).
+
 Register map
 ------------
 

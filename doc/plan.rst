@@ -446,6 +446,35 @@ Aging
   held low a sweep can run past the next tick. It then finishes first, the
   next sweep starts at once, and reports are late by the time lost.
 
+  The sweep also bounds the lookup load that the table sustains. With a
+  record always waiting at the grant, lookups take every slot until the sweep
+  is late, 2,112 cycles before the tick. Aging steps then issue in four
+  cycles of every five, because each holds two of the eight result places for
+  five cycles, and the fifth slot stays empty. About 1,690 steps issue before
+  the tick, and the next sweep starts where that one stopped, so a bucket is
+  visited every 1.21 epochs and a row entry can be reported up to about 0.2
+  epochs later than stated above. The table carries about
+  (``EPOCH_CYCLES`` - 2,112) / ``EPOCH_CYCLES`` lookups per cycle, so it
+  keeps up with line rate (0.833 records per cycle at 1.0 ns, 0.757 at
+  0.909 ns) only from ``EPOCH_CYCLES`` of about 12,700 and 8,700. Below that, the
+  partitions' record FIFOs drop what the table cannot take and count it in
+  ``DROPS``. The make target ``aging-load`` drives the top's RTL from four
+  ports offering 1.25 records per cycle (line rate with a 1.5 ns core
+  period), half of them second sightings, at a fill of 1,000 entries, and
+  counts the issue slots over four whole epochs at each length (one at
+  1,048,576). Relocation steps took about 0.001 of the slots.
+
+  ================  =========  ===========  ===========
+  ``EPOCH_CYCLES``  Lookups    Aging steps  Aging steps
+                    per cycle  per cycle    per epoch
+  ================  =========  ===========  ===========
+  4,096             0.484      0.412        1,689
+  8,192             0.741      0.206        1,689
+  16,384            0.870      0.103        1,688
+  65,536            0.967      0.026        1,685
+  1,048,576         0.997      0.002        1,688
+  ================  =========  ===========  ===========
+
 Result records
   Results are 128 bits.
 
@@ -795,3 +824,137 @@ nets rerouted               at most   43 new nets, about 45 of the release's net
                                       chain nets), and up to 32 neighbours that the router
                                       reroutes to make room
 ==========================  ========  ===================================================
+
+Speed grade 1100
+----------------
+
+Speed grade 1100 runs ``clk_core`` at 909 ps (1.1 GHz) at both levels, with
+release 1.2's function, in the same outlines and with the same pins, so chip
+integration can take the views of either grade. Release 1.2 stays as
+released, and the full sign-off build still rebuilds it with its recorded
+figures.
+
+The grade has two configurations of its own, ``dmt_port_1100`` and
+``dmt_top_1100``. The top is built through the whole flow from the ECO's
+patched copy of the RTL, so ``PORT_ENABLE`` is in its netlist from synthesis
+on. The partition is built from the frozen RTL. Both levels keep release
+1.2's floorplan, macro placement and pin placement, so the grade's partition
+LEF equals the release's in size and pins. The grade's top is timed, checked
+and signed off with the grade's partition views and sign-off report, and the
+grade's own checks read its partition netlist and parasitics and the grade's
+constraints of both levels. A timing change to the RTL needs a reason from a
+report and goes into the grade's own patch, applied after the ECO's.
+
+Only the period of ``clk_core`` changes. Its uncertainty stays at 30 ps for
+setup and 10 ps for hold, and the lane clocks, ``reg_clk``, ``scan_clk``, the
+modes and the port names are those of the release. Every target stands at
+both levels:
+
+- ``clk_core`` insertion delay at most 595 ps and skew at most 100 ps across
+  the hierarchy
+- each lane clock at most 350 ps insertion delay and 80 ps skew
+- every Gray pointer bus at most 800 ps delay and 300 ps skew at both corners
+- lookup latency at most seven core cycles
+- 0.83 records per cycle sustained and 1.0 in bursts, at the bench's
+  1.0 ns period
+- SLVT cells at most 25% at each level
+- static IR drop within 1% in the partition and 2% at the top
+- signal layers M1 to M5 in the partition and M1 to M7 at the top
+- the outlines and die areas of the freeze, with channels of at most 12 um
+
+Budgets at 909 ps
+  Every budget that follows the core period is derived again. Times are in
+  ps, and an inside share is what is left of the period for the level's own
+  logic before uncertainty.
+
+  ========================================  ============  ==========
+  Budget                                    Release 1.2   Grade 1100
+  ========================================  ============  ==========
+  compare cycle with 5% OCV                 785 of 1,000  785 of 909
+  partition ``clk_core`` ports, outside     400           400
+  partition ``clk_core`` ports, inside      600           509
+  partition scan pins in ``func``, outside  500           400
+  buffer storage read                       1,000         1,000
+  lane status and register handshake        1,000         909
+  reset clears and partition resets         1,000         909
+  result outputs, inside the top            550           459
+  ``res_ready``, inside the top             600           509
+  clock latency to a partition pin          300           300
+  clock latency inside a partition          230           230
+  ========================================  ============  ==========
+
+  Release 1.2's final layouts were timed at SS with the grade's functional
+  constraints before any change, with the partition's scan budget still at
+  500 ps (run ``first909``). Internal paths of the partition's register block
+  and framer and of the top's write queue and aging failed, as did nine top
+  ports and four partition scan inputs. No SRAM read or compare endpoint and
+  no boundary endpoint failed.
+
+Compare cycle
+  The release's items (see *Compare cycle budget*) add to 715 ps, or about
+  785 ps with 5% OCV. At 909 ps that leaves 124 ps, against 215 ps at
+  1,000 ps.
+
+Partition ports on ``clk_core``
+  Records and the register bus are registered on both sides of the boundary.
+  The top keeps the release's 400 ps outside the partition (skew 50 ps, clock
+  to output 60 ps or setup 25 ps, and 250 ps for its wire and buffers, rounded
+  up). The partition has the remaining 509 ps, less 30 ps of uncertainty.
+
+Scan pins in ``func``
+  The scan pins carry nothing in this mode. Each is timed as a quiet pin on
+  the clock of its chain, so that every endpoint is constrained. The budget
+  outside the partition is what the top spends: 100 ps at its own pins, then
+  its buffers and wires, which took up to 255 ps from a top scan input to a
+  partition's ``scan_in`` pin (the port buffer and four inverters, chain 4 of
+  ``u_port0``) and up to 267 ps from a partition's ``scan_out`` pin to the
+  top's pin in run ``first909``. Rounded up to 300 ps, this gives 400 ps.
+  The release's 500 ps cannot be kept. Each chain input passes three hold
+  delay cells of about 112 ps each, which shift-mode hold at the fast corner
+  needs, and no lever of the layout removes that delay. The path has
+  +59.8 ps of slack at 1,000 ps and about -31 ps at 909 ps (-26.7 ps at
+  worst on four endpoints in run ``first909``). Shift mode uses the release's shift constraints unchanged,
+  since it times only ``scan_clk``.
+
+Buffer storage
+  The bound of 1,000 ps on the buffer storage read is kept. An entry is
+  written no later than the lane edge that advances its pointer and read at
+  least two core cycles after that pointer has crossed, so it has two core
+  periods (1,818 ps) from that edge.
+
+Bounds of one core period
+  The lane status synchronizers, the clears of the reset synchronizers, the
+  register handshake's request and done synchronizers, its held request and
+  read data, and the top's reset wires to the partitions are each bounded by
+  one core period, now 909 ps.
+
+Top ports
+  The top's port budgets stay as the requirements give them in ns: 450 ps of
+  output delay on the result stream, 400 ps of input delay on ``res_ready``,
+  4.0 ns on the register port, and lane data valid 0.15 ns to 1.2 ns after
+  the lane clock at the pin. The shares inside the top fall to 909 - 450 =
+  459 ps for the result outputs and 909 - 400 = 509 ps for ``res_ready``.
+
+Clock latency
+  The shares of the insertion limit stand at 300 ps from the top's pin to a
+  partition's pin and 230 ps inside the partition. The 595 ps limit and the
+  100 ps skew limit are absolute and do not follow the period. Hold does not
+  move with the period either, so the hold repair is the release's.
+
+Throughput
+  Throughput, bursts and lookup latency are counted in core cycles and are
+  properties of the RTL. The line-rate requirement at any core period is 0.83
+  records per ns, which is 0.83 per cycle at 1.0 ns. At 0.909 ns the four
+  ports at line rate offer about 0.757 records per cycle. The sign-off bench
+  measures the per-cycle goals at 1.0 ns, where they apply, so the grade's
+  design files give ``clk_core`` a bench period of 1.0 ns and a target of
+  0.909 ns. The grade's own bench patch, applied after the ECO's, restates
+  only the workload's bound, as 0.83 records per ns. With it the whole bench,
+  all twelve runs, also runs at 0.909 ns as a check of the grade (make
+  target ``bench-1100``), and every run must pass there. How much lookup
+  load the table sustains depends on ``EPOCH_CYCLES`` (see *Aging*).
+
+Power
+  Power rises with frequency and with SLVT leakage. Power and static IR drop
+  of both grade levels are judged on the workload at 0.909 ns, which each
+  grade configuration names as its power run.
