@@ -66,9 +66,11 @@ check-floorplan-1100: place-top-1100
 		--netlist $(G1100_TOP_SYNTH_DIR)/synth.v --partition-lef $(G1100_PORT_BUILD)/views/dmt_port.lef
 
 # the grade's clock report and Gray bus list, beside the release's
-.PHONY: docs-1100
+.PHONY: docs docs-1100
+docs: docs-1100
+
 docs-1100:
-	@$(MAKE) --no-print-directory docs $(G1100_CHECK_VARS) DOC_TOP_LEVEL=dmt_top_1100 \
+	@$(MAKE) --no-print-directory doc-clocks doc-gray $(G1100_CHECK_VARS) DOC_TOP_LEVEL=dmt_top_1100 \
 		DOC_CLOCK_REPORT=doc/clock_report_1100.rst DOC_GRAY_REPORT=doc/gray_buses_1100.rst
 
 # Failing setup endpoints by class at SS, for a partition and a top layout
