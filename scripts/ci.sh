@@ -1,29 +1,25 @@
 #!/usr/bin/env bash
-# landing checks: each step runs even when an earlier one failed, and the
-# summary line counts them
+# landing checks: four groups run side by side, each step runs even when an
+# earlier one failed, and the summary counts every step
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
+export BUILD=$build
 out=$build/ci
-mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -rf "$out"
+mkdir -p "$out/steps"
+start_all=$SECONDS
 
+# one step: its log, its status and its time, for the summary
 step() {
     local name=$1
     shift
     local start=$SECONDS
-    echo "== $name"
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "pass $((SECONDS - start))" > "$out/steps/$name"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
-        tail -n 25 "$out/$name.log" | sed 's/^/   | /'
+        echo "FAIL $((SECONDS - start))" > "$out/steps/$name"
     fi
 }
 
@@ -32,29 +28,81 @@ signoff_step() {
     signoff run "$@" || return 1
 }
 
-step model-selftest python3 model/test_dmt_ref.py
+# function: the sign-off bench, coverage and mutants of the released top and
+# of the ECO's patched copy, side by side, then the partition's bench
+function_group() {
+    step function-eco1 signoff_step signoff/dmt_top_eco1.toml --only lock,design,bench,coverage,mutants -j 6 \
+        --out "$out/signoff_eco1" &
+    step function-top signoff_step signoff/dmt_top.toml --only lock,design,bench,coverage,mutants -j 6 \
+        --out "$out/signoff_top"
+    wait
+    step function-port signoff_step signoff/dmt_port.toml --only lock,design,bench --out "$out/signoff_port"
+}
 
-# the ECO's function checks, on the patched copy, run beside the released top's
-step eco1-tree make --no-print-directory eco1-tree
-( signoff_step signoff/dmt_top_eco1.toml --only lock,design,bench,coverage,mutants -j 7 --out "$out/signoff_eco1" \
-    > "$out/function-eco1.run.log" 2>&1; echo $? > "$out/function-eco1.status" ) &
-eco1_job=$!
-step function-top signoff_step signoff/dmt_top.toml --only lock,design,bench,coverage,mutants -j 7 --out "$out/signoff_top"
-wait $eco1_job
-step function-eco1 bash -c "cat '$out/function-eco1.run.log'; exit \$(cat '$out/function-eco1.status')"
-step function-port signoff_step signoff/dmt_port.toml --only lock,design,bench --out "$out/signoff_port"
-step synth-port make --no-print-directory synth-port
-step equiv-port make --no-print-directory equiv-port
-step place-port make --no-print-directory place-port
-step floorplan-port make --no-print-directory check-floorplan-port
-step floorplan-bad-inputs make --no-print-directory check-floorplan-fails
-step early-port signoff_step signoff/dmt_port.toml --early "$build/flow/dmt_port/placed.def" --out "$out/early_port"
-step synth-top make --no-print-directory synth-top
-step early-top signoff_step signoff/dmt_top.toml -D partition=box --early "$build/synth/dmt_top/synth.v" --out "$out/early_top"
-step synth-eco1 make --no-print-directory synth-eco1
-step early-eco1 signoff_step signoff/dmt_top_eco1.toml -D partition=box --early "$build/synth/dmt_top_eco1/synth.v" --out "$out/early_eco1"
+# the partition from synthesis to placement
+port_group() {
+    step model-selftest python3 model/test_dmt_ref.py
+    step synth-port make --no-print-directory synth-port
+    step equiv-port make --no-print-directory equiv-port
+    step place-port make --no-print-directory place-port PNR_CPUS=0-14
+    step floorplan-port make --no-print-directory check-floorplan-port
+    step floorplan-bad-inputs make --no-print-directory check-floorplan-fails
+    step early-port signoff_step signoff/dmt_port.toml --early "$build/flow/dmt_port/placed.def" --out "$out/early_port"
+}
 
-echo "ci: $passed passed, $failed failed"
+# the released and the ECO'd top on their synthesized netlists
+top_group() {
+    step synth-top make --no-print-directory synth-top
+    step early-top signoff_step signoff/dmt_top.toml -D partition=box --early "$build/synth/dmt_top/synth.v" \
+        --out "$out/early_top"
+    step synth-eco1 make --no-print-directory synth-eco1
+    step early-eco1 signoff_step signoff/dmt_top_eco1.toml -D partition=box --early "$build/synth/dmt_top_eco1/synth.v" \
+        --out "$out/early_eco1"
+}
+
+# speed grade 1100: the locked files, both levels on their synthesized netlists
+grade_group() {
+    step lock signoff lock
+    step synth-port-1100 make --no-print-directory synth-port-1100
+    step place-port-1100 make --no-print-directory place-port-1100 PNR_CPUS=0-14
+    step early-port-1100 signoff_step signoff/dmt_port_1100.toml --early "$build/flow/dmt_port_1100/placed.def" \
+        --out "$out/early_port_1100"
+    step synth-top-1100 make --no-print-directory synth-top-1100
+    step early-top-1100 signoff_step signoff/dmt_top_1100.toml -D partition=box \
+        --early "$build/synth/dmt_top_1100/synth.v" --out "$out/early_top_1100"
+}
+
+# the patched trees, which several groups read, are made first
+step trees make --no-print-directory eco1-tree g1100-tree
+
+function_group & port_group & top_group & grade_group &
+wait
+
+order="trees function-eco1 function-top function-port model-selftest synth-port equiv-port place-port
+    floorplan-port floorplan-bad-inputs early-port synth-top early-top synth-eco1 early-eco1 lock
+    synth-port-1100 place-port-1100 early-port-1100 synth-top-1100 early-top-1100"
+passed=0
+failed=0
+failures=()
+for name in $order; do
+    if [ ! -f "$out/steps/$name" ]; then
+        echo "== $name: never ran"
+        failed=$((failed + 1))
+        failures+=("$name")
+        continue
+    fi
+    read -r result seconds < "$out/steps/$name"
+    echo "== $name: $result ($seconds s)"
+    if [ "$result" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -n 25 "$out/$name.log" | sed 's/^/   | /'
+    fi
+done
+
+echo "ci: $passed passed, $failed failed, $((SECONDS - start_all)) s"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
     exit 1
