@@ -41,7 +41,7 @@ signoff-checks: final-port views-port final-top final-eco1 synth-eco1 eco1-tree
 	$(MAKE) --no-print-directory checks checks-eco1 check-floorplan check-floorplan-eco1
 
 signoff-checks-1100: views-top-1100
-	$(MAKE) --no-print-directory checks-1100 check-floorplan-1100 bench-1100
+	$(MAKE) --no-print-directory checks-1100 check-floorplan-1100 check-lef-1100 bench-1100
 
 signoff-port-1100: final-port-1100 views-port-1100 g1100-tree
 	signoff run signoff/dmt_port_1100.toml -j 6 $(GRADE_SIGNOFF_FLAGS)

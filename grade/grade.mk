@@ -100,3 +100,18 @@ timing-classes-1100:
 	$(CHECK_PYTHON) scripts/path_classes.py --level $(CLASS_PORT) partition $(CLASS_WORK)/port_SS.txt \
 		--level $(CLASS_TOP) top $(CLASS_WORK)/top_SS.txt --level flat flat $(CLASS_WORK)/flat/endpoints_func_SS.txt \
 		--output $(CLASS_WORK)/classes.txt
+
+# the grade's abstracts must equal the release's in size and pins
+.PHONY: check-lef-1100 check-lef-1100-fails
+check-lef-1100: views-port-1100 views-top-1100
+	$(CHECK_PYTHON) scripts/lef_pins.py $(PORT_BUILD)/views/dmt_port.lef $(G1100_PORT_BUILD)/views/dmt_port.lef
+	$(CHECK_PYTHON) scripts/lef_pins.py $(ECO1_BUILD)/views/dmt_top.lef $(G1100_TOP_BUILD)/views/dmt_top.lef
+
+# a pin whose shape moved by 24 nm must fail
+check-lef-1100-fails:
+	@mkdir -p $(BUILD)/checks_1100/cases
+	@sed '0,/^\( *RECT \+\)\([0-9.]\+\) /s//\1\2X /' $(G1100_PORT_BUILD)/views/dmt_port.lef | \
+		awk '{ if (!done && $$0 ~ /X /) { split($$0, f, " "); sub(/[0-9.]+X/, f[2] + 0.024); done = 1 } print }' \
+		> $(BUILD)/checks_1100/cases/moved_pin.lef
+	@$(call expect_failure,$(CHECK_PYTHON) scripts/lef_pins.py $(G1100_PORT_BUILD)/views/dmt_port.lef \
+		$(BUILD)/checks_1100/cases/moved_pin.lef,1 differences: pin,moved_pin.lef)
