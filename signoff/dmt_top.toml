@@ -1,6 +1,10 @@
 include = ["signoff/dmt_top.limits.toml", "signoff/dmt_top.$partition.toml"]
 design = "designs/dmt_top.json"
 
+# The constraint audit of a top took 44 to 51 minutes in release8, and on a
+# loaded machine it ran past the time-out of 60 minutes (patience 3).
+patience = 5
+
 # the partition by its layout's views; -D partition=box before they exist;
 # another build root for a trial: -D build=build/trial, with the partition's
 # whole run named by -D port_report=DIR/report.json
