@@ -17,6 +17,25 @@ dmt_port,setup_slack_ns,0.066743
 dmt_port,synth_cells,22995
 dmt_port,timed_endpoints,37790
 dmt_port,wire_length_um,141695
+dmt_port_1100,bench_burst_records_per_cycle,1
+dmt_port_1100,bench_cycles,25949
+dmt_port_1100,bench_lookup_latency_cycles,6
+dmt_port_1100,bench_sustained_records_per_cycle,0.8324
+dmt_port_1100,bench_sustained_records_per_ns,0.8324
+dmt_port_1100,bench_table_fill_entries,1003
+dmt_port_1100,cell_area_um2,5298.33
+dmt_port_1100,core_area_um2,7369.32
+dmt_port_1100,die_area_um2,7744.9
+dmt_port_1100,excepted_endpoints,812
+dmt_port_1100,exceptions,24
+dmt_port_1100,hold_slack_ns,0.005543
+dmt_port_1100,max_delays_ns,2.709
+dmt_port_1100,period_ns,0.909
+dmt_port_1100,power_mw,6.9299
+dmt_port_1100,setup_slack_ns,0.062195
+dmt_port_1100,synth_cells,22987
+dmt_port_1100,timed_endpoints,37790
+dmt_port_1100,wire_length_um,142636
 dmt_top,bench_burst_records_per_cycle,1
 dmt_top,bench_cycles,25949
 dmt_top,bench_lookup_latency_cycles,6
@@ -35,6 +54,25 @@ dmt_top,setup_slack_ns,0.059288
 dmt_top,synth_cells,30516
 dmt_top,timed_endpoints,41974
 dmt_top,wire_length_um,895367
+dmt_top_1100,bench_burst_records_per_cycle,1
+dmt_top_1100,bench_cycles,25949
+dmt_top_1100,bench_lookup_latency_cycles,6
+dmt_top_1100,bench_sustained_records_per_cycle,0.8324
+dmt_top_1100,bench_sustained_records_per_ns,0.8324
+dmt_top_1100,bench_table_fill_entries,1003
+dmt_top_1100,cell_area_um2,6715.56
+dmt_top_1100,core_area_um2,51890.8
+dmt_top_1100,die_area_um2,87004.1
+dmt_top_1100,excepted_endpoints,303
+dmt_top_1100,exceptions,24
+dmt_top_1100,hold_slack_ns,0.017656
+dmt_top_1100,max_delays_ns,1.909
+dmt_top_1100,period_ns,0.909
+dmt_top_1100,power_mw,106.938
+dmt_top_1100,setup_slack_ns,0.06016
+dmt_top_1100,synth_cells,30769
+dmt_top_1100,timed_endpoints,41990
+dmt_top_1100,wire_length_um,903661
 dmt_top_eco1,bench_burst_records_per_cycle,1
 dmt_top_eco1,bench_cycles,25949
 dmt_top_eco1,bench_lookup_latency_cycles,6
