@@ -4,7 +4,9 @@ Integration notes
 The block is delivered as the top ``dmt_top`` with its four partition
 instances (``u_port0`` to ``u_port3``) already placed and routed inside it.
 Release 1.2 hands off the top with functional ECO 1, which adds the register
-``PORT_ENABLE``, and release 1.1's partition.
+``PORT_ENABLE``, and release 1.1's partition. Release 1.3 adds speed grade
+1100, the same block with ``clk_core`` at 909 ps, in the same outline and with
+the same pins (see *Speed grade 1100* below).
 Chip integration places the top as one hard macro, with its south edge
 against the PHY strip and its north edge facing the export block. The die is
 362.88 x 239.76 um. Signals use M1 to M7, and M8 and M9 carry only the top's
@@ -58,7 +60,7 @@ Clocks
 ------
 
 Every port but the clocks has a buffer at its pin. The latencies below are
-the clock report's (*Clock report*, ECO'd top of the release run ``release8``), from the
+the clock report's (*Clock report*, ECO'd top of the release run ``release9``, equal to ``release8``'s), from the
 block's pin to the register clock pins, without derates.
 
 =============  =======================  =======================  ===============================================
@@ -227,6 +229,41 @@ register clock pin closest to the clock's mean latency in the loaded
 layout. A timer without that environment must replace each such budget by
 the same delay on the clock, with the latency of *Clocks* above.
 
+Speed grade 1100
+----------------
+
+Speed grade 1100 is delivered in the same form: the top ``dmt_top`` with
+``PORT_ENABLE`` and its four partition instances, in the same outline, with
+the same pins on the same layers and positions (the LEF abstracts of both
+levels equal release 1.2's in size and in every pin's shapes). The chip takes
+either grade's views. Only ``clk_core`` changes, to 909 ps, and the port
+budgets in ns are those of release 1.2 (*Digest matching table: interface*,
+*Speed grade 1100*). The figures below are the grade's, from its layouts of
+the release run ``release9``.
+
+=============  =========================  =========================
+Clock pin      SS insertion and skew      FF insertion and skew
+=============  =========================  =========================
+``clk_core``   390.6 ps, 44.4 ps          252.3 ps, 31.2 ps
+``rx_clk_N``   at most 201.2 ps, 12.6 ps  at most 127.1 ps, 8.9 ps
+``reg_clk``    143.3 ps, 4.5 ps           88.0 ps, 4.5 ps
+=============  =========================  =========================
+
+The export block's registers must see ``clk_core`` at the latency of the
+grade's clock report (*Clock report of dmt_top_1100*), within the 100 ps
+skew limit, since the result stream's 450 ps and ``res_ready``'s 400 ps are
+referred to it. The grade uses more SLVT cells (3.1% of the partition's
+cells and 7.7% of the top's, against 2.4% and 1.6%), so its leakage and its
+power are higher: 106.9 mW in the workload run at 0.909 ns and the typical
+corner, with each partition at its own run's 6.93 mW (102.2 mW and 6.58 mW
+in release 1.2). The static IR drop is 0.91% on VDD and 0.93% on VSS at the
+top and 0.214% and 0.202% in the partition, within the shares of 2% and 1%.
+The top's power and IR drop are estimates, as in release 1.2.
+
+The grade's scan chains have the lengths of release 1.2's but for the top's
+own chains: 2,300 or 2,301 flops in chains 32 to 35 and 85 in chain 36, from
+the scan shift check on the grade's final netlists.
+
 Hand-off views
 --------------
 
@@ -239,23 +276,27 @@ extraction rules, so each level has a single SPEF, which the project reads
 at SS, TT and FF alike. The constraints are copied from the checkout.
 ``MANIFEST`` lists the commit of the checkout and a checksum of every file.
 
-========================================  ====================================  =====================================
-View                                      ``dmt_top`` (ECO'd top)               ``dmt_port``
-========================================  ====================================  =====================================
-GDS (``LEVEL.gds``)                       ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
-LEF abstract (``LEVEL.lef``)              ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
-Liberty SS and FF (``LEVEL_SS.lib``)      ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
-Liberty TT (``LEVEL_TT.lib``)             ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
-netlist (``LEVEL.v``)                     ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
-SPEF (``LEVEL.spef``)                     ``release8``, commit ``e0d2127``      ``release8``, commit ``e0d2127``
-scan chains (``dmt_top.scan_chains``)     ``release8``, commit ``e0d2127``      -
-SDC (``LEVEL.func.sdc``, ``.shift.sdc``)  checkout of the hand-off              checkout of the hand-off
-========================================  ====================================  =====================================
+========================================  ======================================  ======================================
+View                                      release 1.2 (``build/handoff``)         grade 1100 (``grade_1100/``)
+========================================  ======================================  ======================================
+GDS (``LEVEL.gds``)                       ECO'd top and partition                 ``dmt_top_1100`` and ``dmt_port_1100``
+LEF abstract (``LEVEL.lef``)              ECO'd top and partition                 the grade's, equal in size and pins
+Liberty SS, TT and FF (``LEVEL_SS.lib``)  at 1.0 ns constraints                   at 909 ps constraints
+netlist (``LEVEL.v``), SPEF               ECO'd top and partition                 the grade's levels
+scan chains (``dmt_top.scan_chains``)     ECO'd top                               -
+SDC (``LEVEL.func.sdc``)                  ``dmt_top.func.sdc``, ``dmt_port.``     ``dmt_top_1100.func.sdc``,
+                                          ``func.sdc``                            ``dmt_port_1100.func.sdc``
+SDC (``LEVEL.shift.sdc``)                 ``dmt_top.shift.sdc``, ``dmt_port.``    the same files as release 1.2
+                                          ``shift.sdc``
+========================================  ======================================  ======================================
 
-Every view comes from the release run ``release8``: ``make signoff`` and
-``make handoff`` from a clean checkout of commit ``e0d2127`` (record in
-*Release 1.2*). The top's views are those of the ECO'd top, whose name stays
-``dmt_top``. The partition's layout equals release 1.1's.
+Every view comes from the release run ``release9``: ``make signoff`` and
+``make handoff`` from a clean checkout of commit ``9550031`` (record in
+*Release 1.3*). Release 1.2's layouts in that run equal those of
+``release8`` (commit ``e0d2127``) apart from the DEF header. The grade's
+files keep release 1.2's names (``dmt_top.gds``, ``dmt_port_SS.lib`` and so
+on), so the chip's scripts take either folder. The top's views are those of
+the ECO'd top, whose name stays ``dmt_top``.
 
 The Liberty views and the timing of the top rest in part on the SRAM's
 typical view, so their SRAM arcs are estimates.

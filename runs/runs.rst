@@ -45,6 +45,12 @@ first909, flat (909 ps)        4e6ca4d   flat, final      -46.9 ps     -6.83 ns 
 grade 1100 trial 1, partition  5151aa2   port, routed     +39.4 ps     0          +6.0 ps    -         0    26,530 cells
 grade 1100 trial 1, top        5151aa2   top, repaired    +55.6 ps     0          +19.8 ps   -         0    39,700 cells
 dev port_1100 (sign-off)       5151aa2   port, final      +62.2 ps     0          +5.5 ps    -         -    27 pass, record
+release9, partition           9550031   port, final      +66.7 ps     0          +4.4 ps    -         -    SIGNOFF PASS
+release9, top                 9550031   top, final       +59.3 ps     0          +18.3 ps   6 edges   0    SIGNOFF PASS
+release9, ECO'd top           9550031   ECO, final       +58.2 ps     0          +18.2 ps   -         0    SIGNOFF PASS
+release9, port_1100           9550031   port, final      +62.2 ps     0          +5.5 ps    -         -    SIGNOFF PASS
+release9, top_1100            9550031   top, final       +60.2 ps     0          +17.7 ps   -         0    SIGNOFF PASS
+ci13 (CI)                     ad37447   all, CI          -            -          -          -         -    21 of 21 steps
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -63,3 +69,4 @@ Records:
 * *Functional ECO 1*
 * *Release 1.2*
 * *Speed grade 1100: first timing and trial 1*
+* *Release 1.3*
