@@ -51,6 +51,7 @@ release9, ECO'd top           9550031   ECO, final       +58.2 ps     0         
 release9, port_1100           9550031   port, final      +62.2 ps     0          +5.5 ps    -         -    SIGNOFF PASS
 release9, top_1100            9550031   top, final       +60.2 ps     0          +17.7 ps   -         0    SIGNOFF PASS
 ci13 (CI)                     ad37447   all, CI          -            -          -          -         -    21 of 21 steps
+ci14 (CI)                     5dd5df5   all, CI          -            -          -          -         -    21 of 21, 784 s
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:

@@ -127,15 +127,12 @@ Closed:
   fail on a bad input (`make check-scripts-fails`, `check-lef-1100-fails`,
   `bench-1100-fails`).
 - CI (`make ci`) now runs four groups side by side and adds the lock check and the
-  grade's synthesis, placement and early sign-off: run `ci13` passed 21 of 21 steps in
-  1,547 s in a fresh clone of commit `ad37447`, bound to 6 of the 15 cores beside the
-  ECO'd top's sign-off run (release 1.2's `ci9` took 1,460 s for 15 steps on the idle
-  machine).
+  grade's synthesis, placement and early sign-off: run `ci14` passed 21 of 21 steps in
+  784 s (13.1 minutes) in a fresh clone of commit `5dd5df5` on the idle machine, against
+  1,460 s for 15 steps in release 1.2's `ci9`; `ci13` (commit `ad37447`) passed in
+  1,547 s on 6 cores beside a sign-off run.
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
-- CI was not timed on an idle machine after it was split into groups, so the aim of
-  about 20 minutes is not shown; `ci13` took 25.8 minutes on 6 cores beside a sign-off
-  run.
 - The one surviving mutant, the CRC error counter's saturation (18), acts only after
   2^32 - 1 errors; the bench cannot preset a counter. It is within the bar and stays
   unchecked. Only one of the 30 mutants drawn on the patched RTL fell in the ECO's
