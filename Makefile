@@ -15,6 +15,7 @@ THREADS ?= 8
 -include tests/aging_load.mk
 -include model/model.mk
 -include scripts/scripts.mk
+-include scripts/breakdown.mk
 
 .PHONY: help
 help:

@@ -71,3 +71,4 @@ Records:
 * *Release 1.2*
 * *Speed grade 1100: first timing and trial 1*
 * *Release 1.3*
+* *Revision B: breakdown of release 1.2*

@@ -144,18 +144,19 @@ def read_netlist(path):
     return instances
 
 
-def unit_of(name):
-    for pattern, unit in UNITS:
+def unit_of(name, units=UNITS):
+    for pattern, unit in units:
         if re.match(pattern, name):
             return unit
     return None
 
 
-def ranked(votes):
-    return sorted(votes.items(), key=lambda item: (-item[1], ORDER.index(item[0])))[0][0]
+def ranked(votes, order=ORDER):
+    return sorted(votes.items(), key=lambda item: (-item[1], order.index(item[0])))[0][0]
 
 
-def attribute(instances):
+def attribute(instances, units_by_name=UNITS):
+    order = [unit for _, unit in units_by_name] + [CLOCK_UNIT, SCAN_UNIT, BOUNDARY_UNIT, UNLOADED_UNIT]
     cells = {name: data for name, data in instances.items() if LIBRARY_CELL.search(data[0])}
 
     drivers = {}
@@ -171,7 +172,7 @@ def attribute(instances):
     # registers and clock gates keep their hierarchical names
     units = {}
     for name in cells:
-        unit = unit_of(name)
+        unit = unit_of(name, units_by_name)
         if unit:
             units[name] = unit
     if not units:
@@ -198,7 +199,7 @@ def attribute(instances):
                     votes[driver][units[name]] += 1
             frontier = sorted(votes)
             for driver in frontier:
-                units[driver] = ranked(votes[driver])
+                units[driver] = ranked(votes[driver], order)
 
     def data_pin(pin_name):
         return pin_name not in CLOCK_PINS and pin_name not in SCAN_PINS
@@ -233,7 +234,7 @@ def attribute(instances):
                                 votes[sink][units[name]] += 1
         frontier = sorted(votes)
         for sink in frontier:
-            units[sink] = ranked(votes[sink])
+            units[sink] = ranked(votes[sink], order)
 
     # what is left only drives the partitions and SRAMs
     blocks = sorted(name for name in instances if name not in cells)
