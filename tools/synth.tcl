@@ -34,7 +34,17 @@ foreach sdc $env(SYNTH_SDC) {
     read_sdc -read_dir /opt/signoff $sdc
 }
 
+# revision B infers clock gates for registers with enables, and keeps the
+# hints that the equivalence job needs to prove them as enables
+if {[info exists env(SYNTH_CLOCK_GATE)]} {
+    set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
+}
+
 synthesize -stages $out/stages
+
+if {[info exists env(SYNTH_CLOCK_GATE)]} {
+    write_hints $out/hints
+}
 
 # reports
 report_results > $out/results.txt

@@ -42,7 +42,7 @@ equiv: equiv-port equiv-top
 run_synthesis = mkdir -p $(3) && \
 	SYNTH_TOP=$(1) SYNTH_OUT=$(3) SYNTH_FILES="$(2)" SYNTH_SDC="$(4)" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACROS="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_PARAMETERS="$(7)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) $(8) \
 	$(SYNTH) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }; \
 	grep -h 'FLOW-04[0-2]' $(3)/synth.log; cat $(3)/vt.txt
 
@@ -102,3 +102,49 @@ $(G1100_PORT_SYNTH_DIR)/synth.v: $(PORT_RTL) constraints/dmt_port_1100.func.sdc 
 
 $(G1100_TOP_SYNTH_DIR)/synth.v: $(BUILD)/g1100/tree.sha constraints/dmt_top_1100.func.sdc tools/synth.tcl designs/dmt_top_1100.json
 	@$(call run_synthesis,dmt_top,$(G1100_TOP_RTL),$(G1100_TOP_SYNTH_DIR),constraints/dmt_top_1100.func.sdc,$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port,)
+
+# revision B: the frozen partition and the ECO's patched top, each with clock
+# gates inferred for registers with enables. Its own list of cells not to use
+# frees the chosen gate alone, and the synthesis-only constraints time the
+# enables behind the scan clock muxes.
+REVB_CLOCK_GATE := ICGx1_ASAP7_75t_R
+REVB_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx[2-9]* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL DFFHQx4*
+REVB_SYNTH_ENV = SYNTH_DONT_USE="$(REVB_SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(REVB_CLOCK_GATE)
+REVB_PORT_SYNTH_DIR ?= $(SYNTH_BUILD)/dmt_port_revb
+REVB_TOP_SYNTH_DIR ?= $(SYNTH_BUILD)/dmt_top_revb
+REVB_TOP_RTL = $(patsubst build/%,$(BUILD)/%,$(call design_files,designs/dmt_top_revb.json))
+
+# the count of inferred gates, read before layout
+revb_gate_count = grep -h 'SEQ-011' $(1)/synth.log > $(1)/clock_gates.txt && cat $(1)/clock_gates.txt
+
+.PHONY: synth-port-revb synth-top-revb equiv-port-revb equiv-top-revb
+synth-port-revb: $(REVB_PORT_SYNTH_DIR)/synth.v
+synth-top-revb: $(REVB_TOP_SYNTH_DIR)/synth.v
+
+$(REVB_PORT_SYNTH_DIR)/synth.v: $(PORT_RTL) constraints/dmt_port.func.sdc constraints/dmt_port_revb.synth.sdc tools/synth.tcl \
+		designs/dmt_port_revb.json
+	@$(call run_synthesis,dmt_port,$(PORT_RTL),$(REVB_PORT_SYNTH_DIR),constraints/dmt_port.func.sdc constraints/dmt_port_revb.synth.sdc,,,,$(REVB_SYNTH_ENV))
+	@$(call revb_gate_count,$(REVB_PORT_SYNTH_DIR))
+
+$(REVB_TOP_SYNTH_DIR)/synth.v: $(BUILD)/eco1/tree.sha constraints/dmt_top.func.sdc constraints/dmt_top_revb.synth.sdc tools/synth.tcl \
+		designs/dmt_top_revb.json
+	@$(call run_synthesis,dmt_top,$(REVB_TOP_RTL),$(REVB_TOP_SYNTH_DIR),constraints/dmt_top.func.sdc constraints/dmt_top_revb.synth.sdc,$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port,,$(REVB_SYNTH_ENV))
+	@$(call revb_gate_count,$(REVB_TOP_SYNTH_DIR))
+
+# the job takes the synthesis's hints, which prove the gates as enables
+run_equivalence_hints = rm -rf $(2)/equiv && mkdir -p $(2)/equiv/in && work=$$(realpath $(2)/equiv) && \
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(4)) $(addprefix --blackbox ,$(5)) \
+		-o $$work/in/ref.v --findings $$work/in/findings.txt $(3) > $$work/ref.log 2>&1 \
+		|| { tail -20 $$work/ref.log; exit 1; }; \
+	cp $(2)/synth.v $$work/in/synth.v && cp -r $(2)/hints $$work/in/hints && \
+	{ sed "s|in/stages|in/hints|" tools/equiv/$(1).yaml; echo "clock_gates: as_enables"; \
+	  printf "liberty_files: [%s]\n" "$$(echo $(SYNTH_LIBS) $(4) | sed "s/[^ ]*/'&'/g; s/ /, /g")"; \
+	  echo "threads: $(EQUIV_THREADS)"; echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $$work/job.yaml && \
+	cd $$work && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	status=$$?; tail -1 $$work/equiv.log; exit $$status
+
+equiv-port-revb: $(REVB_PORT_SYNTH_DIR)/synth.v tools/equiv/dmt_port.yaml
+	@$(call run_equivalence_hints,dmt_port,$(REVB_PORT_SYNTH_DIR),$(PORT_RTL),,)
+
+equiv-top-revb: $(REVB_TOP_SYNTH_DIR)/synth.v tools/equiv/dmt_top.yaml
+	@$(call run_equivalence_hints,dmt_top,$(REVB_TOP_SYNTH_DIR),$(REVB_TOP_RTL),$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port)
