@@ -32,6 +32,9 @@ proc set_platform_rc {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
+  if {[info exists ::env(HOLD_CELLS)]} {
+    unset_dont_use $::env(HOLD_CELLS)
+  }
 }
 
 proc load_stage {name {sdc ""}} {

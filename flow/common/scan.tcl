@@ -49,6 +49,37 @@ proc scan_swap_flops {scan_en_port exclude} {
   puts "scan: $swapped flops swapped, $excluded excluded by name, $other other registers left as they are"
 }
 
+# Clock gates that synthesis inferred have their test enable tied low: put
+# them on scan_en, so that shift mode clocks every flop behind them.
+proc scan_open_clock_gates {scan_en_port} {
+  set block [ord::get_db_block]
+  set scan_en [[$block findBTerm $scan_en_port] getNet]
+  set opened 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq $scan_en} {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {[llength $drivers] != 1 || ![string match TIELO* [lindex $drivers 0]]} {
+      error "[$inst getName]: test enable on [$net getName], driven by {$drivers}"
+    }
+    $enable disconnect
+    $enable connect $scan_en
+    incr opened
+  }
+  puts "scan: $opened clock gates moved from a tie cell to $scan_en_port"
+}
+
 # input ports that reach a net through buffers, gates and clock gates
 proc net_clock_ports {net depth} {
   set id [$net getId]
@@ -323,7 +354,7 @@ proc chain_successor {net {parity 0} {depth 0}} {
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master] || [string match HB* $master]} {
       set found [chain_successor [[$inst findITerm Y] getNet] $parity [expr {$depth + 1}]]
-    } elseif {[string match INV* $master]} {
+    } elseif {[string match INV* $master] || [string match CKINV* $master]} {
       set found [chain_successor [[$inst findITerm Y] getNet] [expr {1 - $parity}] [expr {$depth + 1}]]
     } else {
       continue
@@ -351,10 +382,33 @@ proc scan_chain_flops {chain} {
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }
+  # placement may have replaced the scan-out buffer by its own buffers
+  if {$pin eq "NULL" && [chain_reaches_port $net "scan_out\[$chain\]" 0]} {
+    set pin $net
+  }
   if {[llength $flops] == 0 || $pin eq "NULL"} {
     error "scan: chain $chain does not end at scan_out_buffer_$chain"
   }
   return [list $head $flops]
+}
+
+proc chain_reaches_port {net port depth} {
+  if {$depth > 16} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+        && [chain_reaches_port [[$inst findITerm Y] getNet] $port [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # drop buffers and inverters that a re-stitch left without loads

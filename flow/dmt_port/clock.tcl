@@ -28,6 +28,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Scan links between flops of one leaf need no hold buffers. Revision B
+# orders each chain by leaf; the release kept the order by location.
+if {[info exists ::env(SCAN_REORDER_BY_LEAF)]} {
+  set chains {}
+  for {set chain 0} {$chain < [llength $::env(SCAN_DOMAINS)]} {incr chain} {
+    lappend chains $chain
+  }
+  scan_reorder_by_leaf $chains $::env(SCAN_SYNC_FIRST)
+}
 report_stage_timing clock_built
 
 # repair at both corners

@@ -155,6 +155,7 @@ source $::env(FLOW_DIR)/dmt_top/pdn.tcl
 # the constraints are read once the flops have their scan masters, so that
 # exceptions on them are bound to the new instances
 scan_swap_flops scan_en $::env(SCAN_EXCLUDE)
+scan_open_clock_gates scan_en
 global_connect
 read_sdc $::env(SDC_FILE)
 
