@@ -103,7 +103,7 @@ timing-classes-1100:
 
 # the grade's abstracts must equal the release's in size and pins
 .PHONY: check-lef-1100 check-lef-1100-fails
-check-lef-1100: views-port-1100 views-top-1100
+check-lef-1100: views-port views-eco1 views-port-1100 views-top-1100
 	$(CHECK_PYTHON) scripts/lef_pins.py $(PORT_BUILD)/views/dmt_port.lef $(G1100_PORT_BUILD)/views/dmt_port.lef
 	$(CHECK_PYTHON) scripts/lef_pins.py $(ECO1_BUILD)/views/dmt_top.lef $(G1100_TOP_BUILD)/views/dmt_top.lef
 

@@ -77,6 +77,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--endpoints", help="folder for every failing setup endpoint of each mode and corner")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--setup-margin", nargs=3, action="append", default=[], metavar=("MODE", "CORNER", "PS"),
+                        help="least setup slack of every clock in that mode and corner, in place of 0")
     args = parser.parse_args()
 
     paths = [args.top_netlist, args.port_netlist, args.top_spef, args.port_spef]
@@ -113,13 +115,19 @@ def main():
                     kept = families.setdefault(family, {}).get(check)
                     if kept is None or value < kept[0]:
                         families[family][check] = (value, endpoint, clock)
+            least = {"setup": 0.0, "hold": 0.0}
+            for margin_mode, margin_corner, margin in args.setup_margin:
+                if (margin_mode, margin_corner) == (mode, corner):
+                    least["setup"] = float(margin)
             for family in sorted(families):
                 setup = families[family].get("setup", (None, "-", family))
                 hold = families[family].get("hold", (None, "-", family))
-                good = all(value >= 0 for value, _, _ in (setup, hold) if value is not None)
+                good = all(value >= least[check] for check, (value, _, _) in (("setup", setup), ("hold", hold))
+                           if value is not None)
                 for check, (value, endpoint, clock) in (("setup", setup), ("hold", hold)):
-                    if value is not None and value < 0:
-                        failures.append(f"{mode} {corner} {clock} {check} {value:.1f} ps at {endpoint}")
+                    if value is not None and value < least[check]:
+                        failures.append(f"{mode} {corner} {clock} {check} {value:.1f} ps at {endpoint}"
+                                        + (f", under the margin of {least[check]:g} ps" if least[check] else ""))
                 text = [f"{value:9.1f}" if value is not None else f"{'-':>9}" for value, _, _ in (setup, hold)]
                 print(f"{mode:6} {corner:6} {family:10} {text[0]} {text[1]}  {'pass' if good else 'FAIL':6}  {setup[1]}")
     if len(failures) > 6:

@@ -54,11 +54,13 @@ CELL_MODELS = $(foreach flavour,R L SL,$(CHECKS_BUILD)/cells/cells_$(flavour).v)
 with_harness = $(foreach TB_TOP,$(1),$(SIM_FLAGS))
 
 # The kit has models of RVT cells only. Each flavour gets a renamed copy, and
-# the clock gate comes from tb/models, because the kit's needs timing checks.
+# the clock gate comes from tb/models, because the kit's needs timing checks;
+# the other flavours get that model renamed too.
 $(CHECKS_BUILD)/cells/cells_%.v:
 	@mkdir -p $(dir $@)
 	cat $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v | \
 		sed -e '/^module ICGx1_ASAP7_75t_R /,/^endmodule/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+	if [ $* != R ]; then sed 's/\bICGx1_ASAP7_75t_R\b/ICGx1_ASAP7_75t_$*/g' tb/models/ICGx1_ASAP7_75t_R.v >> $@; fi
 
 $(CHECKS_BUILD)/cells/empty.v:
 	@mkdir -p $(dir $@)
@@ -97,6 +99,7 @@ FLAT_TOP_SDC_func ?= constraints/dmt_top.func.sdc
 FLAT_TOP_SDC_shift ?= constraints/dmt_top.shift.sdc constraints/dmt_top.shift_flat.sdc
 FLAT_PORT_SDC_func ?= constraints/dmt_port.func.sdc
 FLAT_PORT_SDC_shift ?= constraints/dmt_port.shift.sdc
+FLAT_MARGIN_ARGS ?=
 
 # The kit's clock gates pass only a falling clock once scan_en is held at 1,
 # so the own timing runs read sequential libraries without that condition.
@@ -109,7 +112,7 @@ check-flat:
 		--top-netlist $(FLAT_TOP_NETLIST) --port-netlist $(FLAT_PORT_NETLIST) \
 		--top-spef $(FLAT_TOP_SPEF) --port-spef $(FLAT_PORT_SPEF) --instances $(PARTITION_COPIES) \
 		$(foreach mode,$(FLAT_MODES),--mode $(mode) "$(FLAT_TOP_SDC_$(mode))" $(FLAT_PORT_SDC_$(mode))) \
-		$(foreach corner,$(CHECK_CORNERS),--lib $(corner) $(SRAM_LIB))
+		$(foreach corner,$(CHECK_CORNERS),--lib $(corner) $(SRAM_LIB)) $(FLAT_MARGIN_ARGS)
 
 # a shift through every chain of the stitched levels
 SCAN_PORT_INPUT ?= $(or $(wildcard $(BUILD)/flow/$(PORT_LEVEL)/final.v),$(PORT_CHECK_DEF))
