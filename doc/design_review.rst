@@ -6,8 +6,10 @@ row gives a failing case that was worked through the plan, its severity, the
 fix now in the specification, and the test or run that covers it. Bench runs
 are named by their ``+test=`` argument, models by their file in the model
 folder. Rows R10 to R14 come from a second reading of the plan, rows E1
-and E2 from the review of functional ECO 1 (port enable, release 1.2), and
-rows G1 to G4 from the review of speed grade 1100 (``clk_core`` at 909 ps).
+and E2 from the review of functional ECO 1 (port enable, release 1.2), rows
+G1 to G4 from the review of speed grade 1100 (``clk_core`` at 909 ps), and
+rows B1 to B5 from the review of revision B (power and area recovery of the
+1.0 GHz part, with spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +243,73 @@ rows G1 to G4 from the review of speed grade 1100 (``clk_core`` at 909 ps).
        and only ``dmt_port_1100`` and ``dmt_top_1100`` are recorded.
      - record check of ``dmt_port``, ``dmt_top`` and ``dmt_top_eco1`` in the
        release run, made without ``--record`` for them
+   * - B1
+     - Release 1.2's ECO'd top draws 102.2 mW, of which the eight SRAMs take
+       about 63.4 mW (23.4 mW from their Liberty and 5 mW a macro from the
+       limits) and the four partitions 26.3 mW, leaving 12.45 mW to the top's
+       own cells. A target of 97.0 mW, presented as a 5% cut, with each
+       partition at 6.05 mW left those cells about 9.4 mW, a cut of 25% that
+       no planned lever reaches, so the goal would have failed the release.
+     - high
+     - The top's target is composed from its parts: the SRAMs as measured,
+       the partitions at their own target and the top's own cells at most
+       11.2 mW (-10%), which gives 98.8 mW.
+     - power goal of ``dmt_top_revb``; run record *Revision B: breakdown of
+       release 1.2* (the top's own cells by group, before and after)
+   * - B2
+     - Every level's synthesis bars ``ICG*`` in its list of cells not to
+       use, and synthesis infers a clock gate only from a cell that the list
+       leaves free, so revision B's first synthesis would have inferred none
+       and said nothing. Taking ``ICG*`` off that list for all levels would
+       change the netlists and DEFs of release 1.2 and the grade. The
+       equivalence job had no hints from synthesis, which inferred gates need
+       to be proved.
+     - medium
+     - Revision B's synthesis has its own list of cells not to use, which
+       frees ``ICGx1_ASAP7_75t_R`` alone, and its equivalence job reads the
+       hints of that synthesis. The count of inferred gates is read from the
+       synthesis report before layout. Synthesis also keeps an enable as a
+       multiplexer where the register's clock passes logic, and every clock
+       passes its scan clock mux, so revision B's synthesis reads the clocks
+       defined again at the muxes' outputs (first synthesis: no gate without
+       that file, 271 in the partition with it).
+     - inferred-gate count of revision B's synthesis in the breakdown record;
+       equivalence of revision B's netlists (make targets
+       ``equiv-port-revb`` and ``equiv-top-revb``); DEF digest comparison of
+       release 1.2 and the grade (make target ``check-def-digests``)
+   * - B3
+     - A partition's four lane chains hold 4,152 of its 9,323 scan flops
+       (1,038 each), all on lane clocks. Spare flops on the nearest
+       ``clk_core`` leaf would leave a later metal-only fix in a lane without
+       a spare flop on its clock. Moving a spare's clock pin in metal would
+       then put a lane flop on a core-clock chain and an unbalanced sink on a
+       lane tree held to 80 ps of skew.
+     - medium
+     - Each spare flop takes the clock of the flops around it (its lane's
+       ``rx_clk`` in a lane region, ``clk_core`` elsewhere) as a sink of that
+       tree, and is stitched on a chain of that domain. The lane trees are
+       checked again against 350 ps and 80 ps.
+     - spare-cell check (clock domain of each spare flop); scan chain check;
+       revision B's clock report
+   * - B4
+     - In release 1.2 flat setup at SS was +44.1 ps, while the ECO'd top
+       alone read +58.2 ps and the partition +66.7 ps. Recovery that brings
+       each level down to its 20 ps goal would leave flat timing near +6 ps,
+       with no room for a metal-only change across the boundary.
+     - medium
+     - Flat setup at SS is held to at least 20 ps as well, by the project's
+       flat timing check.
+     - revision B's flat timing in ``func`` at SS (fails below 20 ps)
+   * - B5
+     - Release 1.4's run must find release 1.2's rebuilt final DEFs equal to
+       those of ``release8``, but no digest of them was committed. A clean
+       checkout on another machine had nothing to compare with, and a check
+       that cannot run fails.
+     - low
+     - The digests of the final DEFs of release 1.2 (three) and the grade
+       (two), without their headers, are generated from ``release8`` and
+       ``release9`` and committed with the run records. The release run
+       compares the rebuilt DEFs with them.
+     - digest comparison in the release 1.4 run (make target
+       ``check-def-digests``), seen to fail on a changed DEF (make target
+       ``check-def-digests-fails``)

@@ -6,7 +6,9 @@ instances (``u_port0`` to ``u_port3``) already placed and routed inside it.
 Release 1.2 hands off the top with functional ECO 1, which adds the register
 ``PORT_ENABLE``, and release 1.1's partition. Release 1.3 adds speed grade
 1100, the same block with ``clk_core`` at 909 ps, in the same outline and with
-the same pins (see *Speed grade 1100* below).
+the same pins (see *Speed grade 1100* below). Revision B of the 1.0 GHz part
+takes the place of release 1.2's views, with the same function, outline and
+pins at less power and area (see *Revision B* below).
 Chip integration places the top as one hard macro, with its south edge
 against the PHY strip and its north edge facing the export block. The die is
 362.88 x 239.76 um. Signals use M1 to M7, and M8 and M9 carry only the top's
@@ -263,6 +265,41 @@ The top's power and IR drop are estimates, as in release 1.2.
 The grade's scan chains have the lengths of release 1.2's but for the top's
 own chains: 2,300 or 2,301 flops in chains 32 to 35 and 85 in chain 36, from
 the scan shift check on the grade's final netlists.
+
+Revision B
+----------
+
+Revision B is delivered in the same form as release 1.2: the top ``dmt_top``
+with ``PORT_ENABLE`` and its four partition instances, in the same outline,
+with the same pins on the same layers and positions. The LEF abstracts of
+both levels equal release 1.2's in size and in every pin, so the chip takes
+revision B's views in place of release 1.2's with no other change. The
+function, registers, clocks, modes and port budgets are release 1.2's, with
+``clk_core`` at 1.0 ns. The revision draws less power, has a smaller cell
+area and carries spare cells in the base layers of both levels, so that a
+later fix can be made in metal alone.
+
+``make handoff`` writes revision B's views beside the grade's: GDS, LEF,
+Liberty at SS, TT and FF, netlist and SPEF of both levels, the top's scan
+chains in shift order, the spare lists and the constraints of each mode. The
+clock trees and scan chains are built again, so the latencies and chain
+lengths are those of *Clock report of dmt_top_revb* and of revision B's scan
+chain file, not those of *Clocks* and *Test* above. The export block's
+registers must see ``clk_core`` at revision B's latency, within the 100 ps
+skew limit.
+
+Revision B's constraints need no sign-off environment. For each mode and
+corner there is one file in which every port budget counts from the clock
+arrival at its reference register in revision B's final layout, written as a
+number (the early arrival on minimum delays, the late one on maximum
+delays). These files hold for revision B's layout alone.
+
+The spare list of each level gives the instance, type and location of each
+spare cell and the clock domain of each spare flop. A spare flop in a lane
+region of a partition is clocked by that lane's ``rx_clk``, and elsewhere by
+``clk_core``. It is stitched on a scan chain of its domain with its data
+input tied, and the chain lengths include it. The grade's hand-off now also
+contains its top's scan chains.
 
 Hand-off views
 --------------

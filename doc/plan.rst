@@ -958,3 +958,200 @@ Power
   Power rises with frequency and with SLVT leakage. Power and static IR drop
   of both grade levels are judged on the workload at 0.909 ns, which each
   grade configuration names as its power run.
+
+Revision B
+----------
+
+Revision B is the next base-layer revision of the 1.0 GHz part. It keeps
+release 1.2's function, outlines and pins at less power and area, so chip
+integration can take its views in place of the release's with no other
+change. It also carries spare cells in the base layers of both levels, so
+that a later fix to the part can be made in metal alone. Release 1.2 and
+speed grade 1100 stay as released and can still be built.
+
+The revision has two configurations, ``dmt_port_revb`` and ``dmt_top_revb``,
+with ``clk_core`` at 1.0 ns. As in the grade, the top is built through the
+whole flow from the ECO's patched copy of the RTL, so ``PORT_ENABLE`` is in
+its netlist from synthesis on, and the partition is built from the frozen
+RTL. The RTL does not change, and the bench is locked together with the
+grade's bench patch. Layout and sign-off read the release's constraints of
+both modes at both levels (``dmt_port.func.sdc``, ``dmt_top.func.sdc`` and
+the shift constraints). The floorplan, macro placement and pin placement are
+those of the release. The die heights are set in the revision's settings,
+since the flow would otherwise size them from a netlist that clock gating
+makes smaller, and the LEF abstracts therefore equal release 1.2's in size
+and pins. Placement, clock trees, synthesis settings and repair may change.
+The power grid stays unless the IR drop calls for a change. The top is
+timed, checked and signed off with the views of ``dmt_port_revb`` (LEF,
+Liberty and GDS) and its sign-off report, and the project's checks of the
+revision read that partition's netlist and parasitics.
+
+Every target of release 1.2 stands at each level and across the hierarchy,
+including no negative slack in either mode at SS, TT and FF with extracted
+parasitics and 5% OCV.
+
+Recovery targets
+  The targets are set against the sign-off figures of release 1.2 in run
+  ``release8``, with power from the workload run at the typical corner.
+  Each target is a maximum. Spare cells count in the cell areas, and their
+  power in the totals.
+
+  ====================  ============  ==========  ======
+  Figure                Release 1.2   Target      Change
+  ====================  ============  ==========  ======
+  partition power       6.58 mW       6.05 mW     -8%
+  partition cell area   5,307.4 um2   5,100 um2   -4%
+  top power             102.2 mW      98.8 mW     -3.3%
+  top cell area         6,663.0 um2   6,400 um2   -4%
+  ====================  ============  ==========  ======
+
+  The top's power target is composed from its parts, because most of that
+  power is drawn by parts that the top's own cells do not reach. The eight
+  SRAMs draw about 63.4 mW (23.4 mW from their Liberty and the 5 mW per
+  macro that the limits add), and no lever of the layout changes that
+  figure. The partitions enter at their own target, and the top's own cells
+  are held to a cut of 10%.
+
+  ==================  ===================  ===================
+  Part of the top     Release 1.2 (mW)     Revision B (mW)
+  ==================  ===================  ===================
+  eight SRAMs         63.4                 63.4
+  four partitions     26.3 (4 x 6.58)      24.2 (4 x 6.05)
+  top's own cells     12.45                11.2
+  total               102.2                98.8
+  ==================  ===================  ===================
+
+  A cut of 5% on the top's total (97.0 mW) with the partitions at their
+  target would have left the top's own cells about 9.4 mW. That is a cut of
+  25%, which no lever of the plan reaches.
+
+  Setup slack at SS must be at least 20 ps at each level's sign-off and in
+  flat timing across the hierarchy, which leaves room for a later metal-only
+  change. Flat timing is held to the margin separately, because it runs below
+  the levels. In release 1.2 it read +44.1 ps at SS, against +58.2 ps for the
+  ECO'd top alone and +66.7 ps for the partition. The flat timing check of the
+  revision fails below 20 ps in ``func`` at SS.
+
+Breakdown and levers
+  Release 1.2's final layouts are broken down before any change. Cells and
+  area are split by unit and by class (flops, clock gates, clock tree, logic,
+  inverters behind flops that have only an inverted output, and buffers by
+  the repair that added them: design rules, setup, hold and ports). Power is
+  split by group (clock network, flop internal power, combinational logic,
+  SRAMs and partitions, and leakage by threshold voltage). The levers below
+  follow from that breakdown (run record *Revision B: breakdown of release
+  1.2*), and the gain of each is measured at placement or global routing
+  before it goes into the build.
+
+Clock gates
+  Synthesis of revision B infers an integrated clock gate
+  (``ICGx1_ASAP7_75t_R``) for registers with an enable, in place of the
+  multiplexer that holds their value. Release 1.2 and the grade keep
+  ``ICG*`` on their lists of cells not to use, so their netlists do not
+  change. Revision B's synthesis has a list of its own, which frees this gate
+  alone.
+
+  Synthesis keeps an enable as a multiplexer where the register's clock
+  passes logic, and each clock at both levels passes its scan clock mux
+  (``dmt_clock_mux``). Revision B's synthesis therefore reads a constraints
+  file of its own after the functional constraints
+  (``dmt_port_revb.synth.sdc``, ``dmt_top_revb.synth.sdc``), which defines
+  each clock again at its mux's output under the same name and period.
+  Layout and sign-off keep the clocks at the ports.
+
+  Synthesis ties the test enable of an inferred gate low, and the floorplan
+  step connects it to ``scan_en``. In shift mode ``scan_en`` holds the gates
+  open, so the flops behind them shift on ``scan_clk``. In layout the clock
+  gates, inferred or instantiated through ``dmt_clock_gate``, all take the
+  clock tree's SLVT gate, as in release 1.2. The equivalence check of the
+  revision reads the hints that its synthesis writes and proves each gate
+  equal to the enable that it replaces. The clock trees are checked again for
+  insertion delay and skew with the new gates.
+
+  The first synthesis infers 271 gates in the partition, for 1,605 of its
+  9,341 register bits, and 9 at the top, for 49 bits. A further 508 register
+  bits of the top have enables in groups too small to pay for a gate, and
+  136 have enables that arrive late.
+
+Hold and repair
+  The partition's scan chains are stitched again by clock leaf once its tree
+  is built, as the top's have been since release 1.2. Flops that follow each
+  other on a chain then share a leaf, and their links need fewer hold
+  buffers. Hold repair may use the kit's delay cells (``HB1xp67`` to
+  ``HB4xp67``), which the release's list of cells not to use bars with the
+  other ``xp`` cells. At the top, timing-driven placement keeps none of the
+  buffers that it puts in while it places, so that buffers come only from the
+  repair of limits and of failing paths, and the hold margin of the repair on
+  the routed top is 5 ps, as in the earlier stages, instead of the release's
+  10 ps. The trees of ``scan_en`` and the mode pins keep 5% of their slew
+  limit in hand instead of 20%, since those pins are quiet in ``func`` and
+  shift at 100 MHz, and the tree's clock gates take the smallest SLVT gate.
+  Setup repair keeps its 20 ps margin, and LVT and SLVT cells stay where
+  repair puts them for a failing path.
+
+Spare cells
+  Spare groups are placed in the base layers of both levels after the first
+  global placement, on a grid of 20 um pitch over the standard-cell area. No
+  point of that area is then more than about 14 um (half the grid's
+  diagonal) from a group. Each group contains:
+
+  - two NAND2, two NOR2 and two inverters
+  - one buffer, one AOI22, one OAI22 and one XOR2
+  - one scan flop
+
+  The inputs are tied through tie cells, the outputs are left open, and the
+  cells are ``dont_touch``, so that repair neither removes nor resizes them.
+  The spare flop takes the clock of the flops around it. In a lane region of
+  the partition it is a sink of that lane's ``rx_clk`` tree, and elsewhere of
+  the ``clk_core`` tree, so a fix in a lane finds a spare flop on the lane's
+  clock and each tree is balanced with its spare flops in place. The lane
+  trees are held to 350 ps and 80 ps with them. The spare flop's data input
+  is tied, and the flop is stitched on a chain of its clock domain, so the
+  scan shift check passes through it.
+
+  Spare cells count in the areas and power of the recovery targets. The
+  spare list of each level gives the instance, type and location of each
+  spare cell and the clock domain of each spare flop, and it is handed off
+  with the views. A spare-cell check on each final layout reads the count and
+  types of the groups, their coverage of the grid, the clock domain of each
+  spare flop and the tie-offs. It is seen to fail on a bad input.
+
+Sign-off
+  Each configuration includes its level's locked limits unchanged. Its goals
+  hold the die area as locked, power and cell area to the recovery targets,
+  and setup slack to at least 20 ps, and its power run is the workload at
+  1.0 ns. The project's checks run on revision B's final layouts:
+
+  - flat timing in both modes at SS and FF, with the 20 ps setup margin in
+    ``func`` at SS
+  - the clock report, the Gray buses and the buffer storage
+  - the SLVT share
+  - scan shift through every chain, spare flops included
+  - unknown outputs after reset
+  - the floorplan rules and the abstracts against release 1.2's
+  - the spare-cell check
+
+  Release 1.4 is the commit at which one ``make signoff`` from a clean
+  checkout gives SIGNOFF PASS for ``dmt_port_revb`` and ``dmt_top_revb``,
+  whose figures it records, and for ``dmt_port_1100`` and ``dmt_top_1100``,
+  whose figures it compares with the record, and at which the project's
+  checks of revision B and of the grade all pass. Revision B supersedes
+  release 1.2 as the 1.0 GHz part, so the release run shows release 1.2
+  unchanged through its layouts instead of signing it off again. Its three
+  configurations are signed off by ``make signoff-1.2``, outside the release
+  run.
+
+  ``make handoff`` writes revision B's views beside the grade's, with the
+  top's scan chains in shift order, the spare lists of both levels, and
+  constraints for each mode and corner in which the clock arrivals stand as
+  numbers, so that a timer reads them without the sign-off environment. The
+  grade's hand-off gains its top's scan chains as well.
+
+Released layouts
+  The release run rebuilds release 1.2's three final DEFs and compares each
+  with the committed digest of ``release8``'s, and the grade's two with those
+  of ``release9``. A digest is the SHA-256 of the DEF after its leading
+  comment lines, since a rebuild repeats the released DEF apart from that
+  header. The five digests are generated from those two runs and committed
+  with the run records, so a clean checkout on another machine has them. A
+  missing DEF or digest fails the comparison as a difference does.

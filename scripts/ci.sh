@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# landing checks: four groups run side by side, each step runs even when an
+# landing checks: five groups run side by side, each step runs even when an
 # earlier one failed, and the summary counts every step
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -72,15 +72,28 @@ grade_group() {
         --early "$build/synth/dmt_top_1100/synth.v" --out "$out/early_top_1100"
 }
 
+# revision B: both levels synthesized with clock gates, the partition placed
+# with its spare cells, and both on their sign-off's early checks
+revb_group() {
+    step synth-port-revb make --no-print-directory synth-port-revb
+    step place-port-revb make --no-print-directory place-port-revb PNR_CPUS=0-14
+    step early-port-revb signoff_step signoff/dmt_port_revb.toml --early "$build/flow/dmt_port_revb/placed.def" \
+        --out "$out/early_port_revb"
+    step synth-top-revb make --no-print-directory synth-top-revb
+    step early-top-revb signoff_step signoff/dmt_top_revb.toml -D partition=box \
+        --early "$build/synth/dmt_top_revb/synth.v" --out "$out/early_top_revb"
+}
+
 # the patched trees, which several groups read, are made first
 step trees make --no-print-directory eco1-tree g1100-tree
 
-function_group & port_group & top_group & grade_group &
+function_group & port_group & top_group & grade_group & revb_group &
 wait
 
 order="trees function-eco1 function-top function-port model-selftest synth-port equiv-port place-port
     floorplan-port floorplan-bad-inputs early-port synth-top early-top synth-eco1 early-eco1 lock
-    synth-port-1100 place-port-1100 early-port-1100 synth-top-1100 early-top-1100"
+    synth-port-1100 place-port-1100 early-port-1100 synth-top-1100 early-top-1100
+    synth-port-revb place-port-revb early-port-revb synth-top-revb early-top-revb"
 passed=0
 failed=0
 failures=()

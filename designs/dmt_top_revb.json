@@ -1,0 +1,273 @@
+{
+  "top": "dmt_top",
+  "files": [
+    "build/eco1/rtl/dmt_clock_mux.v",
+    "build/eco1/rtl/dmt_reset_sync.v",
+    "build/eco1/rtl/dmt_lane_rx.v",
+    "build/eco1/rtl/dmt_clock_gate.v",
+    "build/eco1/rtl/dmt_sync.v",
+    "build/eco1/rtl/dmt_elastic_buffer.v",
+    "build/eco1/rtl/dmt_lane_watchdog.v",
+    "build/eco1/rtl/dmt_marker_lock.v",
+    "build/eco1/rtl/dmt_align.v",
+    "build/eco1/rtl/dmt_descrambler.v",
+    "build/eco1/rtl/dmt_framer.v",
+    "build/eco1/rtl/dmt_record_fifo.v",
+    "build/eco1/rtl/dmt_counter.v",
+    "build/eco1/rtl/dmt_port_regs.v",
+    "build/eco1/rtl/dmt_port.v",
+    "build/eco1/rtl/dmt_record_places.v",
+    "build/eco1/rtl/dmt_hash.v",
+    "build/eco1/rtl/dmt_sram_bank.v",
+    "build/eco1/rtl/dmt_write_queue.v",
+    "build/eco1/rtl/dmt_stash.v",
+    "build/eco1/rtl/dmt_aging.v",
+    "build/eco1/rtl/dmt_table_row_check.v",
+    "build/eco1/rtl/dmt_table_decide.v",
+    "build/eco1/rtl/dmt_result_fifo.v",
+    "build/eco1/rtl/dmt_table.v",
+    "build/eco1/rtl/dmt_reg_port.v",
+    "build/eco1/rtl/dmt_top_regs.v",
+    "build/eco1/rtl/dmt_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_0",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_1",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_2",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_3",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_4",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_5",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_6",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_7",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_8",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_9",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_10",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_11",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_12",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_13",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_14",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "rx_clk_15",
+      "period_ns": 3.102,
+      "target_ns": 3.102
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_4",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_5",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_6",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_7",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_8",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_9",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_10",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_11",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_12",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_13",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_14",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_15",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb",
+    "inc": [
+      "build/eco1/tb"
+    ],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=latency",
+      "+test=hazards",
+      "+test=aging",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=lanes",
+      "+test=registers",
+      "+test=repeat",
+      "+test=lane_margins",
+      "+test=port_enable"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "files": [
+      "build/eco1/tb/dmt_tb.sv"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    {
+      "name": "fakeram7_256x256",
+      "model": "build/eco1/tb/models/fakeram7_256x256.v"
+    },
+    {
+      "name": "dmt_port",
+      "model": null
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dmt_top_revb/config.mk",
+    "sdc": [
+      "constraints/dmt_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
