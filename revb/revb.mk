@@ -53,11 +53,13 @@ REVB_CHECK_VARS = PORT_LEVEL=dmt_port_revb TOP_LEVEL=dmt_top_revb TOP_DESIGN=des
 checks-revb: views-top-revb
 	@$(MAKE) --no-print-directory checks $(REVB_CHECK_VARS)
 
-check-floorplan-revb: place-top-revb
+# The outline is release 1.2's, so the utilization rule reads the release's
+# synthesis; revision B's smaller netlist fills 55% of the partition's core.
+check-floorplan-revb: place-top-revb $(PORT_NETLIST) $(TOP_NETLIST)
 	$(CHECK_FLOORPLAN) --def $(REVB_PORT_BUILD)/placed.def --config flow/dmt_port/config.mk \
-		--netlist $(REVB_PORT_SYNTH_DIR)/synth.v
+		--netlist $(PORT_NETLIST)
 	$(CHECK_FLOORPLAN) --def $(REVB_TOP_BUILD)/placed.def --config flow/dmt_top/config.mk \
-		--netlist $(REVB_TOP_SYNTH_DIR)/synth.v --partition-lef $(REVB_PORT_BUILD)/views/dmt_port.lef
+		--netlist $(TOP_NETLIST) --partition-lef $(REVB_PORT_BUILD)/views/dmt_port.lef
 
 # spare groups of both levels, each checked and listed for the hand-off, and
 # the check seen to fail on broken copies of them

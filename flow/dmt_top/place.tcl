@@ -15,7 +15,7 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 if {[info exists ::env(SPARE_PITCH)]} {
   source $::env(FLOW_DIR)/common/spares.tcl
-  spare_rejoin_domains [lsort -unique $::env(SCAN_DOMAINS)] $::env(SCAN_SYNC_FIRST)
+  spare_rejoin_domains clk_core $::env(SCAN_SYNC_FIRST)
 }
 
 # every port but the clocks gets a buffer at its pin
