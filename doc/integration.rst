@@ -313,27 +313,38 @@ extraction rules, so each level has a single SPEF, which the project reads
 at SS, TT and FF alike. The constraints are copied from the checkout.
 ``MANIFEST`` lists the commit of the checkout and a checksum of every file.
 
-========================================  ======================================  ======================================
-View                                      release 1.2 (``build/handoff``)         grade 1100 (``grade_1100/``)
-========================================  ======================================  ======================================
-GDS (``LEVEL.gds``)                       ECO'd top and partition                 ``dmt_top_1100`` and ``dmt_port_1100``
-LEF abstract (``LEVEL.lef``)              ECO'd top and partition                 the grade's, equal in size and pins
-Liberty SS, TT and FF (``LEVEL_SS.lib``)  at 1.0 ns constraints                   at 909 ps constraints
-netlist (``LEVEL.v``), SPEF               ECO'd top and partition                 the grade's levels
-scan chains (``dmt_top.scan_chains``)     ECO'd top                               -
-SDC (``LEVEL.func.sdc``)                  ``dmt_top.func.sdc``, ``dmt_port.``     ``dmt_top_1100.func.sdc``,
-                                          ``func.sdc``                            ``dmt_port_1100.func.sdc``
-SDC (``LEVEL.shift.sdc``)                 ``dmt_top.shift.sdc``, ``dmt_port.``    the same files as release 1.2
-                                          ``shift.sdc``
-========================================  ======================================  ======================================
+=============================  ==============================  ==============================  ==============================
+View                           release 1.2 (``handoff/``)      grade 1100 (``grade_1100/``)    revision B (``revb/``)
+=============================  ==============================  ==============================  ==============================
+GDS (``LEVEL.gds``)            ECO'd top and partition         the grade's levels              revision B's levels
+LEF abstract (``LEVEL.lef``)   ECO'd top and partition         equal in size and pins          equal in size and pins
+Liberty SS, TT and FF          at 1.0 ns constraints           at 909 ps constraints           at 1.0 ns constraints
+netlist (``LEVEL.v``), SPEF    ECO'd top and partition         the grade's levels              revision B's levels
+top's scan chains              ``dmt_top.scan_chains``         ``dmt_top.scan_chains``         ``dmt_top.scan_chains``
+SDC with the procedures        ``LEVEL.func.sdc``,             ``LEVEL.func.sdc``,             -
+                               ``LEVEL.shift.sdc``             ``LEVEL.shift.sdc``
+SDC with numbers               -                               ``LEVEL.MODE.CORNER.sdc``       ``LEVEL.MODE.CORNER.sdc``
+spare cells                    -                               -                               ``LEVEL.spares.list``
+=============================  ==============================  ==============================  ==============================
 
-Every view comes from the release run ``release9``: ``make signoff`` and
-``make handoff`` from a clean checkout of commit ``9550031`` (record in
-*Release 1.3*). Release 1.2's layouts in that run equal those of
-``release8`` (commit ``e0d2127``) apart from the DEF header. The grade's
-files keep release 1.2's names (``dmt_top.gds``, ``dmt_port_SS.lib`` and so
-on), so the chip's scripts take either folder. The top's views are those of
-the ECO'd top, whose name stays ``dmt_top``.
+The views come from the release run ``release10``: ``make signoff`` and
+``make handoff`` from a clean checkout of the release 1.4 commit (record in
+*Release 1.4*), in which release 1.2's three final DEFs equal those of
+``release8`` (commit ``e0d2127``) and the grade's those of ``release9``
+(commit ``9550031``), apart from the DEF header. Every folder keeps release
+1.2's file names (``dmt_top.gds``, ``dmt_port_SS.lib`` and so on), so the
+chip's scripts take any of them. The top's views in the release folder are
+those of the ECO'd top, whose name stays ``dmt_top``.
+
+The SDCs with numbers carry, for each mode and corner, the clock arrival at
+the register that the sign-off procedure ``at_mean_arrival`` picks, early on
+minimum and late on maximum delays, so that any SDC timer reads them. The
+project's own check times each level with them and with the sign-off SDCs and
+finds every worst and every port's slack within 1 ps. At the top the plain
+timer cannot tell partitions from registers, so a lane clock's reference is
+the partition's lane clock pin (4.6 to 6.4 ps of arrival at SS), where the
+sign-off environment, which reads the layout, finds no reference (0 ps); on
+``dmt_top_1100`` that moved the worst setup slack at SS by 0.17 ps.
 
 The Liberty views and the timing of the top rest in part on the SRAM's
 typical view, so their SRAM arcs are estimates.

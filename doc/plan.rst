@@ -1079,15 +1079,13 @@ Hold and repair
   other on a chain then share a leaf, and their links need fewer hold
   buffers. Hold repair may use the kit's delay cells (``HB1xp67`` to
   ``HB4xp67``), which the release's list of cells not to use bars with the
-  other ``xp`` cells. At the top, timing-driven placement keeps none of the
-  buffers that it puts in while it places, so that buffers come only from the
-  repair of limits and of failing paths, and the hold margin of the repair on
-  the routed top is 5 ps, as in the earlier stages, instead of the release's
-  10 ps. The trees of ``scan_en`` and the mode pins keep 5% of their slew
-  limit in hand instead of 20%, since those pins are quiet in ``func`` and
-  shift at 100 MHz, and the tree's clock gates take the smallest SLVT gate.
-  Setup repair keeps its 20 ps margin, and LVT and SLVT cells stay where
-  repair puts them for a failing path.
+  other ``xp`` cells. The hold margin of the repair on the routed top is
+  5 ps, as in the earlier stages, instead of the release's 10 ps, and the
+  tree's clock gates take the smallest SLVT gate. Setup repair keeps its
+  20 ps margin. Timing-driven placement keeps the buffers that it puts in:
+  the top's lane resets are timed only across the hierarchy, and without
+  those buffers a lane reset of the far partition kept under 1 ps of flat
+  setup slack (record *Revision B: trials*).
 
 Spare cells
   Spare groups are placed in the base layers of both levels after the first
@@ -1107,7 +1105,10 @@ Spare cells
   clock and each tree is balanced with its spare flops in place. The lane
   trees are held to 350 ps and 80 ps with them. The spare flop's data input
   is tied, and the flop is stitched on a chain of its clock domain, so the
-  scan shift check passes through it.
+  scan shift check passes through it. The final global placement can move a
+  lane's logic away from a spare flop, so after it each spare flop takes the
+  clock of its nearest flops again, and one whose domain changes moves to a
+  chain of the new domain, after its nearest flop there.
 
   Spare cells count in the areas and power of the recovery targets. The
   spare list of each level gives the instance, type and location of each

@@ -52,6 +52,16 @@ release9, port_1100           9550031   port, final      +62.2 ps     0         
 release9, top_1100            9550031   top, final       +60.2 ps     0          +17.7 ps   -         0    SIGNOFF PASS
 ci13 (CI)                     ad37447   all, CI          -            -          -          -         -    21 of 21 steps
 ci14 (CI)                     5dd5df5   all, CI          -            -          -          -         -    21 of 21, 784 s
+revb port, gates only         8328c24   port, final      +62.7 ps     0          +4.0 ps    -         -    5.085 mW
+revb port trials t3 to t7     8328c24   port, final      +41.9 ps     0          +12.8 ps   -         -    5,158.0 um2 best
+revb top trials c to f        8328c24   top, final       +55.5 ps     0          +13.9 ps   -         0    6,881.8 um2 best
+dev port_revb (sign-off)      8328c24   port, final      +56.2 ps     0          +13.3 ps   -         -    area goal, record
+dev top_revb (sign-off)       8328c24   top, final       +61.0 ps     0          +15.9 ps   -         -    levels, record
+ci15 (CI)                     8328c24   all, CI          -            -          -          -         -    26 of 26, 1,428 s
+release10, port_revb          8328c24   port, final      +63.3 ps     0          +12.9 ps   -         -    SIGNOFF OPEN
+release10, port_1100          8328c24   port, final      +62.2 ps     0          +5.5 ps    -         -    SIGNOFF PASS
+release10, top_1100           8328c24   top, final       +60.2 ps     0          +17.7 ps   -         0    SIGNOFF PASS
+release10, top_revb           43106ac   top, final       +68.3 ps     0          +14.7 ps   -         0    SIGNOFF OPEN
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -72,3 +82,5 @@ Records:
 * *Speed grade 1100: first timing and trial 1*
 * *Release 1.3*
 * *Revision B: breakdown of release 1.2*
+* *Revision B: trials*
+* *Release 1.4*

@@ -36,6 +36,24 @@ dmt_port_1100,setup_slack_ns,0.062195
 dmt_port_1100,synth_cells,22987
 dmt_port_1100,timed_endpoints,37790
 dmt_port_1100,wire_length_um,142636
+dmt_port_revb,bench_burst_records_per_cycle,1
+dmt_port_revb,bench_cycles,25949
+dmt_port_revb,bench_lookup_latency_cycles,6
+dmt_port_revb,bench_sustained_records_per_cycle,0.8324
+dmt_port_revb,bench_table_fill_entries,1003
+dmt_port_revb,cell_area_um2,5171.13
+dmt_port_revb,core_area_um2,7369.32
+dmt_port_revb,die_area_um2,7744.9
+dmt_port_revb,excepted_endpoints,812
+dmt_port_revb,exceptions,24
+dmt_port_revb,hold_slack_ns,0.012938
+dmt_port_revb,max_delays_ns,1.8
+dmt_port_revb,period_ns,1
+dmt_port_revb,power_mw,5.19394
+dmt_port_revb,setup_slack_ns,0.063275
+dmt_port_revb,synth_cells,21772
+dmt_port_revb,timed_endpoints,38382
+dmt_port_revb,wire_length_um,164715
 dmt_top,bench_burst_records_per_cycle,1
 dmt_top,bench_cycles,25949
 dmt_top,bench_lookup_latency_cycles,6
@@ -91,3 +109,21 @@ dmt_top_eco1,setup_slack_ns,0.058171
 dmt_top_eco1,synth_cells,30600
 dmt_top_eco1,timed_endpoints,41990
 dmt_top_eco1,wire_length_um,897181
+dmt_top_revb,bench_burst_records_per_cycle,1
+dmt_top_revb,bench_cycles,25949
+dmt_top_revb,bench_lookup_latency_cycles,6
+dmt_top_revb,bench_sustained_records_per_cycle,0.8324
+dmt_top_revb,bench_table_fill_entries,1003
+dmt_top_revb,cell_area_um2,6986.44
+dmt_top_revb,core_area_um2,51890.8
+dmt_top_revb,die_area_um2,87004.1
+dmt_top_revb,excepted_endpoints,303
+dmt_top_revb,exceptions,24
+dmt_top_revb,hold_slack_ns,0.014669
+dmt_top_revb,max_delays_ns,1
+dmt_top_revb,period_ns,1
+dmt_top_revb,power_mw,97.1175
+dmt_top_revb,setup_slack_ns,0.068272
+dmt_top_revb,synth_cells,30523
+dmt_top_revb,timed_endpoints,42200
+dmt_top_revb,wire_length_um,915394

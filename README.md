@@ -8,8 +8,8 @@ descrambles and frames each link into CRC-checked 192-bit records. The top
 (`dmt_top`) hashes every record into a two-choice cuckoo table of 4,096 entries in
 eight 256x256 SRAMs, emits a 128-bit delay record when a second tap sees a held
 digest, and reports entries that outlive the aging window as loss. It is built in
-ASAP7 in two speed grades: release 1.2 with a 1.0 GHz core clock, and speed grade
-1100 with the core clock at 1.1 GHz (909 ps).
+ASAP7 in two speed grades: the 1.0 GHz part, whose revision B (release 1.4) follows
+release 1.2, and speed grade 1100 with the core clock at 1.1 GHz (909 ps).
 
 Release 1.2 adds one register, `PORT_ENABLE`, which takes a port out of matching
 without resetting its lanes or the table. It was made as a functional ECO on release
@@ -17,63 +17,84 @@ without resetting its lanes or the table. It was made as a functional ECO on rel
 Speed grade 1100 (`grade/`, configurations `dmt_port_1100` and `dmt_top_1100`) has
 release 1.2's function in the same outlines and with the same pins: the partition is
 the frozen RTL and the top the ECO's patched RTL, each synthesized and laid out
-against 909 ps.
+against 909 ps. Revision B (`revb/`, configurations `dmt_port_revb` and
+`dmt_top_revb`) is the next base-layer revision of the 1.0 GHz part: release 1.2's
+function, outlines and pins, with clock gates inferred in synthesis, spare cell
+groups in the base layers of both levels, and layout settings for less power and
+area. Chip integration takes its views in place of release 1.2's.
 
-![Routed top: four partitions along the south edge, eight SRAMs in facing pairs along the north edge, table logic between](doc/images/dmt_top_final.png)
+![Routed top of revision B: four partitions along the south edge, eight SRAMs in facing pairs along the north edge, table logic and spare groups between](doc/images/dmt_top_revb_final.png)
 
-The picture is the routed top of release 1.2, the ECO'd top of the release run
-`release8` (commit `e0d2127`); the grade's layouts are `doc/images/dmt_top_1100_final.png`
-and `doc/images/dmt_port_1100_final.png`. The specification is `doc/plan.rst` (the
-grade in its section *Speed grade 1100*), the ports and registers are in
-`doc/interface.rst`, the review of the plan is in `doc/design_review.rst`, and chip
-integration is described in `doc/integration.rst`, with the generated
-`doc/clock_report.rst`, `doc/gray_buses.rst` and the grade's
-`doc/clock_report_1100.rst` and `doc/gray_buses_1100.rst`.
+The picture is revision B's routed top from the release run `release10`; its
+partition is `doc/images/dmt_port_revb_final.png`, release 1.2's top
+`doc/images/dmt_top_final.png` and the grade's layouts
+`doc/images/dmt_top_1100_final.png` and `doc/images/dmt_port_1100_final.png`. The
+specification is `doc/plan.rst` (the grade in its section *Speed grade 1100*,
+revision B in *Revision B*), the ports and registers are in `doc/interface.rst`, the
+review of the plan is in `doc/design_review.rst`, and chip integration is described
+in `doc/integration.rst`, with the generated clock reports and Gray bus lists of
+each part (`doc/clock_report.rst`, `doc/gray_buses.rst` and their `_1100` and
+`_revb` companions).
 
-**Release 1.3 is commit `9550031`, and every configuration of both grades is signed
-off.** `make signoff` ran on a clean checkout of it with an empty `build/` (run
-`release9`, record *Release 1.3* in `runs/`, 3 h 53 min on a shared machine) and gave
-SIGNOFF PASS for release 1.2's partition `dmt_port` (28 checks), released top `dmt_top`
-(30) and ECO'd top `dmt_top_eco1` (31), each comparing its figures with the record (20
-of 20), and for the grade's `dmt_port_1100` (27) and `dmt_top_1100` (29), which it
-recorded. Every own check passes on every top, and `make handoff` wrote both grades'
-views. Release 1.2's final DEFs repeat `release8`'s (commit `e0d2127`) apart from the
-header. The RTL is frozen at commit `5e5a83d`; the ECO's RTL and bench change is
-`eco/port_enable.patch`, and the grade adds only a bench patch. Every figure below comes
-from `release9` unless another run is named. Later commits add the abstract comparison
-(`make check-lef-1100`, run on `release9`'s views), patience for the tops' sign-off runs,
-the records and documents.
+**Release 1.4 is commit `43106ac`.** `make signoff` ran on a clean checkout of
+commit `8328c24` with an empty `build/` (run `release10`, record *Release 1.4* in
+`runs/`, 7,727 s on a shared machine) and exited with 2 on two faults of revision B's
+own checks; commit `43106ac` fixed them, and revision B's top was rebuilt from
+placement, signed off and checked in the same folder, so release 1.4 is not one clean
+`make signoff`. It gave SIGNOFF OPEN for
+revision B's `dmt_port_revb` (26 checks passed) and `dmt_top_revb` (27),
+which it recorded: every check passes but the cell-area goal of each level, which
+stands in `signoff/pending` after the trials of the record *Revision B: trials*,
+and the top is open too because its partition is. It gave SIGNOFF PASS for the
+grade's `dmt_port_1100` (28) and `dmt_top_1100` (30), each comparing its
+figures with the record. It rebuilt release 1.2's three final DEFs and the grade's
+two and found them equal to the digests of `release8` and `release9`
+(`runs/def_digests.txt`), and every own check of revision B and the grade passed.
+Release 1.2 stays as released in `release8` (commit `e0d2127`), signed off again by
+`make signoff-1.2`; release 1.3 (commit `9550031`, run `release9`) signed off both
+grades. The RTL is frozen at commit `5e5a83d`. Every figure below comes from
+`release10` unless another run is named; later commits add the records, the
+recorded figures and the documents.
 
 ## Targets and results
 
-| Target | Limit | Release 1.2 | Grade 1100 | Run |
-|---|---|---|---|---|
-| `clk_core` period | 1.0 ns locked; the grade's own goal 0.909 ns | 1.0 ns | 0.909 ns (`period_ns` and `period_clk_core_ns`, both `clk_core`'s) | sign-off goals |
-| Sustained records per core cycle, four ports at line rate, bench at 1.0 ns | at least 0.83 | 0.8324 | 0.8324 | bench `workload` in the sign-off runs |
-| Line rate per ns, bench at 0.909 ns | at least 0.83 records per ns | - | 0.8324 per ns (0.7567 per cycle) | `make bench-1100` |
-| Burst records per core cycle, 64 or more back to back | at least 1.0 | 1.0000 | 1.0000 (also at 0.909 ns) | bench `burst` |
-| Lookup latency, input register to output register | at most 7 cycles | 6 | 6 (also at 0.909 ns) | bench `latency` |
-| Partition timing, both modes, SS, TT and FF, extracted | no negative slack | +66.7 ps setup, +4.4 ps hold | +62.2 ps setup, +5.5 ps hold | partition sign-off runs |
-| Top timing, both modes, SS, TT and FF, extracted | no negative slack | ECO'd top +58.2 ps setup, +18.2 ps hold (released top +59.3, +18.3) | +60.2 ps setup, +17.7 ps hold (39 of 39 items) | top sign-off runs |
-| Flat timing across the hierarchy, func, SS and FF | no negative slack | ECO'd top +44.1 ps setup SS, +5.2 ps hold FF | +53.6 ps setup SS, +5.7 ps hold FF | `make checks-eco1`, `make checks-1100` |
-| Flat timing across the hierarchy, shift, SS and FF | no negative slack | +608.5 ps setup; hold +32.6 ps SS, +5.2 ps FF | +607.4 ps setup; hold +31.2 ps SS, +5.7 ps FF | same |
-| clk_core insertion, pin to any flop or SRAM pin | at most 595 ps | 356.4 ps SS, 227.2 ps FF | 390.6 ps SS, 252.3 ps FF | own clock check, *Clock report* |
-| clk_core skew across the hierarchy | at most 100 ps | 56.1 ps SS, 36.2 ps FF | 44.4 ps SS, 31.2 ps FF | same |
-| Each rx_clk insertion and skew | at most 350 ps and 80 ps | at most 195.1 ps and 17.0 ps (SS) | at most 201.2 ps and 12.6 ps (SS) | same |
-| Gray pointer buses (32): source to synchronizer, bit skew | at most 800 ps and 300 ps | worst 157.9 ps and 86.5 ps (SS) | worst 159.0 ps and 73.1 ps (SS) | `make check-gray`, *Gray pointer buses* |
-| Buffer storage into the core side | at most 1.0 ns | worst 580.3 ps (SS) | worst 552.2 ps (SS) | same |
-| SLVT share of cells | at most 25% | 2.4% partition, 1.6% ECO'd top | 3.1% partition, 7.7% top | own SLVT check |
-| Static IR drop | 1% partition, 2% top | partition 0.199%; ECO'd top 0.70% VDD, 0.95% VSS (estimates) | partition 0.214% VDD, 0.202% VSS; top 0.91% VDD, 0.93% VSS (estimates) | sign-off runs |
-| Power, workload run, typical corner | none set | ECO'd top 102.2 mW: internal 28.7, switching 6.0, leakage 1.07, clock 2.9, macros 89.7 (SRAMs and partitions); partition 6.58 mW (internal 4.57, switching 1.98, leakage 0.038, clock 1.69) | 106.9 mW: internal 31.7, switching 6.4, leakage 1.10, clock 3.4, macros 93.3; partition 6.93 mW (internal 4.85, switching 2.04, leakage 0.041, clock 1.81); workload at 0.909 ns | sign-off runs |
-| Die area, fixed at RTL freeze | at most 7,745.0 and 87,004.2 um2 | 7,744.9 and 87,004.1 um2 | 7,744.9 and 87,004.1 um2 | sign-off goals |
-| Abstracts | the grade's equal to the release's | - | same size, 432 and 840 pins with the same shapes | `make check-lef-1100` |
-| ECO: cells added, removed and moved; nets rerouted | planned at most 60, 4, 0; 120 | 42, 0, 0; 106 | - | ECO'd top sign-off goals |
-| Cells, 4 partitions and the top | about 113,000 placed; plan from synthesis 126,516 | placed 4 x 26,421 + 38,649 = 144,333 | placed 4 x 26,530 + 39,700 = 145,820 | own SLVT check |
-| Scan: every flop on a chain, each chain shifts | all 37 chains | 9,287 top and 9,323 partition flops on chains | 9,287 and 9,323 | own scan check |
-| No unknown control output after reset | none | none in 2,000 cycles, RTL and final netlists | same | own reset check |
+| Target | Limit | Release 1.2 | Revision B | Grade 1100 | Run |
+|---|---|---|---|---|---|
+| `clk_core` period | 1.0 ns locked; the grade's own goal 0.909 ns | 1.0 ns | 1.0 ns | 0.909 ns (`period_ns` and `period_clk_core_ns`) | sign-off goals |
+| Sustained records per core cycle, four ports at line rate, bench at 1.0 ns | at least 0.83 | 0.8324 | 0.8324 | 0.8324 | bench `workload` in the sign-off runs |
+| Line rate per ns, bench at 0.909 ns | at least 0.83 records per ns | - | - | 0.8324 per ns (0.7567 per cycle) | `make bench-1100` |
+| Burst records per core cycle | at least 1.0 | 1.0000 | 1.0000 | 1.0000 (also at 0.909 ns) | bench `burst` |
+| Lookup latency, input register to output register | at most 7 cycles | 6 | 6 | 6 (also at 0.909 ns) | bench `latency` |
+| Partition timing, both modes, SS, TT and FF, extracted | no negative slack; revision B's goal +20 ps setup | +66.7 ps setup, +4.4 ps hold | +63.3 ps setup, +12.9 ps hold | +62.2 ps setup, +5.5 ps hold | partition sign-off runs |
+| Top timing, both modes, SS, TT and FF, extracted | no negative slack; revision B's goal +20 ps setup | ECO'd top +58.2 ps setup, +18.2 ps hold | +68.3 ps setup, +14.7 ps hold | +60.2 ps setup, +17.7 ps hold | top sign-off runs |
+| Flat timing across the hierarchy, func, SS and FF | no negative slack; revision B at least +20 ps setup at SS | ECO'd top +44.1 ps setup SS, +5.2 ps hold FF | +62.2 ps setup SS (margin 20 ps), +13.4 ps hold FF | +53.6 ps setup SS, +5.7 ps hold FF | `make checks-eco1`, `checks-revb`, `checks-1100` |
+| Flat timing across the hierarchy, shift, SS and FF | no negative slack | +608.5 ps setup; hold +32.6 ps SS, +5.2 ps FF | +610.9 ps setup; hold +38.4 ps SS, +13.4 ps FF | +607.4 ps setup; hold +31.2 ps SS, +5.7 ps FF | same |
+| clk_core insertion, pin to any flop or SRAM pin | at most 595 ps | 356.4 ps SS, 227.2 ps FF | 380.0 ps SS, 249.2 ps FF | 390.6 ps SS, 252.3 ps FF | own clock check, *Clock report* |
+| clk_core skew across the hierarchy | at most 100 ps | 56.1 ps SS, 36.2 ps FF | 54.7 ps SS, 34.9 ps FF | 44.4 ps SS, 31.2 ps FF | same |
+| Each rx_clk insertion and skew | at most 350 ps and 80 ps | at most 195.1 ps and 17.0 ps (SS) | at most 208.0 ps and 19.3 ps (SS) | at most 201.2 ps and 12.6 ps (SS) | same |
+| Gray pointer buses (32): source to synchronizer, bit skew | at most 800 ps and 300 ps | worst 157.9 ps and 86.5 ps (SS) | worst 155.5 ps and 69.1 ps (SS) | worst 159.0 ps and 73.1 ps (SS) | `make check-gray`, *Gray pointer buses* |
+| Buffer storage into the core side | at most 1.0 ns | worst 580.3 ps (SS) | worst 576.8 ps (SS) | worst 552.2 ps (SS) | same |
+| SLVT share of cells | at most 25% | 2.4% partition, 1.6% ECO'd top | 3.7% partition, 1.6% top | 3.1% partition, 7.7% top | own SLVT check |
+| Static IR drop | 1% partition, 2% top | partition 0.199%; ECO'd top 0.70% VDD, 0.95% VSS (estimates) | partition 0.207% VDD, 0.195% VSS; top 0.54% VDD, 0.54% VSS (estimates) | partition 0.214% VDD, 0.202% VSS; top 0.91% VDD, 0.93% VSS (estimates) | sign-off runs |
+| Partition power, workload at TT | revision B at most 6.05 mW | 6.58 mW: clock 1.69, flops 3.51, logic 1.39 | 5.19 mW: clock 1.83, flops 2.32, logic 1.05 | 6.93 mW at 0.909 ns: clock 1.82, flops 3.76, logic 1.36 | sign-off runs, `make breakdown` |
+| Top power, workload at TT | revision B at most 98.8 mW, own cells at most 11.2 | 102.2 mW: own cells 12.45 (clock 2.92, flops 5.26, logic 4.27), SRAMs 23.4 Liberty + 40.0 added, partitions 26.3 | 97.1 mW: own cells 12.91 (clock 3.15, flops 5.34, logic 4.42), SRAMs 23.4 Liberty + 40.0 added, partitions 20.8 (4 x 5.19) | 106.9 mW at 0.909 ns: own cells 13.64 (clock 3.37, flops 5.70, logic 4.57), SRAMs 25.6 + 40.0, partitions 27.7 | same |
+| Cell area | revision B at most 5,100 and 6,400 um2 | 5,307.4 and 6,663.0 um2 | 5,171.1 and 6,986.4 um2 (missed, `signoff/pending`) | 5,298.3 and 6,715.6 um2 (no target) | sign-off figures |
+| Die area, fixed at RTL freeze | at most 7,745.0 and 87,004.2 um2 | 7,744.9 and 87,004.1 um2 | 7,744.9 and 87,004.1 um2 | 7,744.9 and 87,004.1 um2 | sign-off goals |
+| Abstracts | equal to release 1.2's in size and pins | - | same size, 432 and 840 pins with the same shapes as release 1.2's | same size, 432 and 840 pins with the same shapes | `make check-lef-revb`, `check-lef-1100` |
+| Spare cells | groups on a grid of at most 20 um, clock of the flops around them | - | 25 groups (35.4 um2) in the partition, 96 (135.8 um2) at the top; every logic cell within 10.7 and 12.4 um of one; spare flops on clk_core (13 and 96) and the lane clocks (12) | - | `make check-spares-revb` |
+| Hand-off SDCs with numbers, timed alone | worst and every port's slack within 1 ps of the project's level timing | - | equal at both levels, both modes, SS, TT and FF (difference 0.00 ps) | equal at both levels, both modes, SS, TT and FF (difference 0.00 ps) | `make check-handoff-sdc-revb`, `-1100` |
+| Cells, 4 partitions and the top | about 113,000 placed; plan from synthesis 126,516 | placed 4 x 26,421 + 38,649 = 144,333 | placed 4 x 25,221 + 43,822 = 144,706 | placed 4 x 26,530 + 39,700 = 145,820 | own SLVT check |
+| Scan: every flop on a chain, each chain shifts | all 37 chains | 9,287 top and 9,323 partition flops on chains | 9,383 top and 9,348 partition flops on chains, spare flops included | 9,287 and 9,323 | own scan check |
+| No unknown control output after reset | none | none in 2,000 cycles, RTL and final netlists | none in 2,000 cycles, RTL and final netlists | same | own reset check |
 
-Release 1.2's figures are those of `release8`, repeated by `release9`; the grade's
-come from `release9` (sign-off) and its own checks on the same layouts. The outline,
+Release 1.2's figures are those of `release8`, repeated by `release9`, and the
+grade's those of `release9`, with which `release10`'s runs of the grade compared
+their figures (record check) while its final DEFs repeated `release9`'s. Revision B's
+come from `release10`. Power is each sign-off run's on the workload at TT, in the
+parts of `make breakdown` (record *Revision B: breakdown of release 1.2*): the clock
+network, flops and logic of the level's own cells, and at a top the SRAMs, each at
+its Liberty power plus the 5 mW per macro that the limits add (so the SRAM share is
+an overestimate), and the partitions, each at its own run's power. The outline,
 fixed at RTL freeze: partition 86.4 x 89.64 um, top die 362.88 x 239.76 um (87,004
 um2); the arithmetic is in the Floorplan section of the specification.
 
@@ -81,64 +102,69 @@ um2); the arithmetic is in the Floorplan section of the specification.
 
 Closed:
 - Specification, interface, review table (R1 to R15, E1 and E2 for the ECO, G1 to G4
-  for the grade), Murphi models of the table's operations and pipeline, and a
-  reference model. The specification states the top's planned size from synthesis by
-  unit, `PORT_ENABLE` with the grant edge at which a write takes effect, every budget
-  that follows the core period derived again at 909 ps, and the lookup load that the
-  table carries at each `EPOCH_CYCLES` (run `aging-load`).
-- Full RTL of both levels, frozen at commit `5e5a83d` with the outline. The grade needed
-  no RTL change, so it has no RTL patch.
-- Every configuration is signed off in the release run `release9`: SIGNOFF PASS for
-  `dmt_port` (28 checks), `dmt_top` (30), `dmt_top_eco1` (31), `dmt_port_1100` (27) and
-  `dmt_top_1100` (29). The grade's top is built, timed and signed off with the grade's
-  partition views and report (review row G2), and the grade's power runs on the
-  workload at 0.909 ns (G1).
-- Speed grade 1100 closed at 909 ps on its first trial (record *Speed grade 1100:
-  first timing and trial 1*). Release 1.2's layouts timed at 909 ps failed 108
-  partition and 80 top endpoints by at most 30.0 and 46.9 ps, in the partition's byte
-  counters and framer, the top's write queue (from the ECO's enable flops), aging and
-  `res_ready`, and four partition scan inputs; no SRAM read or boundary path failed.
-  Synthesis and layout against the grade's constraints, with SLVT allowed in repair,
-  met timing at both levels without a placement region, boundary buffering, useful
-  skew or RTL change. The partition's scan budget in `func` is derived from the top's
-  own path (400 ps, review row G3).
-- Both grades from netlist to GDS in one `make signoff` from a clean checkout, each
-  with a scripted repair stage on the routed database at the top; the grade reuses the
-  level scripts with its own settings and folders, and release 1.2's final DEFs repeat
-  `release8`'s.
-- Functional ECO 1 (`PORT_ENABLE`) on release 1.1's routed top: 42 cells added, none of
-  the release's moved or removed, 106 nets rerouted (record *Functional ECO 1*).
-- Mutants: 29 of 30 drawn mutants caught in every configuration (bar 26); in control
-  logic 20 of 20 at the three tops and 16 of 20 at both partitions (bar 14). The bench
-  runs took 36 to 60 s together in the sign-off runs made so far, around the command's
-  advice of 40 s (in `release9` 46 s and 49 s for the grade's levels, and no note of over 40 s for
-  release 1.2's; 38.2 s and 36.3 s in `release8`); the figure moves with the machine's
-  load.
-- Hand-off: `make handoff` writes GDS (partitions merged into the top), LEF, Liberty
-  at SS, TT and FF, netlist, SPEF and the SDC of each mode for the partition and the top
-  of both grades (release 1.2's in `build/handoff`, the grade's under the same names in
-  `build/handoff/grade_1100`), with release 1.2's top scan chains in shift order.
-  `make docs` generates the clock report and Gray bus list of both grades.
+  for the grade, B1 to B5 for revision B), Murphi models of the table's operations
+  and pipeline, and a reference model. The specification's section *Revision B*
+  gives the recovery targets (the top's power composed from its parts), the clock
+  gates, the hold and repair levers and the spare-cell plan.
+- Full RTL of both levels, frozen at commit `5e5a83d` with the outline. Neither the
+  grade nor revision B changes the RTL.
+- Revision B (record *Revision B: trials*): synthesis infers 271 clock gates for
+  1,605 partition register bits and 9 for 49 top bits, once the clocks are defined
+  again at the scan clock muxes' outputs for synthesis alone; their test enables are
+  put on `scan_en`, and equivalence with the synthesis's hints proves them as
+  enables. The partition draws 5.19 mW against release 1.2's 6.58 mW (target 6.05);
+  its flops' power fell from 3.51 to 2.32 mW. Spare groups (25 and 96) sit on a 20 um
+  grid in both levels, each spare flop on the clock of the flops around it and on a
+  chain of that domain. Revision B's abstracts equal release 1.2's, and every own
+  check passes on its final layouts, flat setup at SS with the 20 ps margin included.
+- The grade signs off again in `release10`, compared with the record, and release
+  1.2's and the grade's final DEFs equal the committed digests of `release8` and
+  `release9` (`make check-def-digests`, seen to fail on a cell moved one site).
+- Hand-off: `make handoff` writes release 1.2's views in `build/handoff`, the grade's
+  in `grade_1100/` and revision B's in `revb/` (GDS, LEF, Liberty at SS, TT and FF,
+  netlist, SPEF, the top's scan chains in shift order, and for the grade and
+  revision B SDCs of each mode and corner with the clock arrivals as numbers, which
+  time alone within 1 ps of the project's level timing; revision B also its spare
+  lists).
 - The project's own checks on the final layouts of every top: flat timing in both
   modes at SS and FF, clock insertion and skew, Gray buses and buffer storage, SLVT
-  share, scan shift through every chain, floorplan, unknown outputs after reset on the
-  final netlists, the grade's abstracts against the release's, and the grade's bench
-  at 0.909 ns (`make bench-1100`, all twelve runs); each passes, and each was seen to
-  fail on a bad input (`make check-scripts-fails`, `check-lef-1100-fails`,
-  `bench-1100-fails`).
-- CI (`make ci`) now runs four groups side by side and adds the lock check and the
-  grade's synthesis, placement and early sign-off: run `ci14` passed 21 of 21 steps in
-  784 s (13.1 minutes) in a fresh clone of commit `5dd5df5` on the idle machine, against
-  1,460 s for 15 steps in release 1.2's `ci9`; `ci13` (commit `ad37447`) passed in
-  1,547 s on 6 cores beside a sign-off run.
+  share, scan shift through every chain, floorplan, unknown outputs after reset,
+  abstracts against release 1.2's, the spare cells, the hand-off SDCs, and the
+  grade's bench at 0.909 ns; each passes, and each was seen to fail on a bad input
+  (`make check-scripts-fails`, `check-lef-1100-fails`, `bench-1100-fails`,
+  `check-spares-fails`, `check-handoff-sdc-fails`, `check-def-digests-fails`,
+  `breakdown-fails`).
+- CI (`make ci`) runs five groups side by side and adds revision B's synthesis,
+  partition placement and early sign-off: run `ci15` passed 26 of 26 steps in 1,428 s
+  on commit `8328c24`, beside the release run; `ci14` passed 21 of 21 in 784 s on the
+  idle machine before revision B.
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
+- Revision B's cell areas miss their targets: the partition 5,171.1 um2 against
+  5,100 (flops 3,405 um2, spares 35.4 um2; best trial 5,158.0) and the top
+  6,986.4 um2 against 6,400 (gating reaches 49 bits, spares add 135.8 um2, and
+  the router's hold repair pads 1,100 to 1,400 endpoints that meet hold narrowly;
+  best trial 6,881.8, which left 0.9 ps of flat setup on a lane reset). Both stand in
+  `signoff/pending`, so both revision B configurations are SIGNOFF OPEN, the top
+  also through its partition. The top's own cells draw 12.91 mW against the 11.2 mW aimed at (12.79 mW in the development run): their flops have almost no enables to gate, and spares and hold cells add, though the top meets its 98.8 mW goal at 97.1 mW through the partitions (listed in `signoff/pending`).
+- Release 1.4 did not come from one `make signoff`: the clean run of commit
+  `8328c24` found two faults in revision B's own checks (four top spare flops on
+  `reg_clk`, and the floorplan rule reading revision B's smaller netlist), and
+  commit `43106ac` fixed them; revision B's top was then rebuilt from placement and
+  signed off, and its checks run, in the same folder (record *Release 1.4*). That
+  pull also dated release 1.2's top placement script anew, and the hand-off was made
+  with `make -o` on release 1.2's top, whose final DEF had already been found equal
+  to its digest.
+- At the top, the hand-off SDCs take a lane clock's reference at the partition's
+  lane clock pin (4.6 to 6.4 ps at SS), where the sign-off environment, which reads
+  the layout, finds none; on `dmt_top_1100` that moved the worst setup slack at SS
+  by 0.17 ps.
 - The one surviving mutant, the CRC error counter's saturation (18), acts only after
   2^32 - 1 errors; the bench cannot preset a counter. It is within the bar and stays
   unchecked. Only one of the 30 mutants drawn on the patched RTL fell in the ECO's
   logic; three hand-made faulty copies of the grant gating failed the `port_enable`
   run and are not kept.
-- Placed cells are 144,333 (release 1.2) and 145,820 (grade) against the first
+- Placed cells are 144,333 (release 1.2), 144,706 (revision B) and 145,820 (grade) against the first
   estimate of about 113,000 and the corrected plan of 126,516 (`signoff/pending`).
 - Under a saturating load the aging sweep does not finish inside its epoch: lookups
   take every slot until the sweep is late, and aging steps then issue in four cycles
@@ -154,25 +180,23 @@ Open (listed in `signoff/pending` where the sign-off command sees them):
   the default seed stopped too. The bench is locked, so the guard stays.
 - The `port_enable` run checks the two disable-direction edges by whether the waiting
   record left, not by the exact time of its delay record.
-- The grade's hand-off has no file of the top's scan chains in shift order (release
-  1.2's comes from the ECO's stage); the grade's chain lengths are those of its scan
-  check.
-- The constraints take their port budgets from `at_mean_arrival` of the sign-off
-  environment, so a timer outside it must replace them (*Integration notes*).
+- The sign-off constraints take their port budgets from `at_mean_arrival` of the
+  sign-off environment; the hand-off SDCs with numbers replace them for the grade and
+  revision B, and release 1.2's hand-off still carries the sign-off constraints.
 - The kit's clock gates pass only a falling clock edge once `scan_en` is held at 1;
   the project's flat timing reads library copies without that condition, and the
   scan clock balance at the top leaves the gated flops out of its averages.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs four groups side by
+The test command is `make ci` (what `.ci/run` calls). It runs five groups side by
 side: the sign-off command's function checks (bench, coverage and mutants at the
 released top and on the ECO's patched copy, then the partition's bench); the
 reference model's self-test, synthesis and equivalence of the partition, its flow
 through global placement with the floorplan check and its bad inputs, and its early
 sign-off; synthesis and early sign-off of the released and the ECO'd top; and for
 speed grade 1100 the lock check, synthesis of both levels, the partition's placement
-and early sign-off of both levels.
+and early sign-off of both levels; and the same for revision B.
 
 | Command | What it does |
 |---|---|
@@ -192,9 +216,16 @@ and early sign-off of both levels.
 | `make checks-1100`, `make check-floorplan-1100`, `make check-lef-1100`, `make bench-1100` | the own checks on the grade's layouts, its abstracts against the release's, and all twelve bench runs at 0.909 ns |
 | `make timing-classes-1100` | failing setup endpoints by class under the grade's constraints, for any build (`CLASS_BUILD`, `CLASS_PORT`, `CLASS_TOP`) |
 | `make aging-load` | the lookup load that the table carries at each `EPOCH_CYCLES` |
-| `make signoff` | every level of both grades from a clean checkout to GDS, ECO included, the sign-off command on `dmt_port`, `dmt_top`, `dmt_top_eco1`, `dmt_port_1100` and `dmt_top_1100`, and the own checks on every top; a release run adds `GRADE_SIGNOFF_FLAGS=--record`, so that release 1.2's figures are compared with the record |
-| `make handoff` | the views of both grades in `build/handoff` and `build/handoff/grade_1100`: GDS (partitions merged into the top), LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for the partition and the top, and release 1.2's top scan chains; fails on a missing view |
-| `make docs` | the clock reports and Gray bus lists of both grades in `doc/`, generated from the final layouts |
+| `make synth-port-revb synth-top-revb`, `make equiv-port-revb equiv-top-revb` | revision B's synthesis with inferred clock gates (count in `clock_gates.txt`), and equivalence with the synthesis's hints |
+| `make final-port-revb`, `make views-port-revb`, `make final-top-revb`, `make views-top-revb` | revision B's levels to GDS and their views, with the level scripts and revision B's settings (`flow/dmt_port_revb`, `flow/dmt_top_revb`) |
+| `make checks-revb`, `check-floorplan-revb`, `check-lef-revb`, `check-spares-revb` | the own checks on revision B's layouts (flat setup at SS held to 20 ps), its abstracts against release 1.2's, and the spare cells with their list |
+| `make check-handoff-sdc-revb`, `check-handoff-sdc-1100` | the hand-off SDCs with numbers of each level, timed alone against the project's level timing |
+| `make breakdown` | cells, area and power of a build's partition and top by class, unit and group (`BREAKDOWN_BUILD`, `BREAKDOWN_PORT`, `BREAKDOWN_TOP`) |
+| `make check-def-digests` | release 1.2's and the grade's final DEFs against `runs/def_digests.txt` |
+| `make signoff` | revision B and the grade from a clean checkout to GDS, the sign-off command on `dmt_port_revb`, `dmt_top_revb`, `dmt_port_1100` and `dmt_top_1100`, every own check of both, and release 1.2's three layouts rebuilt and compared with their digests; `REVB_SIGNOFF_FLAGS=--record` makes revision B's runs write their figures into `runs/signoff.csv` instead of comparing with it, and the grade's runs compare theirs. A clean run took 5,240 s on the idle machine (release 1.3's content) to 14,006 s on a loaded one (`release9`); `release10` took 7,727 s before its fix |
+| `make signoff-1.2` | release 1.2's three configurations signed off again |
+| `make handoff` | the views of release 1.2, the grade and revision B in `build/handoff`, `grade_1100/` and `revb/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the top's scan chains, the SDCs (with numbers for the grade and revision B) and revision B's spare lists; fails on a missing view |
+| `make docs` | the clock reports and Gray bus lists of release 1.2, the grade and revision B in `doc/`, generated from the final layouts |
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform of the
 flow scripts in `$FLOW_HOME`, and the tools named in `tools/README.rst`, which also
@@ -211,10 +242,11 @@ says which tool runs each step. `build/` may be a link to a cache folder.
 | `flow/` | floorplan, power grid, scan, placement, clock, routing, repair and view scripts by level, the ECO's stages in `flow/dmt_top_eco1/`, and the grade's settings |
 | `eco/` | functional ECO 1: the RTL and bench patch and its make include |
 | `grade/` | speed grade 1100: the grade's bench patch and make includes |
+| `revb/` | revision B's make include |
 | `tests/` | bad inputs of the own checks, test vectors, and the aging load harness |
 | `scripts/` | the project's own checks and the CI script |
 | `tools/` | tool commands, synthesis script, equivalence jobs |
-| `signoff/` | sign-off configurations (`dmt_top_eco1.toml` for the ECO, `dmt_port_1100.toml` and `dmt_top_1100.toml` for the grade), locked limits, open items |
+| `signoff/` | sign-off configurations (`dmt_top_eco1.toml` for the ECO, `dmt_port_1100.toml` and `dmt_top_1100.toml` for the grade, `dmt_port_revb.toml` and `dmt_top_revb.toml` for revision B), locked limits, open items |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, interface, review, integration notes, and the generated clock report and Gray bus list |
 | `runs/` | run table, run records and the sign-off figures of record |
