@@ -154,5 +154,6 @@ are SIGNOFF OPEN, the top also because its partition is open. The top's own cell
 from a clean run and a scripted rerun of revision B's top in the same
 folder, not from one ``make signoff``; a clean ``make signoff`` of commit
 ``43106ac`` has not been run. CI run ``ci15`` passed 26 of 26 steps in
-1,428 s on commit ``8328c24``; the fix commit was not run through CI before
-landing.
+1,428 s on commit ``8328c24`` beside the release run, and ``ci16`` 26 of 26
+in 693 s on commit ``b41d8f8`` (the fix, the records and the generated
+documents) on the idle machine.

@@ -62,6 +62,7 @@ release10, port_revb          8328c24   port, final      +63.3 ps     0         
 release10, port_1100          8328c24   port, final      +62.2 ps     0          +5.5 ps    -         -    SIGNOFF PASS
 release10, top_1100           8328c24   top, final       +60.2 ps     0          +17.7 ps   -         0    SIGNOFF PASS
 release10, top_revb           43106ac   top, final       +68.3 ps     0          +14.7 ps   -         0    SIGNOFF OPEN
+ci16 (CI)                     b41d8f8   all, CI          -            -          -          -         -    26 of 26, 693 s
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:

@@ -135,9 +135,9 @@ Closed:
   `check-spares-fails`, `check-handoff-sdc-fails`, `check-def-digests-fails`,
   `breakdown-fails`).
 - CI (`make ci`) runs five groups side by side and adds revision B's synthesis,
-  partition placement and early sign-off: run `ci15` passed 26 of 26 steps in 1,428 s
-  on commit `8328c24`, beside the release run; `ci14` passed 21 of 21 in 784 s on the
-  idle machine before revision B.
+  partition placement and early sign-off: run `ci16` passed 26 of 26 steps in 693 s
+  on commit `b41d8f8` on the idle machine, and `ci15` in 1,428 s on commit `8328c24`
+  beside the release run.
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
 - Revision B's cell areas miss their targets: the partition 5,171.1 um2 against
