@@ -34,10 +34,11 @@ ci:
 # next piece of work. With -j 3 the partitions' sign-off runs beside the
 # tops' layouts, a top is signed off once its partition's whole run has
 # passed, and the two tops' runs take turns, since each needs most of the
-# memory. A release run records revision B (REVB_SIGNOFF_FLAGS=--record),
-# which writes its figures into runs/signoff.csv; the grade's runs compare
-# their figures with the rows already there. Release 1.2 is signed off again
-# by make signoff-1.2.
+# memory. A release run records the parts whose layouts it changes
+# (REVB_SIGNOFF_FLAGS=--record, GRADE_SIGNOFF_FLAGS=--record), which writes
+# their figures into runs/signoff.csv; without the flag a run compares its
+# figures with the rows already there. Release 1.2 is signed off again by
+# make signoff-1.2.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?=
 REVB_SIGNOFF_FLAGS ?=

@@ -1,21 +1,21 @@
 {
   "top": "dmt_port",
   "files": [
-    "rtl/dmt_clock_mux.v",
-    "rtl/dmt_reset_sync.v",
-    "rtl/dmt_lane_rx.v",
-    "rtl/dmt_clock_gate.v",
-    "rtl/dmt_sync.v",
-    "rtl/dmt_elastic_buffer.v",
-    "rtl/dmt_lane_watchdog.v",
-    "rtl/dmt_marker_lock.v",
-    "rtl/dmt_align.v",
-    "rtl/dmt_descrambler.v",
-    "rtl/dmt_framer.v",
-    "rtl/dmt_record_fifo.v",
-    "rtl/dmt_counter.v",
-    "rtl/dmt_port_regs.v",
-    "rtl/dmt_port.v"
+    "build/g1100/rtl/dmt_clock_mux.v",
+    "build/g1100/rtl/dmt_reset_sync.v",
+    "build/g1100/rtl/dmt_lane_rx.v",
+    "build/g1100/rtl/dmt_clock_gate.v",
+    "build/g1100/rtl/dmt_sync.v",
+    "build/g1100/rtl/dmt_elastic_buffer.v",
+    "build/g1100/rtl/dmt_lane_watchdog.v",
+    "build/g1100/rtl/dmt_marker_lock.v",
+    "build/g1100/rtl/dmt_align.v",
+    "build/g1100/rtl/dmt_descrambler.v",
+    "build/g1100/rtl/dmt_framer.v",
+    "build/g1100/rtl/dmt_record_fifo.v",
+    "build/g1100/rtl/dmt_counter.v",
+    "build/g1100/rtl/dmt_port_regs.v",
+    "build/g1100/rtl/dmt_port.v"
   ],
   "inc": [],
   "clocks": [

@@ -1,21 +1,21 @@
 {
   "top": "dmt_port",
   "files": [
-    "rtl/dmt_clock_mux.v",
-    "rtl/dmt_reset_sync.v",
-    "rtl/dmt_lane_rx.v",
-    "rtl/dmt_clock_gate.v",
-    "rtl/dmt_sync.v",
-    "rtl/dmt_elastic_buffer.v",
-    "rtl/dmt_lane_watchdog.v",
-    "rtl/dmt_marker_lock.v",
-    "rtl/dmt_align.v",
-    "rtl/dmt_descrambler.v",
-    "rtl/dmt_framer.v",
-    "rtl/dmt_record_fifo.v",
-    "rtl/dmt_counter.v",
-    "rtl/dmt_port_regs.v",
-    "rtl/dmt_port.v"
+    "build/mended/rtl/dmt_clock_mux.v",
+    "build/mended/rtl/dmt_reset_sync.v",
+    "build/mended/rtl/dmt_lane_rx.v",
+    "build/mended/rtl/dmt_clock_gate.v",
+    "build/mended/rtl/dmt_sync.v",
+    "build/mended/rtl/dmt_elastic_buffer.v",
+    "build/mended/rtl/dmt_lane_watchdog.v",
+    "build/mended/rtl/dmt_marker_lock.v",
+    "build/mended/rtl/dmt_align.v",
+    "build/mended/rtl/dmt_descrambler.v",
+    "build/mended/rtl/dmt_framer.v",
+    "build/mended/rtl/dmt_record_fifo.v",
+    "build/mended/rtl/dmt_counter.v",
+    "build/mended/rtl/dmt_port_regs.v",
+    "build/mended/rtl/dmt_port.v"
   ],
   "inc": [],
   "clocks": [
@@ -80,7 +80,7 @@
   "bench": {
     "top": "tb",
     "inc": [
-      "tb"
+      "build/mended/tb"
     ],
     "data": [],
     "plusargs": [
@@ -99,20 +99,20 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "files": [
-      "rtl/dmt_record_places.v",
-      "rtl/dmt_hash.v",
-      "rtl/dmt_sram_bank.v",
-      "rtl/dmt_write_queue.v",
-      "rtl/dmt_stash.v",
-      "rtl/dmt_aging.v",
-      "rtl/dmt_table_row_check.v",
-      "rtl/dmt_table_decide.v",
-      "rtl/dmt_result_fifo.v",
-      "rtl/dmt_table.v",
-      "rtl/dmt_reg_port.v",
-      "rtl/dmt_top_regs.v",
-      "rtl/dmt_top.v",
-      "tb/dmt_tb.sv"
+      "build/mended/rtl/dmt_record_places.v",
+      "build/mended/rtl/dmt_hash.v",
+      "build/mended/rtl/dmt_sram_bank.v",
+      "build/mended/rtl/dmt_write_queue.v",
+      "build/mended/rtl/dmt_stash.v",
+      "build/mended/rtl/dmt_aging.v",
+      "build/mended/rtl/dmt_table_row_check.v",
+      "build/mended/rtl/dmt_table_decide.v",
+      "build/mended/rtl/dmt_result_fifo.v",
+      "build/mended/rtl/dmt_table.v",
+      "build/mended/rtl/dmt_reg_port.v",
+      "build/mended/rtl/dmt_top_regs.v",
+      "build/mended/rtl/dmt_top.v",
+      "build/mended/tb/dmt_tb.sv"
     ],
     "instance": "dut.u_port0"
   },
@@ -121,7 +121,7 @@
   "macros": [
     {
       "name": "fakeram7_256x256",
-      "model": "tb/models/fakeram7_256x256.v"
+      "model": "build/mended/tb/models/fakeram7_256x256.v"
     }
   ],
   "platform": "asap7",

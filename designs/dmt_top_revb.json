@@ -1,34 +1,34 @@
 {
   "top": "dmt_top",
   "files": [
-    "build/eco1/rtl/dmt_clock_mux.v",
-    "build/eco1/rtl/dmt_reset_sync.v",
-    "build/eco1/rtl/dmt_lane_rx.v",
-    "build/eco1/rtl/dmt_clock_gate.v",
-    "build/eco1/rtl/dmt_sync.v",
-    "build/eco1/rtl/dmt_elastic_buffer.v",
-    "build/eco1/rtl/dmt_lane_watchdog.v",
-    "build/eco1/rtl/dmt_marker_lock.v",
-    "build/eco1/rtl/dmt_align.v",
-    "build/eco1/rtl/dmt_descrambler.v",
-    "build/eco1/rtl/dmt_framer.v",
-    "build/eco1/rtl/dmt_record_fifo.v",
-    "build/eco1/rtl/dmt_counter.v",
-    "build/eco1/rtl/dmt_port_regs.v",
-    "build/eco1/rtl/dmt_port.v",
-    "build/eco1/rtl/dmt_record_places.v",
-    "build/eco1/rtl/dmt_hash.v",
-    "build/eco1/rtl/dmt_sram_bank.v",
-    "build/eco1/rtl/dmt_write_queue.v",
-    "build/eco1/rtl/dmt_stash.v",
-    "build/eco1/rtl/dmt_aging.v",
-    "build/eco1/rtl/dmt_table_row_check.v",
-    "build/eco1/rtl/dmt_table_decide.v",
-    "build/eco1/rtl/dmt_result_fifo.v",
-    "build/eco1/rtl/dmt_table.v",
-    "build/eco1/rtl/dmt_reg_port.v",
-    "build/eco1/rtl/dmt_top_regs.v",
-    "build/eco1/rtl/dmt_top.v"
+    "build/mended/rtl/dmt_clock_mux.v",
+    "build/mended/rtl/dmt_reset_sync.v",
+    "build/mended/rtl/dmt_lane_rx.v",
+    "build/mended/rtl/dmt_clock_gate.v",
+    "build/mended/rtl/dmt_sync.v",
+    "build/mended/rtl/dmt_elastic_buffer.v",
+    "build/mended/rtl/dmt_lane_watchdog.v",
+    "build/mended/rtl/dmt_marker_lock.v",
+    "build/mended/rtl/dmt_align.v",
+    "build/mended/rtl/dmt_descrambler.v",
+    "build/mended/rtl/dmt_framer.v",
+    "build/mended/rtl/dmt_record_fifo.v",
+    "build/mended/rtl/dmt_counter.v",
+    "build/mended/rtl/dmt_port_regs.v",
+    "build/mended/rtl/dmt_port.v",
+    "build/mended/rtl/dmt_record_places.v",
+    "build/mended/rtl/dmt_hash.v",
+    "build/mended/rtl/dmt_sram_bank.v",
+    "build/mended/rtl/dmt_write_queue.v",
+    "build/mended/rtl/dmt_stash.v",
+    "build/mended/rtl/dmt_aging.v",
+    "build/mended/rtl/dmt_table_row_check.v",
+    "build/mended/rtl/dmt_table_decide.v",
+    "build/mended/rtl/dmt_result_fifo.v",
+    "build/mended/rtl/dmt_table.v",
+    "build/mended/rtl/dmt_reg_port.v",
+    "build/mended/rtl/dmt_top_regs.v",
+    "build/mended/rtl/dmt_top.v"
   ],
   "inc": [],
   "clocks": [
@@ -223,7 +223,7 @@
   "bench": {
     "top": "tb",
     "inc": [
-      "build/eco1/tb"
+      "build/mended/tb"
     ],
     "data": [],
     "plusargs": [
@@ -243,7 +243,7 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "files": [
-      "build/eco1/tb/dmt_tb.sv"
+      "build/mended/tb/dmt_tb.sv"
     ]
   },
   "spec": "doc/plan.rst",
@@ -251,7 +251,7 @@
   "macros": [
     {
       "name": "fakeram7_256x256",
-      "model": "build/eco1/tb/models/fakeram7_256x256.v"
+      "model": "build/mended/tb/models/fakeram7_256x256.v"
     },
     {
       "name": "dmt_port",

@@ -17,6 +17,51 @@ $(ECO1_TREE)/tree.sha: flow-inputs
 		rm -rf $(ECO1_TREE)/rtl $(ECO1_TREE)/tb && cp -r rtl tb $(ECO1_TREE)/ && \
 		patch -s -p1 -d $(ECO1_TREE) < $(ECO1_PATCH) && mv $@.new $@; fi
 
+# RTL mends after the ECO: the late aging sweep goes first, a marker away from
+# its place is an ordinary block, and the register handshake trusts neither
+# side's flags across a reset without a clock. Revision B and the grade are
+# built from this copy; release 1.2 keeps the ECO's.
+MENDED_TREE = $(BUILD)/mended
+MENDED_PATCHES = $(ECO1_PATCH) eco/mends.patch
+
+.PHONY: mended-tree
+mended-tree: $(MENDED_TREE)/tree.sha
+
+$(MENDED_TREE)/tree.sha: flow-inputs
+	@mkdir -p $(MENDED_TREE)
+	@sha256sum $$(find rtl tb -type f | sort) $(MENDED_PATCHES) > $@.new
+	@if cmp -s $@.new $@ && [ -d $(MENDED_TREE)/rtl ]; then rm $@.new; else \
+		rm -rf $(MENDED_TREE)/rtl $(MENDED_TREE)/tb && cp -r rtl tb $(MENDED_TREE)/ && \
+		for patch in $(MENDED_PATCHES); do patch -s -p1 -d $(MENDED_TREE) < $$patch || exit 1; done && \
+		mv $@.new $@; fi
+
+# the mended copy's whole run list, with the runs that each mend's case also
+# has alone, on the mended RTL
+MENDED_RTL = $(patsubst build/%,$(BUILD)/%,$(call design_files,designs/dmt_top_revb.json))
+.PHONY: bench-mended
+bench-mended: $(MENDED_TREE)/tree.sha
+	@$(MAKE) --no-print-directory bench TB_BUILD=$(BUILD)/tb_mended TB_RTL="$(MENDED_RTL)" \
+		TB_BENCH=$(MENDED_TREE)/tb/dmt_tb.sv TB_HEADERS="$$(echo $(MENDED_TREE)/tb/dmt_tb_*.svh)" \
+		TB_MODELS="$(addprefix $(MENDED_TREE)/,$(TB_MODELS))" TB_RUNS=$(MENDED_TREE)/tb/runs.txt \
+		TB_VERILATOR_FLAGS="$(subst -Itb,-I$(MENDED_TREE)/tb,$(TB_VERILATOR_FLAGS))"
+
+# the same bench on the ECO's copy, without the mends, where each run with a
+# mend's case must fail
+MENDED_CASES = aging lanes resets stray_marker aging_late reg_resets
+.PHONY: bench-mended-fails
+bench-mended-fails: $(MENDED_TREE)/tree.sha $(ECO1_TREE)/tree.sha
+	@mkdir -p $(BUILD)/tb_unmended
+	@printf '+test=%s\n' $(MENDED_CASES) > $(BUILD)/tb_unmended/runs.txt
+	@$(MAKE) --no-print-directory bench TB_BUILD=$(BUILD)/tb_unmended TB_RTL="$(ECO1_RTL)" \
+		TB_BENCH=$(MENDED_TREE)/tb/dmt_tb.sv TB_HEADERS="$$(echo $(MENDED_TREE)/tb/dmt_tb_*.svh)" \
+		TB_MODELS="$(addprefix $(MENDED_TREE)/,$(TB_MODELS))" TB_RUNS=$(BUILD)/tb_unmended/runs.txt \
+		TB_VERILATOR_FLAGS="$(subst -Itb,-I$(MENDED_TREE)/tb,$(TB_VERILATOR_FLAGS))" \
+		| tee $(BUILD)/tb_unmended/summary.txt || true
+	@for run in $(MENDED_CASES); do \
+		grep -q "^test=$$run  *FAIL" $(BUILD)/tb_unmended/summary.txt \
+			|| { echo "bench-mended-fails: run $$run did not fail without the mends"; exit 1; }; \
+	done; echo "bench-mended-fails: every run with a mend's case failed without the mends, as it must"
+
 # the scripted edit, then fill, extraction and the final views
 .PHONY: eco1 final-eco1 views-eco1
 eco1: $(ECO1_BUILD)/edited.odb

@@ -24,6 +24,8 @@ COMMON_TCL = flow/common/platform.tcl flow/common/pins.tcl flow/common/scan.tcl 
 PORT_SETTINGS = flow/dmt_port/config.mk flow/dmt_port/setup.tcl $(COMMON_TCL) $(GRADE_CONFIG_dmt_port)
 TOP_SETTINGS = flow/dmt_top/config.mk flow/dmt_top/setup.tcl $(COMMON_TCL) $(GRADE_CONFIG_dmt_top)
 
+.PHONY: placed-netlist-port
+placed-netlist-port: $(PORT_BUILD)/placed.v
 .PHONY: floorplan-port place-port cts-port groute-port route-port final-port views-port floorplan-top place-top
 .PHONY: cts-top groute-top route-top eco-top final-top views-top
 floorplan-port: $(PORT_BUILD)/floorplan.odb
@@ -64,6 +66,10 @@ $(PORT_BUILD)/stitched.odb: $(PORT_BUILD)/floorplan.odb flow/dmt_port/scan.tcl
 
 $(PORT_BUILD)/placed.odb $(PORT_BUILD)/placed.def &: $(PORT_BUILD)/stitched.odb flow/dmt_port/place.tcl
 	$(PORT_ENV) $(call layout_step,dmt_port,flow/dmt_port/place.tcl,$(PORT_BUILD)/logs/place.log)
+
+# the placed netlist, which the equivalence check proves against the RTL
+$(PORT_BUILD)/placed.v: $(PORT_BUILD)/placed.odb flow/common/netlist.tcl
+	$(PORT_ENV) NETLIST_STAGE=placed $(call layout_step,dmt_port,flow/common/netlist.tcl,$(PORT_BUILD)/logs/netlist.log)
 
 # from the clock tree on, both corners are timed and repaired in one session
 $(PORT_BUILD)/clocked.odb: $(PORT_BUILD)/placed.odb flow/dmt_port/clock.tcl flow/common/timing.tcl flow/common/clocks.tcl

@@ -1,8 +1,9 @@
 # Speed grade 1100: clk_core at 909 ps, release 1.2's function, the
 # release's outlines and pins. The frozen RTL and the bench stay as they are;
-# the grade's tree is a copy with the ECO's patch and then the grade's own.
+# the grade's tree is a copy with the ECO's patch, the RTL mends and then the
+# grade's own.
 G1100_TREE = $(BUILD)/g1100
-G1100_PATCHES = eco/port_enable.patch $(sort $(wildcard grade/*.patch))
+G1100_PATCHES = eco/port_enable.patch eco/mends.patch $(sort $(wildcard grade/*.patch))
 
 .PHONY: g1100-tree
 g1100-tree: $(G1100_TREE)/tree.sha

@@ -11,6 +11,10 @@ REVB_TOP_VARS = $(REVB_PORT_VARS) TOP_BUILD=$(REVB_TOP_BUILD) TOP_NETLIST=$(REVB
 	TOP_SDC=constraints/dmt_top.func.sdc GRADE_CONFIG_dmt_top=flow/dmt_top_revb/config.mk
 revb_make = $(MAKE) --no-print-directory $(1) $(2)
 
+.PHONY: placed-netlist-port-revb
+placed-netlist-port-revb: $(REVB_PORT_SYNTH_DIR)/synth.v
+	$(call revb_make,placed-netlist-port,$(REVB_PORT_VARS))
+
 .PHONY: place-port-revb cts-port-revb groute-port-revb final-port-revb views-port-revb
 .PHONY: place-top-revb cts-top-revb groute-top-revb final-top-revb views-top-revb
 place-port-revb: $(REVB_PORT_SYNTH_DIR)/synth.v

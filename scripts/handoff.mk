@@ -86,14 +86,15 @@ handoff-scan-chains-%:
 	GRADE_CONFIG_dmt_top=$(wildcard flow/$*/config.mk) \
 	$(call layout_step,dmt_top,scripts/scan_chain_list.tcl,$(HANDOFF_SCAN_BUILD)/$*.log)
 
-# Release 1.2's and the grade's final DEFs must repeat those of release8 and
-# release9, apart from the header.
+# Release 1.2's final DEFs must repeat those of release8, apart from the
+# header. The grade's rows are release9's layouts, which the RTL mends
+# replace, so they are not compared.
 DEF_DIGESTS = runs/def_digests.txt
-DEF_DIGEST_CONFIGS = dmt_port dmt_top dmt_top_eco1 dmt_port_1100 dmt_top_1100
+DEF_DIGEST_CONFIGS = dmt_port dmt_top dmt_top_eco1
 
 .PHONY: check-def-digests check-def-digests-fails
-check-def-digests: final-port final-top final-eco1 final-port-1100 final-top-1100
-	@$(CHECK_PYTHON) scripts/def_digest.py check --all --digests $(DEF_DIGESTS) \
+check-def-digests: final-port final-top final-eco1
+	@$(CHECK_PYTHON) scripts/def_digest.py check --digests $(DEF_DIGESTS) \
 		$(foreach config,$(DEF_DIGEST_CONFIGS),$(config)=$(FLOW_BUILD)/$(config)/final.def)
 
 # the partition's DEF with one cell moved by one site must fail

@@ -99,6 +99,12 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "resets are asserted without a clock and released through a reset synchronizer in each domain"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_reset_sync.sync_q*", "u_core_reset_sync.sync_q*", "u_reg_core_reset_sync.sync_q*"]
+modes = ["func"]
+reason = "each side of the register handshake is released through a synchronizer in its own domain only after the other side's synchronized reset has released"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

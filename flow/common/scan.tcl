@@ -382,8 +382,9 @@ proc scan_chain_flops {chain} {
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }
-  # placement may have replaced the scan-out buffer by its own buffers
-  if {$pin eq "NULL" && [chain_reaches_port $net "scan_out\[$chain\]" 0]} {
+  # placement may have replaced the scan-out buffer by its own buffers, or
+  # share the last flop's output with a pair of inverters
+  if {$pin eq "NULL" && [chain_reaches_port $net "scan_out\[$chain\]" 0 0]} {
     set pin $net
   }
   if {[llength $flops] == 0 || $pin eq "NULL"} {
@@ -392,19 +393,29 @@ proc scan_chain_flops {chain} {
   return [list $head $flops]
 }
 
-proc chain_reaches_port {net port depth} {
+proc chain_reaches_port {net port depth parity} {
   if {$depth > 16} {
     return 0
   }
   foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} {
+    if {$parity == 0 && [$bterm getName] eq $port} {
       return 1
     }
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-        && [chain_reaches_port [[$inst findITerm Y] getNet] $port [expr {$depth + 1}]]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set next $parity
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      set next [expr {1 - $parity}]
+    } else {
+      continue
+    }
+    if {[chain_reaches_port [[$inst findITerm Y] getNet] $port [expr {$depth + 1}] $next]} {
       return 1
     }
   }

@@ -8,6 +8,12 @@ module aging_load;
   localparam int OUTSTANDING_MAX = 16;
   localparam int POOL_TARGET = 1000;
   localparam int SWEEP_STEPS = 2048;
+  localparam int PAIRS_EPOCH_CYCLES = 4096;
+  localparam int PAIRS_WINDOW = 0;
+  localparam int GAP_MIN = 2;
+  localparam int GAP_MAX = 12;
+  localparam int UNPAIRED_ONE_IN = 8;
+  localparam int HUNT_TAP = 63;
 
   logic clk_core;
   logic core_rst_n;
@@ -96,6 +102,7 @@ module aging_load;
   );
 
   // run settings
+  bit pairs_load;
   real core_period;
   int epochs_small;
   int epochs_large;
@@ -146,10 +153,13 @@ module aging_load;
   longint delivered [4];
   logic [63:0] words [4][$];
 
+  logic [63:0] last_timestamp;
+
   function automatic void push_record(int p, logic [63:0] digest, int tap);
     logic [63:0] timestamp;
     logic [31:0] low;
     timestamp = random64();
+    last_timestamp = timestamp;
     low = {16'(64 + random_below(1455)), 2'b00, 6'(random_below(64)), 2'b00, 6'(tap)};
     words[p].push_back(digest);
     words[p].push_back(timestamp);
@@ -174,6 +184,74 @@ module aging_load;
       pool_tap.push_back(tap);
       push_record(p, digest, tap);
     end
+  endfunction
+
+  // pairs load, with both sightings of a digest on one port a few records apart
+  typedef struct {
+    int first_tap;
+    int second_tap;
+    logic [43:0] first_time;
+    logic [43:0] second_time;
+    bit first_in;
+    bit second_in;
+    bit first_lost;
+    bit second_lost;
+    bit matched;
+    longint first_epoch;
+    longint second_epoch;
+  } sighting_t;
+
+  typedef struct {
+    logic [63:0] digest;
+    int tap;
+    longint due;
+  } second_t;
+
+  sighting_t sightings [logic [63:0]];
+  second_t seconds [4][$];
+  longint pair_slot [4];
+  longint firsts_sent;
+  longint seconds_sent;
+
+  function automatic void next_pair_record(int p);
+    int pick;
+    int other;
+    logic [63:0] digest;
+    sighting_t entry;
+    second_t second;
+
+    // a due second sighting goes first, and every waiting one once the traffic stops
+    pick = -1;
+    foreach (seconds[p][k])
+      if ((seconds[p][k].due <= pair_slot[p] || !traffic_on) && (pick < 0 || seconds[p][k].due < seconds[p][pick].due))
+        pick = k;
+    if (pick >= 0) begin
+      second = seconds[p][pick];
+      seconds[p].delete(pick);
+      push_record(p, second.digest, second.tap);
+      sightings[second.digest].second_time = last_timestamp[43:0];
+      seconds_sent++;
+      pair_slot[p]++;
+      return;
+    end
+    if (!traffic_on)
+      return;
+
+    digest = random64();
+    entry = '{first_tap: random_below(60), second_tap: -1, first_epoch: -1, second_epoch: -1, default: '0};
+    if (random_below(UNPAIRED_ONE_IN) != 0) begin
+      other = random_below(59);
+      entry.second_tap = other >= entry.first_tap ? other + 1 : other;
+      second.digest = digest;
+      second.tap = entry.second_tap;
+      second.due = pair_slot[p] + GAP_MIN + random_below(GAP_MAX - GAP_MIN + 1);
+      seconds[p].push_back(second);
+    end
+    push_record(p, digest, entry.first_tap);
+    entry.first_time = last_timestamp[43:0];
+    sightings[digest] = entry;
+    firsts_sent++;
+    pair_slot[p]++;
   endfunction
 
   // rows of four blocks, scrambled over the port's stream, with a marker row every SPACING rows
@@ -212,10 +290,13 @@ module aging_load;
       marker_count[p] = 0;
       return;
     end
-    // A port holds at most a record FIFO's worth between here and the top, so
-    // the FIFO cannot overflow while aging holds the table.
+    // A port of the pool load holds at most a record FIFO's worth between here
+    // and the top, so the FIFO cannot overflow while aging holds the table. The
+    // pairs load runs at line rate, and its FIFOs drop what the table cannot take.
     for (int k = 0; k < 4; k++) begin
-      if (words[p].size() == 0 && traffic_on && generated[p] - delivered[p] < OUTSTANDING_MAX)
+      if (pairs_load && words[p].size() == 0)
+        next_pair_record(p);
+      if (!pairs_load && words[p].size() == 0 && traffic_on && generated[p] - delivered[p] < OUTSTANDING_MAX)
         next_record(p);
       if (words[p].size() > 0)
         blocks[4 * p + k].push_back({scramble(p, words[p].pop_front()), 2'b10});
@@ -297,10 +378,15 @@ module aging_load;
   window_t windows [$];
   window_t running;
   longint cycle;
+  longint eighth_running [8];
+  longint eighth_lookups [$];
 
   initial begin
+    int eighth;
     running = '{default: 0};
     cycle = 0;
+    for (int k = 0; k < 8; k++)
+      eighth_running[k] = 0;
     forever begin
       @(negedge clk_core);
       cycle++;
@@ -310,9 +396,13 @@ module aging_load;
       if (core_rst_n !== 1'b1 || dut.u_table.clearing_q !== 1'b0)
         continue;
       running.cycles++;
-      if (dut.u_table.take_lookup)
+      eighth = int'((running.cycles - 1) * 8 / (longint'(dut.u_table.u_aging.limit_q) + 1));
+      if (eighth > 7)
+        eighth = 7;
+      if (dut.u_table.take_lookup) begin
         running.lookups++;
-      else if (dut.u_table.take_reloc)
+        eighth_running[eighth]++;
+      end else if (dut.u_table.take_reloc)
         running.relocations++;
       else if (dut.u_table.take_age)
         running.aging++;
@@ -324,7 +414,161 @@ module aging_load;
         running.steps_left = dut.u_table.u_aging.pending_q ? longint'(dut.u_table.u_aging.steps_q) : 0;
         windows.push_back(running);
         running = '{default: 0};
+        for (int k = 0; k < 8; k++) begin
+          eighth_lookups.push_back(eighth_running[k]);
+          eighth_running[k] = 0;
+        end
       end
+    end
+  end
+
+  // arrivals, decide epochs and results of the pairs load
+  longint epoch_full;
+  longint epoch_start [$];
+  longint late_cycle [$];
+  longint late_epoch [$];
+  longint firsts_arrived;
+  longint seconds_arrived;
+  longint missing;
+  longint open_sightings;
+  longint last_arrival;
+  longint delays_seen;
+  longint first_losses;
+  longint second_losses;
+  longint lone_second_losses;
+  longint hunt_losses;
+  longint chain_losses_seen;
+  longint unknown_results;
+  longint unexpected_results;
+
+  // epochs that have not begun yet follow at the pairs load's length
+  function automatic longint epoch_begin(longint epoch);
+    if (epoch < epoch_start.size())
+      return epoch_start[epoch];
+    return epoch_start[epoch_start.size() - 1] + (epoch - epoch_start.size() + 1) * PAIRS_EPOCH_CYCLES;
+  endfunction
+
+  function automatic void complain(longint count, string message);
+    if (count <= 5)
+      fail(message);
+  endfunction
+
+  function automatic void take_arrival(logic [63:0] digest, int tap);
+    if (!sightings.exists(digest))
+      return;
+    if (tap == sightings[digest].first_tap && !sightings[digest].first_in) begin
+      sightings[digest].first_in = 1'b1;
+      firsts_arrived++;
+    end else if (tap == sightings[digest].second_tap && !sightings[digest].second_in) begin
+      sightings[digest].second_in = 1'b1;
+      seconds_arrived++;
+    end else
+      fail($sformatf("digest %016h from tap %0d reached the table twice", digest, tap));
+    open_sightings++;
+    last_arrival = cycle;
+  endfunction
+
+  function automatic void take_result(logic [127:0] data);
+    logic [1:0] kind;
+    logic [63:0] digest;
+    logic [43:0] held;
+    int held_tap;
+    int new_tap;
+    sighting_t entry;
+    kind = data[127:126];
+    digest = data[63:0];
+    held = data[107:64];
+    held_tap = int'(data[113:108]);
+    new_tap = int'(data[125:120]);
+
+    if (!sightings.exists(digest)) begin
+      if (kind == 2'd2 && held_tap == HUNT_TAP)
+        hunt_losses++;
+      else begin
+        unknown_results++;
+        complain(unknown_results, $sformatf("a result (kind %0d) for digest %016h, which was never sent", kind, digest));
+      end
+      return;
+    end
+
+    // The first sighting to reach the table is inserted, and the other one
+    // either matches it or, once it has been reported, is inserted in turn.
+    entry = sightings[digest];
+    if (kind == 2'd1 && entry.first_in && entry.second_in && !entry.first_lost && !entry.matched
+        && held_tap == entry.first_tap && new_tap == entry.second_tap
+        && held == entry.second_time - entry.first_time) begin
+      sightings[digest].matched = 1'b1;
+      delays_seen++;
+      open_sightings -= 2;
+    end else if (kind[1] && entry.first_in && !entry.first_lost && !entry.matched
+                 && held_tap == entry.first_tap && held == entry.first_time) begin
+      sightings[digest].first_lost = 1'b1;
+      first_losses++;
+      open_sightings--;
+      if (kind == 2'd3)
+        chain_losses_seen++;
+      else begin
+        late_cycle.push_back(cycle);
+        late_epoch.push_back(entry.first_epoch);
+      end
+    end else if (kind[1] && entry.second_in && !entry.second_lost && !entry.matched
+                 && (entry.first_lost || !entry.first_in)
+                 && held_tap == entry.second_tap && held == entry.second_time) begin
+      sightings[digest].second_lost = 1'b1;
+      if (entry.first_in)
+        second_losses++;
+      else
+        lone_second_losses++;
+      open_sightings--;
+      if (kind == 2'd3)
+        chain_losses_seen++;
+      else begin
+        late_cycle.push_back(cycle);
+        late_epoch.push_back(entry.second_epoch);
+      end
+    end else begin
+      unexpected_results++;
+      complain(unexpected_results, $sformatf("result kind %0d for digest %016h with held tap %0d, new tap %0d, field %011h does not fit its sightings",
+                                             kind, digest, held_tap, new_tap, held));
+    end
+  endfunction
+
+  initial begin
+    logic [6:0] epoch_seen;
+    logic [63:0] digest;
+    epoch_seen = 7'd0;
+    epoch_full = 0;
+    epoch_start.push_back(0);
+    forever begin
+      @(negedge clk_core);
+      if (!pairs_load || core_rst_n !== 1'b1)
+        continue;
+
+      // epoch count without wrap, and the first cycle of each epoch
+      while (dut.u_table.epoch_now != epoch_seen) begin
+        epoch_seen++;
+        epoch_full++;
+        epoch_start.push_back(cycle);
+      end
+
+      // records that pass the record FIFOs
+      for (int p = 0; p < 4; p++)
+        if (dut.rec_valid[p] === 1'b1)
+          take_arrival(dut.rec_data[192 * p +: 64], int'(dut.rec_data[192 * p + 128 +: 6]));
+
+      // the entry takes the epoch of its decide cycle
+      if (dut.u_table.rd_lookup_q === 1'b1) begin
+        digest = dut.u_table.rd_digest_q;
+        if (sightings.exists(digest)) begin
+          if (int'(dut.u_table.rd_tap_q) == sightings[digest].first_tap)
+            sightings[digest].first_epoch = epoch_full;
+          else if (int'(dut.u_table.rd_tap_q) == sightings[digest].second_tap)
+            sightings[digest].second_epoch = epoch_full;
+        end
+      end
+
+      if (res_valid === 1'b1)
+        take_result(res_data);
     end
   end
 
@@ -400,7 +644,6 @@ module aging_load;
     #(3000.0);
     for (int p = 0; p < 4; p++)
       generated[p] = delivered[p];
-    traffic_on = 1'b1;
   endtask
 
   // whole epochs at one length
@@ -454,10 +697,149 @@ module aging_load;
              real'(total.aging) / epochs, real'(total.steps_left) / epochs, real'(total.no_record) / total.cycles);
   endtask
 
+  // pairs load at one epoch length, then a drain until every sighting is settled
+  task automatic measure_pairs(input int warmup, input int epochs, output bit complete);
+    int start;
+    int first;
+    longint deadline;
+    longint measure_begin;
+    longint measure_end;
+    longint reports;
+    longint late;
+    longint deadline_epoch;
+    real lateness;
+    real late_max;
+    window_t total;
+    real eighth_share [8];
+    bit settled;
+    sighting_t entry;
+    longint early;
+    longint unseen;
+
+    complete = 1'b0;
+    deadline = cycle + 1000;
+    while (dut.u_table.u_aging.limit_q != 32'(PAIRS_EPOCH_CYCLES - 1) && cycle < deadline)
+      @(negedge clk_core);
+    if (dut.u_table.u_aging.limit_q != 32'(PAIRS_EPOCH_CYCLES - 1)) begin
+      fail($sformatf("EPOCH_CYCLES %0d did not reach the epoch timer", PAIRS_EPOCH_CYCLES));
+      return;
+    end
+
+    // whole epochs only, the first one after the warm-up
+    start = windows.size();
+    first = start + 1 + warmup;
+    deadline = cycle + timeout_cycles;
+    while (windows.size() < first && cycle < deadline)
+      @(negedge clk_core);
+    measure_begin = cycle;
+    while (windows.size() < first + epochs && cycle < deadline)
+      @(negedge clk_core);
+    measure_end = cycle;
+    if (windows.size() < first + epochs) begin
+      fail($sformatf("pairs load: %0d of %0d epoch ticks seen within %0d cycles", windows.size() - start,
+                     epochs + warmup + 1, timeout_cycles));
+      traffic_on = 1'b0;
+      return;
+    end
+
+    total = '{default: 0};
+    for (int k = 0; k < 8; k++)
+      eighth_share[k] = 0.0;
+    for (int w = first; w < first + epochs; w++) begin
+      if (windows[w].cycles != PAIRS_EPOCH_CYCLES)
+        fail($sformatf("pairs load: an epoch of %0d cycles", windows[w].cycles));
+      total.cycles += windows[w].cycles;
+      total.lookups += windows[w].lookups;
+      total.relocations += windows[w].relocations;
+      total.aging += windows[w].aging;
+      total.idle += windows[w].idle;
+      total.no_record += windows[w].no_record;
+      total.steps_left += windows[w].steps_left;
+      for (int k = 0; k < 8; k++)
+        eighth_share[k] += real'(eighth_lookups[8 * w + k]) * 8.0 / PAIRS_EPOCH_CYCLES / epochs;
+    end
+    $display("LOAD EPOCH_CYCLES epochs    cycles  lookup   aging relocation    idle steps/epoch left/epoch no-record");
+    $display("LOAD %12d %6d %9d %7.4f %7.4f %10.4f %7.4f %11.1f %10.1f %9.4f", PAIRS_EPOCH_CYCLES, epochs,
+             total.cycles, real'(total.lookups) / total.cycles, real'(total.aging) / total.cycles,
+             real'(total.relocations) / total.cycles, real'(total.idle) / total.cycles,
+             real'(total.aging) / epochs, real'(total.steps_left) / epochs, real'(total.no_record) / total.cycles);
+    $display("LOAD lookups per cycle by eighth of the epoch %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f",
+             eighth_share[0], eighth_share[1], eighth_share[2], eighth_share[3],
+             eighth_share[4], eighth_share[5], eighth_share[6], eighth_share[7]);
+
+    // stop new digests, send the waiting second sightings and wait for every report
+    traffic_on = 1'b0;
+    deadline = cycle + 16 * PAIRS_EPOCH_CYCLES;
+    while ((open_sightings != 0 || cycle < last_arrival + 1000
+            || seconds[0].size() + seconds[1].size() + seconds[2].size() + seconds[3].size() != 0)
+           && cycle < deadline)
+      @(negedge clk_core);
+    missing = 0;
+    foreach (sightings[digest]) begin
+      entry = sightings[digest];
+      if (entry.first_in && entry.second_in)
+        settled = entry.matched || (entry.first_lost && entry.second_lost);
+      else if (entry.first_in)
+        settled = entry.first_lost;
+      else if (entry.second_in)
+        settled = entry.second_lost;
+      else
+        settled = 1'b1;
+      if (!settled)
+        missing++;
+    end
+    if (missing != 0)
+      fail($sformatf("pairs load: %0d digests still without their results 16 epochs after the traffic stopped",
+                     missing));
+
+    // Lateness counts from the end of epoch WINDOW + 1 after the insert epoch,
+    // for reports made inside the measured epochs.
+    reports = 0;
+    late = 0;
+    early = 0;
+    unseen = 0;
+    late_max = -1.0;
+    foreach (late_cycle[k]) begin
+      if (late_epoch[k] < 0) begin
+        unseen++;
+        complain(unseen, $sformatf("pairs load: a loss report at cycle %0d for an entry whose insert was not seen",
+                                   late_cycle[k]));
+        continue;
+      end
+      deadline_epoch = late_epoch[k] + PAIRS_WINDOW + 2;
+      if (late_cycle[k] < epoch_begin(deadline_epoch - 1)) begin
+        early++;
+        complain(early, $sformatf("pairs load: a loss report at cycle %0d before its entry expired (inserted in epoch %0d)",
+                                  late_cycle[k], late_epoch[k]));
+        continue;
+      end
+      if (late_cycle[k] < measure_begin || late_cycle[k] >= measure_end)
+        continue;
+      lateness = real'(late_cycle[k] - epoch_begin(deadline_epoch)) / PAIRS_EPOCH_CYCLES;
+      reports++;
+      if (lateness > 0.25)
+        late++;
+      if (lateness > late_max)
+        late_max = lateness;
+    end
+    if (early > 5 || unseen > 5)
+      fail($sformatf("pairs load: %0d loss reports before their entries expired, %0d without a seen insert", early, unseen));
+    complete = 1'b1;
+    if (reports == 0)
+      fail("pairs load: no loss report inside the measured epochs");
+    else
+      $display("LOAD loss reports %0d, late by at most %0.3f epochs, %0.1f%% more than 0.25 epochs late",
+               reports, late_max, 100.0 * late / reports);
+  endtask
+
   initial begin
     string list;
     int value;
     int start;
+    int warmup_epochs;
+    bit complete;
+    logic [31:0] inserts;
+    logic [31:0] aged;
     logic [31:0] count;
     logic [31:0] lookups;
     logic [31:0] delay_records;
@@ -465,6 +847,21 @@ module aging_load;
     longint drops;
     failures = 0;
     traffic_on = 1'b0;
+    firsts_sent = 0;
+    seconds_sent = 0;
+    firsts_arrived = 0;
+    seconds_arrived = 0;
+    missing = 0;
+    open_sightings = 0;
+    last_arrival = 0;
+    delays_seen = 0;
+    first_losses = 0;
+    second_losses = 0;
+    lone_second_losses = 0;
+    hunt_losses = 0;
+    chain_losses_seen = 0;
+    unknown_results = 0;
+    unexpected_results = 0;
     reg_req = 1'b0;
     reg_write = 1'b0;
     reg_addr = 16'd0;
@@ -474,15 +871,24 @@ module aging_load;
       delivered[p] = 0;
       scrambler[p] = 58'(random64());
       marker_count[p] = SPACING - 8;
+      pair_slot[p] = 0;
     end
     for (int l = 0; l < 16; l++) begin
       lane_bits[l] = '0;
       lane_count[l] = 0;
     end
+    if (!$value$plusargs("load=%s", list))
+      list = "pool";
+    if (list == "pairs")
+      pairs_load = 1'b1;
+    else if (list != "pool")
+      $fatal(1, "unknown load %s, expected pool or pairs", list);
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.5;
     if (!$value$plusargs("epochs=%d", epochs_small))
-      epochs_small = 4;
+      epochs_small = pairs_load ? 5 : 4;
+    if (!$value$plusargs("warmup=%d", warmup_epochs))
+      warmup_epochs = 3;
     epochs_large = epochs_small < 1 ? epochs_small : 1;
     if (!$value$plusargs("timeout_cycles=%d", timeout_cycles))
       timeout_cycles = 3_000_000;
@@ -499,9 +905,25 @@ module aging_load;
     $display("core period %0.3f ns, four ports offering %0.3f records per cycle", core_period,
              16.0 * 32.0 / 66.0 / 3.0 / LANE_PERIOD * core_period * SPACING / (SPACING + 1));
     bring_up();
-    $display("LOAD EPOCH_CYCLES epochs    cycles  lookup   aging relocation    idle steps/epoch left/epoch no-record");
-    foreach (lengths[k])
-      measure(lengths[k], lengths[k] > 65536 ? epochs_large : epochs_small);
+    if (pairs_load) begin
+      $display("pairs load: EPOCH_CYCLES %0d, WINDOW %0d, second sighting %0d to %0d records later on the same port, none for 1 in %0d",
+               PAIRS_EPOCH_CYCLES, PAIRS_WINDOW, GAP_MIN, GAP_MAX, UNPAIRED_ONE_IN);
+      reg_write_word(16'h000C, PAIRS_WINDOW);
+      reg_write_word(16'h0008, PAIRS_EPOCH_CYCLES);
+      traffic_on = 1'b1;
+      measure_pairs(warmup_epochs, epochs_small, complete);
+      $display("first sightings sent %0d, reached the table %0d, second sightings sent %0d, reached the table %0d",
+               firsts_sent, firsts_arrived, seconds_sent, seconds_arrived);
+      $display("delay records %0d, loss reports for first sightings %0d, for second sightings after their first %0d, without their first %0d",
+               delays_seen, first_losses, second_losses, lone_second_losses);
+      $display("relocation-limit losses %0d, results for unknown digests %0d, doubled or unexpected %0d, digests without their results %0d",
+               chain_losses_seen, unknown_results, unexpected_results, missing);
+    end else begin
+      traffic_on = 1'b1;
+      $display("LOAD EPOCH_CYCLES epochs    cycles  lookup   aging relocation    idle steps/epoch left/epoch no-record");
+      foreach (lengths[k])
+        measure(lengths[k], lengths[k] > 65536 ? epochs_large : epochs_small);
+    end
 
     drops = 0;
     for (int p = 0; p < 4; p++) begin
@@ -514,7 +936,22 @@ module aging_load;
     reg_read_word(16'h0024, delay_records);
     reg_read_word(16'h0004, status);
     $display("lookups %0d, delay records %0d, entries held %0d", lookups, delay_records, status[31:16]);
-    if (drops != 0)
+    if (pairs_load && complete) begin
+      reg_read_word(16'h0028, inserts);
+      reg_read_word(16'h0034, aged);
+      $display("inserts %0d, aged %0d", inserts, aged);
+      if (delay_records != delays_seen
+          || aged != first_losses + second_losses + lone_second_losses + hunt_losses - chain_losses_seen)
+        fail($sformatf("the counters (%0d delay records, %0d aged) differ from the results seen", delay_records, aged));
+      if (drops != firsts_sent + seconds_sent - firsts_arrived - seconds_arrived)
+        fail($sformatf("%0d records dropped at the ports, but %0d sent records did not reach the table", drops,
+                       firsts_sent + seconds_sent - firsts_arrived - seconds_arrived));
+      if (status[31:16] != 0)
+        fail($sformatf("%0d entries still held after the drain", status[31:16]));
+      if (unknown_results != 0 || unexpected_results != 0)
+        fail($sformatf("%0d results for unknown digests, %0d doubled or unexpected", unknown_results, unexpected_results));
+    end
+    if (!pairs_load && drops != 0)
       fail("records were dropped at the ports, so the offered load was not held back in time");
     if (windows.size() == 0)
       fail("no epoch tick was seen");
