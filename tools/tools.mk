@@ -87,24 +87,26 @@ $(ECO1_SYNTH_DIR)/synth.v: $(BUILD)/eco1/tree.sha $(TOP_SYNTH_DIR)/synth.v const
 	@$(call run_synthesis,dmt_top,$(ECO1_RTL),$(ECO1_SYNTH_DIR),constraints/dmt_top.func.sdc,$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port,)
 	python3 scripts/register_names.py --like $(TOP_SYNTH_DIR)/synth.v $@
 
-# speed grade 1100: the frozen partition and the ECO's patched top, each
-# synthesized against the grade's constraints
+# speed grade 1100: both levels from the copy with the ECO's patch, the RTL
+# mends and the grade's bench patch, each synthesized against the grade's
+# constraints
 G1100_PORT_SYNTH_DIR ?= $(SYNTH_BUILD)/dmt_port_1100
 G1100_TOP_SYNTH_DIR ?= $(SYNTH_BUILD)/dmt_top_1100
+G1100_PORT_RTL = $(patsubst build/%,$(BUILD)/%,$(call design_files,designs/dmt_port_1100.json))
 G1100_TOP_RTL = $(patsubst build/%,$(BUILD)/%,$(call design_files,designs/dmt_top_1100.json))
 
 .PHONY: synth-port-1100 synth-top-1100
 synth-port-1100: $(G1100_PORT_SYNTH_DIR)/synth.v
 synth-top-1100: $(G1100_TOP_SYNTH_DIR)/synth.v
 
-$(G1100_PORT_SYNTH_DIR)/synth.v: $(PORT_RTL) constraints/dmt_port_1100.func.sdc tools/synth.tcl designs/dmt_port_1100.json
-	@$(call run_synthesis,dmt_port,$(PORT_RTL),$(G1100_PORT_SYNTH_DIR),constraints/dmt_port_1100.func.sdc,,,)
+$(G1100_PORT_SYNTH_DIR)/synth.v: $(BUILD)/g1100/tree.sha constraints/dmt_port_1100.func.sdc tools/synth.tcl designs/dmt_port_1100.json
+	@$(call run_synthesis,dmt_port,$(G1100_PORT_RTL),$(G1100_PORT_SYNTH_DIR),constraints/dmt_port_1100.func.sdc,,,)
 
 $(G1100_TOP_SYNTH_DIR)/synth.v: $(BUILD)/g1100/tree.sha constraints/dmt_top_1100.func.sdc tools/synth.tcl designs/dmt_top_1100.json
 	@$(call run_synthesis,dmt_top,$(G1100_TOP_RTL),$(G1100_TOP_SYNTH_DIR),constraints/dmt_top_1100.func.sdc,$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port,)
 
-# revision B: the frozen partition and the ECO's patched top, each with clock
-# gates inferred for registers with enables. Its own list of cells not to use
+# revision B: both levels from the copy with the ECO's patch and the RTL
+# mends, each with clock gates inferred for registers with enables. Its own list of cells not to use
 # frees the chosen gate alone, and the synthesis-only constraints time the
 # enables behind the scan clock muxes.
 REVB_CLOCK_GATE := ICGx1_ASAP7_75t_R
@@ -112,6 +114,7 @@ REVB_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx[2-9]* ICGx1_ASAP7_75t_
 REVB_SYNTH_ENV = SYNTH_DONT_USE="$(REVB_SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(REVB_CLOCK_GATE)
 REVB_PORT_SYNTH_DIR ?= $(SYNTH_BUILD)/dmt_port_revb
 REVB_TOP_SYNTH_DIR ?= $(SYNTH_BUILD)/dmt_top_revb
+REVB_PORT_RTL = $(patsubst build/%,$(BUILD)/%,$(call design_files,designs/dmt_port_revb.json))
 REVB_TOP_RTL = $(patsubst build/%,$(BUILD)/%,$(call design_files,designs/dmt_top_revb.json))
 
 # the count of inferred gates, read before layout
@@ -121,12 +124,12 @@ revb_gate_count = grep -h 'SEQ-011' $(1)/synth.log > $(1)/clock_gates.txt && cat
 synth-port-revb: $(REVB_PORT_SYNTH_DIR)/synth.v
 synth-top-revb: $(REVB_TOP_SYNTH_DIR)/synth.v
 
-$(REVB_PORT_SYNTH_DIR)/synth.v: $(PORT_RTL) constraints/dmt_port.func.sdc constraints/dmt_port_revb.synth.sdc tools/synth.tcl \
+$(REVB_PORT_SYNTH_DIR)/synth.v: $(BUILD)/mended/tree.sha constraints/dmt_port.func.sdc constraints/dmt_port_revb.synth.sdc tools/synth.tcl \
 		designs/dmt_port_revb.json
-	@$(call run_synthesis,dmt_port,$(PORT_RTL),$(REVB_PORT_SYNTH_DIR),constraints/dmt_port.func.sdc constraints/dmt_port_revb.synth.sdc,,,,$(REVB_SYNTH_ENV))
+	@$(call run_synthesis,dmt_port,$(REVB_PORT_RTL),$(REVB_PORT_SYNTH_DIR),constraints/dmt_port.func.sdc constraints/dmt_port_revb.synth.sdc,,,,$(REVB_SYNTH_ENV))
 	@$(call revb_gate_count,$(REVB_PORT_SYNTH_DIR))
 
-$(REVB_TOP_SYNTH_DIR)/synth.v: $(BUILD)/eco1/tree.sha constraints/dmt_top.func.sdc constraints/dmt_top_revb.synth.sdc tools/synth.tcl \
+$(REVB_TOP_SYNTH_DIR)/synth.v: $(BUILD)/mended/tree.sha constraints/dmt_top.func.sdc constraints/dmt_top_revb.synth.sdc tools/synth.tcl \
 		designs/dmt_top_revb.json
 	@$(call run_synthesis,dmt_top,$(REVB_TOP_RTL),$(REVB_TOP_SYNTH_DIR),constraints/dmt_top.func.sdc constraints/dmt_top_revb.synth.sdc,$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port,,$(REVB_SYNTH_ENV))
 	@$(call revb_gate_count,$(REVB_TOP_SYNTH_DIR))
@@ -144,7 +147,41 @@ run_equivalence_hints = rm -rf $(2)/equiv && mkdir -p $(2)/equiv/in && work=$$(r
 	status=$$?; tail -1 $$work/equiv.log; exit $$status
 
 equiv-port-revb: $(REVB_PORT_SYNTH_DIR)/synth.v tools/equiv/dmt_port.yaml
-	@$(call run_equivalence_hints,dmt_port,$(REVB_PORT_SYNTH_DIR),$(PORT_RTL),,)
+	@$(call run_equivalence_hints,dmt_port,$(REVB_PORT_SYNTH_DIR),$(REVB_PORT_RTL),,)
 
 equiv-top-revb: $(REVB_TOP_SYNTH_DIR)/synth.v tools/equiv/dmt_top.yaml
 	@$(call run_equivalence_hints,dmt_top,$(REVB_TOP_SYNTH_DIR),$(REVB_TOP_RTL),$(ASAP7_LIB_DIR)/fakeram7_256x256.lib,dmt_port)
+
+# The placed partition, with its chains stitched, against the RTL. The RTL
+# ties the scan outputs, which the chains drive, so both sides leave them out.
+run_equivalence_placed = rm -rf $(2)/equiv_placed && mkdir -p $(2)/equiv_placed/in && work=$$(realpath $(2)/equiv_placed) && \
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+		-o $$work/in/ref.v --findings $$work/in/findings.txt $(3) > $$work/ref.log 2>&1 \
+		|| { tail -20 $$work/ref.log; exit 1; }; \
+	python3 scripts/drop_ports.py --top $(1) --port scan_out $(2)/placed.v $$work/in/synth.v && \
+	cp -r $(4) $$work/in/$(5) && \
+	{ sed "s|in/stages|in/$(5)|" tools/equiv/$(1).yaml; $(6) \
+	  printf "liberty_files: [%s]\n" "$$(echo $(SYNTH_LIBS) | sed "s/[^ ]*/'&'/g; s/ /, /g")"; \
+	  echo "threads: $(EQUIV_THREADS)"; echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $$work/job.yaml && \
+	cd $$work && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	status=$$?; tail -1 $$work/equiv.log; exit $$status
+
+.PHONY: equiv-port-placed equiv-port-revb-placed
+equiv-port-placed: $(BUILD)/flow/dmt_port/placed.v tools/equiv/dmt_port.yaml scripts/drop_ports.py
+	@$(call run_equivalence_placed,dmt_port,$(BUILD)/flow/dmt_port,$(PORT_RTL),$(PORT_SYNTH_DIR)/stages,stages,)
+
+equiv-port-revb-placed: $(BUILD)/flow/dmt_port_revb/placed.v tools/equiv/dmt_port.yaml scripts/drop_ports.py
+	@$(call run_equivalence_placed,dmt_port,$(BUILD)/flow/dmt_port_revb,$(REVB_PORT_RTL),$(REVB_PORT_SYNTH_DIR)/hints,hints,echo "clock_gates: as_enables";)
+
+# the same job must fail on a copy whose first scan flop takes its scan input
+# as data; it ends without a proof (exit 2) after about eight minutes
+PLACED_BAD = $(BUILD)/flow/dmt_port_bad_scan
+.PHONY: equiv-port-placed-fails
+equiv-port-placed-fails: $(BUILD)/flow/dmt_port/placed.v tools/equiv/dmt_port.yaml scripts/drop_ports.py
+	@mkdir -p $(PLACED_BAD)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		bad, count = re.subn(r"\.D\((\S+?)\),(\s+)\.SE\((\S+?)\),(\s+)\.SI\((\S+?)\)", r".D(\5),\2.SE(\3),\4.SI(\1)", text, count=1); \
+		count == 1 or sys.exit("no scan flop to break"); open(sys.argv[2], "w").write(bad)' $< $(PLACED_BAD)/placed.v
+	@if ( $(call run_equivalence_placed,dmt_port,$(PLACED_BAD),$(PORT_RTL),$(PORT_SYNTH_DIR)/stages,stages,) ); then \
+		echo "equiv-port-placed-fails: the broken netlist passed"; exit 1; \
+	else echo "equiv-port-placed-fails: the broken netlist failed, as it must"; fi
