@@ -29,22 +29,28 @@ signoff_step() {
 }
 
 # function: the sign-off bench, coverage and mutants of the released top and
-# of the ECO's patched copy, side by side, then the partition's bench
+# of the ECO's patched copy, side by side, then those of the mended copy that
+# revision B and the grade are built from, beside the partition's bench
 function_group() {
     step function-eco1 signoff_step signoff/dmt_top_eco1.toml --only lock,design,bench,coverage,mutants -j 6 \
         --out "$out/signoff_eco1" &
     step function-top signoff_step signoff/dmt_top.toml --only lock,design,bench,coverage,mutants -j 6 \
         --out "$out/signoff_top"
     wait
+    step function-revb signoff_step signoff/dmt_top_revb.toml --only lock,design,bench,coverage,mutants \
+        -j 6 --out "$out/signoff_revb" &
     step function-port signoff_step signoff/dmt_port.toml --only lock,design,bench --out "$out/signoff_port"
+    step bench-mended make --no-print-directory bench-mended
+    wait
 }
 
-# the partition from synthesis to placement
+# the partition from synthesis to placement, and its placed netlist, the last
+# of that flow, proved equal to the RTL
 port_group() {
     step model-selftest python3 model/test_dmt_ref.py
     step synth-port make --no-print-directory synth-port
-    step equiv-port make --no-print-directory equiv-port
     step place-port make --no-print-directory place-port PNR_CPUS=0-14
+    step equiv-port-placed make --no-print-directory equiv-port-placed PNR_CPUS=0-14
     step floorplan-port make --no-print-directory check-floorplan-port
     step floorplan-bad-inputs make --no-print-directory check-floorplan-fails
     step early-port signoff_step signoff/dmt_port.toml --early "$build/flow/dmt_port/placed.def" --out "$out/early_port"
@@ -77,6 +83,7 @@ grade_group() {
 revb_group() {
     step synth-port-revb make --no-print-directory synth-port-revb
     step place-port-revb make --no-print-directory place-port-revb PNR_CPUS=0-14
+    step equiv-port-revb-placed make --no-print-directory equiv-port-revb-placed PNR_CPUS=0-14
     step early-port-revb signoff_step signoff/dmt_port_revb.toml --early "$build/flow/dmt_port_revb/placed.def" \
         --out "$out/early_port_revb"
     step synth-top-revb make --no-print-directory synth-top-revb
@@ -85,15 +92,15 @@ revb_group() {
 }
 
 # the patched trees, which several groups read, are made first
-step trees make --no-print-directory eco1-tree g1100-tree
+step trees make --no-print-directory eco1-tree mended-tree g1100-tree
 
 function_group & port_group & top_group & grade_group & revb_group &
 wait
 
-order="trees function-eco1 function-top function-port model-selftest synth-port equiv-port place-port
-    floorplan-port floorplan-bad-inputs early-port synth-top early-top synth-eco1 early-eco1 lock
+order="trees function-eco1 function-top function-revb function-port bench-mended model-selftest synth-port place-port
+    equiv-port-placed floorplan-port floorplan-bad-inputs early-port synth-top early-top synth-eco1 early-eco1 lock
     synth-port-1100 place-port-1100 early-port-1100 synth-top-1100 early-top-1100
-    synth-port-revb place-port-revb early-port-revb synth-top-revb early-top-revb"
+    synth-port-revb place-port-revb equiv-port-revb-placed early-port-revb synth-top-revb early-top-revb"
 passed=0
 failed=0
 failures=()
