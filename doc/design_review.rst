@@ -9,7 +9,8 @@ folder. Rows R10 to R14 come from a second reading of the plan, rows E1
 and E2 from the review of functional ECO 1 (port enable, release 1.2), rows
 G1 to G4 from the review of speed grade 1100 (``clk_core`` at 909 ps), and
 rows B1 to B5 from the review of revision B (power and area recovery of the
-1.0 GHz part, with spare cells).
+1.0 GHz part, with spare cells), and rows M1 to M4 from faults found in the
+released RTL and in CI after release 1.4, which the RTL mends answer.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +314,44 @@ rows B1 to B5 from the review of revision B (power and area recovery of the
      - digest comparison in the release 1.4 run (make target
        ``check-def-digests``), seen to fail on a changed DEF (make target
        ``check-def-digests-fails``)
+   * - M1
+     - Four ports at line rate, ``EPOCH_CYCLES`` 4,096, ``WINDOW`` 0, each
+       digest seen twice from one port. The late sweep issued only in a slot
+       in which its step held two result credits, and a lookup took each
+       credit as it came back, so lookups kept about a quarter of the slots
+       in the late part of the epoch and the sweep left 450 to 620 buckets
+       behind.
+     - medium
+     - Lookups and relocation steps wait while the sweep is late, and a slot
+       in which the step lacks a credit stays empty.
+     - bench run ``aging`` (its late-sweep phase) and ``aging_late``; the
+       pairs load of ``aging-load``
+   * - M2
+     - An aligned port, a block between marker rows replaced by a marker
+       block. The aligned state took the marker pattern wherever it stood,
+       read a partial marker row and dropped alignment, losing about ten
+       records.
+     - medium
+     - Once aligned, a marker counts only at the expected place, and any
+       other is an ordinary control block.
+     - bench run ``lanes`` (its stray-marker phase) and ``stray_marker``
+   * - M3
+     - ``reg_clk`` stops after the request flag rises, and ``reg_rst_n``
+       pulses. The flag keeps its value without a clock, and the core side
+       left reset on its own clock and performed the access again. The same
+       held for a done flag kept through a core reset without ``clk_core``,
+       and for a request flag at power-up.
+     - high
+     - The core side of the handshake is released only after the register
+       side, and the register side takes done only while the core side is
+       out of reset, each through a reset synchronizer.
+     - bench run ``resets`` (its register-port phase) and ``reg_resets``
+   * - M4
+     - A placed partition whose scan swap left a flop's data input on its
+       scan input would have passed CI, which proved only the synthesized
+       netlist.
+     - medium
+     - CI proves the placed partition, the last netlist of its flow, against
+       the RTL.
+     - CI steps ``equiv-port-placed`` and ``equiv-port-revb-placed``; make
+       target ``equiv-port-placed-fails``

@@ -152,6 +152,12 @@ used again once its reset-done flag has crossed and it has realigned
 marked down by the watchdog. No port accepts a transfer while the logic
 behind it is in reset.
 
+In revision B and the grade this holds for the register port whichever of
+``reg_clk`` and ``clk_core`` is stopped during a reset: no access is performed
+without a request or twice, and ``reg_ack`` stays low until the core side is
+out of reset. Release 1.2 lacks the handshake's interlock (specification,
+*RTL mends*), so there both clocks must run through a reset of either domain.
+
 Registers
 ---------
 

@@ -81,7 +81,9 @@ Port                Dir    Width   Edge        Use
 The partition's ``rx_data_K`` is the top's ``rx_data_(4P+K)`` wired straight
 through, with the same timing. Records flow by credits (specification,
 *Record transfer*). The register bus carries one access at a time; the
-partition answers ``cfg_ack`` two cycles after ``cfg_valid``.
+partition answers ``cfg_ack`` two cycles after ``cfg_valid``. The partition
+takes ``cfg_valid`` from the third ``clk_core`` edge after ``core_rst_n``
+rises.
 
 Speed grade 1100
 ----------------
@@ -116,10 +118,11 @@ Register map
 Addresses are byte addresses of 32-bit registers. An address whose bits 1
 and 0 are not zero is unmapped. Bits 15 to 12 of
 ``reg_addr`` select the unit: 0 the top, 1 to 4 ports 0 to 3 (``cfg_addr``
-gets bits 11 to 0). RW registers read back what was written. Counters are 32
-bits, saturate at 0xFFFFFFFF, and are cleared by a write of any value. An event
-in the same cycle as the clearing write is counted after the clear, so the
-counter then reads 1.
+gets bits 11 to 0). RW registers read back what was written, and bits above a
+register's field read 0. Counters are 32 bits, reset to 0, saturate at
+0xFFFFFFFF, and are cleared by a write of any value. A clearing write cuts the
+count once, so no event is lost or counted twice, and which events of the few
+cycles around the write fall before the cut is free.
 
 Top registers (unit 0):
 
@@ -138,7 +141,8 @@ Address   Name                Type  Reset         Content
 0x018     ``LATENCY_LAST``    RO    0             cycles from the record place to the output
                                                   register for the last delay record, bits 7:0,
                                                   modulo 256
-0x01C     ``LATENCY_MAX``     CNT                 largest such latency since cleared, bits 7:0
+0x01C     ``LATENCY_MAX``     CNT                 largest ``LATENCY_LAST`` value since cleared,
+                                                  bits 7:0
 0x020     ``LOOKUPS``         CNT                 lookups decided
 0x024     ``MATCHES``         CNT                 delay records emitted
 0x028     ``INSERTS``         CNT                 digests inserted
@@ -150,6 +154,10 @@ Address   Name                Type  Reset         Content
 0x040     ``PORT_ENABLE``     RW    0xF           bit P enables port P at the grant, bits 3:0;
                                                   bits 31:4 read 0 (release 1.2)
 ========  ==================  ====  ============  ==================================================
+
+A new ``EPOCH_CYCLES`` applies from the next tick, and a lower value also cuts
+the cycles left in the running epoch to the new value. A new ``WINDOW`` applies to
+every step that decides after the write.
 
 ``PORT_ENABLE`` is set to 0xF by ``core_rst_n`` only; ``reg_rst_n`` and lane
 resets leave it. A write reaches the grant at a fixed edge after the request,
@@ -201,7 +209,7 @@ Lookup and aging step on one bucket                        in issue order; the f
                                                            the later one sees the result
 Insert into two full buckets with a full stash             refused, ``OVERFLOWS`` counts, nothing held is lost
 Result stream held low                                     issue stops; nothing is lost inside the top
-Counter event with a clearing write                        the counter reads 1
+Counter event with a clearing write                        counted once, before or after the clear
 Register write during the clearing sweep                   performed; the sweep touches only the SRAMs
 Register request during ``core_rst_n``                     waits, and completes after the reset ends
 ``reg_rst_n`` during a request                             the request is abandoned with ``reg_ack`` low

@@ -41,10 +41,14 @@ Elastic buffer depth and skew tolerance
   (8 blocks). Pointers count modulo 2 x ``EB_DEPTH`` in a cyclic
   Gray code (below).
 
-  Skew beyond the tolerance does not fill the buffers. A lane is held only
-  while all four lanes are within 8 blocks of their next marker, so skew alone
-  never holds a lane for much more than 8 blocks, and a buffer then holds at
-  most 9 blocks, 3 below its depth. A larger skew is handled by deskew (see
+  At a depth of 12, skew beyond the tolerance does not fill the buffers. A
+  lane is held only while all four lanes are within 8 blocks of their next
+  marker, so skew alone never holds a lane for much more than 8 blocks, and a
+  buffer then holds at most 9 blocks, 3 below its depth. At a smaller depth a
+  lane held for its marker can overflow its buffer, so a skew beyond the
+  tolerance but within the deskew range counts lane errors and loses
+  alignment again and again. The port aligns once the skew is back within the
+  tolerance. A larger skew is handled by deskew (see
   *Skew beyond the deskew range*). The port does not align, and it raises no
   lane error. A buffer can overflow only when the core reads it more slowly
   than its lane writes for longer, for example while the other lanes hold
@@ -54,7 +58,8 @@ Elastic buffer depth and skew tolerance
 
 Table fill
   The table holds 4,096 entries and the stash four. The throughput targets are
-  stated to hold with no overflow up to a fill of 1,000 entries (24%), the fill
+  stated to hold for random digests with no overflow up to a fill of 1,000
+  entries (24%), the fill
   that the workload run reaches (1,003 entries, with no overflow). Higher fills
   have not been run.
 
@@ -194,15 +199,17 @@ The CRC-32 is the Ethernet CRC (reflected polynomial 0xEDB88320, initial value
 ``crc32`` of those bytes.
 
 Record delineation
-  The framer keeps the last three words. In the hunt state it checks the CRC at
-  every word. A good CRC sets the word phase, and a second good CRC three words
-  later takes the framer to the sync state, where it checks only at the record
-  boundary. Records are delivered in the sync state only, including the second
-  good record of the hunt. Four consecutive records with a bad CRC return the
-  framer to hunt. A lost or added word therefore costs at most seven records.
-  ``CRC_ERRORS`` counts the records lost in delineation: the first good record
-  of a hunt and every record with a bad CRC in sync, which is dropped. The
-  framer is reset by the resets only, not by a loss of alignment.
+  The framer keeps the last three words. In the hunt state it checks the CRC
+  at every word. A good CRC sets the word phase, and a second good CRC three
+  words later takes the framer to the sync state, where it checks only at the
+  record boundary. Until that second check no word is checked, and a bad CRC
+  there returns the framer to hunt without a count. Records are delivered in
+  the sync state only, including the second good record of the hunt. Four
+  consecutive records with a bad CRC return the framer to hunt. A lost or
+  added word therefore costs at most seven records. ``CRC_ERRORS`` counts the
+  records lost in delineation: the first good record of a hunt and every
+  record with a bad CRC in sync, which is dropped. The framer is reset by the
+  resets only, not by a loss of alignment.
 
 Timestamp offset
   The framer adds the port's 64-bit offset (``TS_OFFSET_HI``, ``TS_OFFSET_LO``)
@@ -274,8 +281,11 @@ Alignment, deskew and reorder
   discards nothing, so there such a port stays aligned and every record fails
   its CRC. From then on the
   four lanes are read together, one row of four blocks at a time, when all
-  four buffers hold a block. A row of markers is removed. A row in which only
-  some lanes hold a marker, or a lane that goes down, drops alignment and
+  four buffers hold a block. A row of markers is removed. While aligned, a
+  marker row in which a lane's marker names another transmit lane is removed
+  like any other marker row, and that lane counts a missing marker. A row at
+  the marker place in which only some lanes hold a marker, or a lane that
+  goes down, drops alignment and
   starts again, and each such loss is counted in ``ALIGN_LOSSES`` (a reset
   is not counted). A row whose markers do not name each lane once is removed
   and deskew is tried again at the next row. The row is sent on in the order of the markers' lane numbers,
@@ -450,10 +460,14 @@ Aging
   record always waiting at the grant, lookups take every slot until the sweep
   is late, 2,112 cycles before the tick. Aging steps then issue in four
   cycles of every five, because each holds two of the eight result places for
-  five cycles, and the fifth slot stays empty. About 1,690 steps issue before
-  the tick, and the next sweep starts where that one stopped, so a bucket is
-  visited every 1.21 epochs and a row entry can be reported up to about 0.2
-  epochs later than stated above. The table carries about
+  five cycles, and the fifth slot stays empty. While the sweep is late no
+  lookup or relocation step issues, even in a slot in which the aging step
+  lacks its second result credit. About 1,690 steps issue before the tick,
+  and the next sweep starts where that one stopped, so a bucket is visited
+  every 1.21 epochs on average, and, since each sweep covers more than half of
+  the buckets, a row entry can be reported up to one epoch later than stated
+  above. Steps that report losses hold their result places longer, so fewer
+  steps issue when many of them do. The table carries about
   (``EPOCH_CYCLES`` - 2,112) / ``EPOCH_CYCLES`` lookups per cycle, so it
   keeps up with line rate (0.833 records per cycle at 1.0 ns, 0.757 at
   0.909 ns) only from ``EPOCH_CYCLES`` of about 12,700 and 8,700. Below that, the
@@ -462,7 +476,14 @@ Aging
   ports offering 1.25 records per cycle (line rate with a 1.5 ns core
   period), half of them second sightings, at a fill of 1,000 entries, and
   counts the issue slots over four whole epochs at each length (one at
-  1,048,576). Relocation steps took about 0.001 of the slots.
+  1,048,576). Relocation steps took about 0.001 of the slots. Its pairs load
+  (``AGING_LOAD_ARGS=+load=pairs``) sends each digest twice from one port, 2
+  to 12 records apart, and one digest in eight only once, at ``WINDOW`` 0 and
+  ``EPOCH_CYCLES`` 4,096, with the ports at line rate. There about 1,700
+  steps issued per epoch at 1.0 ns and 1,510 at 1.5 ns, no lookup issued in
+  the last three eighths of an epoch at 1.0 ns or the last four at 1.5 ns,
+  and loss reports came at most 0.57 and 0.69 epochs later than stated
+  above.
 
   ================  =========  ===========  ===========
   ``EPOCH_CYCLES``  Lookups    Aging steps  Aging steps
@@ -551,6 +572,8 @@ Write queue and forwarding
   Write data is registered once per half, and the address and enables once
   per bank, beside the bank. An aging step that changes nothing writes
   nothing.
+  A burst whose lookups all read one T1 bank and one T2 bank fills the write
+  queue after twelve images, and lookups then issue two in four cycles.
   Reads never wait. An image stays visible until the SRAM edge that writes it.
   In the decide cycle the operation's registered 11-bit bank and row
   addresses are compared with the decide register and every queue entry. A
@@ -640,7 +663,13 @@ clear, plus the synchronizers' two stages. A lane's write side leaves reset only
 after the core side has, (one core cycle later), and the core
 ignores the lane's Gray pointer until it has seen the write side's reset-done
 flag low and then high through its synchronizer. Until then the lane's block
-lock reads 0 in ``PORT_STATUS``. A lane whose clock has
+lock reads 0 in ``PORT_STATUS``. The register handshake has an interlock of
+the same kind. Its core side is released through a ``clk_core`` synchronizer
+of the register side's synchronized reset, so it leaves reset only after the
+register side has cleared its request flag, and the register side takes the
+core side's done flag only while a ``reg_clk`` synchronizer of the core side's
+reset is released. A side whose clock is stopped keeps its flags through a
+reset, and neither side acts on them. A lane whose clock has
 stopped stays in reset on the write side, since its reset is asserted without
 a clock, and is marked down by the watchdog. No port accepts a transfer while
 the logic behind it is in reset: ``rec_valid``, ``res_valid`` and ``reg_ack``
@@ -825,6 +854,23 @@ nets rerouted               at most   43 new nets, about 45 of the release's net
                                       reroutes to make room
 ==========================  ========  ===================================================
 
+RTL mends
+---------
+
+Revision B and speed grade 1100 are built at both levels from a copy with a
+second patch after the ECO's, which mends three faults that release 1.2 keeps.
+In release 1.2 a late aging sweep goes first only in a slot in which its step
+holds both result credits, so under a full load lookups take the credits as
+they come back and the sweep falls behind. A block that looks like a marker
+away from the marker place drops alignment once the port is aligned. The
+register handshake reads the other side's flags across a reset that has no
+clock, so an access can be performed without a request, performed twice, or
+acknowledged while the core side is in reset. The mended behaviour is the one
+that *Aging*, *Alignment, deskew and reorder* and *Resets* state. The patch
+also adds a case of each fault to the bench runs ``aging``, ``lanes`` and
+``resets``, each of which fails on release 1.2's RTL, and runs each case alone
+(``aging_late``, ``stray_marker`` and ``reg_resets``).
+
 Speed grade 1100
 ----------------
 
@@ -835,15 +881,15 @@ released, and the full sign-off build still rebuilds it with its recorded
 figures.
 
 The grade has two configurations of its own, ``dmt_port_1100`` and
-``dmt_top_1100``. The top is built through the whole flow from the ECO's
-patched copy of the RTL, so ``PORT_ENABLE`` is in its netlist from synthesis
-on. The partition is built from the frozen RTL. Both levels keep release
+``dmt_top_1100``. Both levels are built through the whole flow from the copy
+with the ECO's patch and the RTL mends (*RTL mends*), so ``PORT_ENABLE`` is in
+the top's netlist from synthesis on. Both levels keep release
 1.2's floorplan, macro placement and pin placement, so the grade's partition
 LEF equals the release's in size and pins. The grade's top is timed, checked
 and signed off with the grade's partition views and sign-off report, and the
 grade's own checks read its partition netlist and parasitics and the grade's
 constraints of both levels. A timing change to the RTL needs a reason from a
-report and goes into the grade's own patch, applied after the ECO's.
+report and goes into the grade's own patch, applied after the mends.
 
 Only the period of ``clk_core`` changes. Its uncertainty stays at 30 ps for
 setup and 10 ps for hold, and the lane clocks, ``reg_clk``, ``scan_clk``, the
@@ -948,7 +994,7 @@ Throughput
   ports at line rate offer about 0.757 records per cycle. The sign-off bench
   measures the per-cycle goals at 1.0 ns, where they apply, so the grade's
   design files give ``clk_core`` a bench period of 1.0 ns and a target of
-  0.909 ns. The grade's own bench patch, applied after the ECO's, restates
+  0.909 ns. The grade's own bench patch, applied after the mends, restates
   only the workload's bound, as 0.83 records per ns. With it the whole bench,
   all twelve runs, also runs at 0.909 ns as a check of the grade (make
   target ``bench-1100``), and every run must pass there. How much lookup
@@ -970,11 +1016,9 @@ that a later fix to the part can be made in metal alone. Release 1.2 and
 speed grade 1100 stay as released and can still be built.
 
 The revision has two configurations, ``dmt_port_revb`` and ``dmt_top_revb``,
-with ``clk_core`` at 1.0 ns. As in the grade, the top is built through the
-whole flow from the ECO's patched copy of the RTL, so ``PORT_ENABLE`` is in
-its netlist from synthesis on, and the partition is built from the frozen
-RTL. The RTL does not change, and the bench is locked together with the
-grade's bench patch. Layout and sign-off read the release's constraints of
+with ``clk_core`` at 1.0 ns. As in the grade, both levels are built through
+the whole flow from the copy with the ECO's patch and the RTL mends (*RTL
+mends*), so ``PORT_ENABLE`` is in the top's netlist from synthesis on. Layout and sign-off read the release's constraints of
 both modes at both levels (``dmt_port.func.sdc``, ``dmt_top.func.sdc`` and
 the shift constraints). The floorplan, macro placement and pin placement are
 those of the release. The die heights are set in the revision's settings,
