@@ -170,7 +170,7 @@ run_equivalence_placed = rm -rf $(2)/equiv_placed && mkdir -p $(2)/equiv_placed/
 equiv-port-placed: $(BUILD)/flow/dmt_port/placed.v tools/equiv/dmt_port.yaml scripts/drop_ports.py
 	@$(call run_equivalence_placed,dmt_port,$(BUILD)/flow/dmt_port,$(PORT_RTL),$(PORT_SYNTH_DIR)/stages,stages,)
 
-equiv-port-revb-placed: $(BUILD)/flow/dmt_port_revb/placed.v tools/equiv/dmt_port.yaml scripts/drop_ports.py
+equiv-port-revb-placed: placed-netlist-port-revb tools/equiv/dmt_port.yaml scripts/drop_ports.py
 	@$(call run_equivalence_placed,dmt_port,$(BUILD)/flow/dmt_port_revb,$(REVB_PORT_RTL),$(REVB_PORT_SYNTH_DIR)/hints,hints,echo "clock_gates: as_enables";)
 
 # the same job must fail on a copy whose first scan flop takes its scan input
