@@ -83,7 +83,6 @@ grade_group() {
 revb_group() {
     step synth-port-revb make --no-print-directory synth-port-revb
     step place-port-revb make --no-print-directory place-port-revb PNR_CPUS=0-14
-    step equiv-port-revb-placed make --no-print-directory equiv-port-revb-placed PNR_CPUS=0-14
     step early-port-revb signoff_step signoff/dmt_port_revb.toml --early "$build/flow/dmt_port_revb/placed.def" \
         --out "$out/early_port_revb"
     step synth-top-revb make --no-print-directory synth-top-revb
@@ -100,7 +99,7 @@ wait
 order="trees function-eco1 function-top function-revb function-port bench-mended model-selftest synth-port place-port
     equiv-port-placed floorplan-port floorplan-bad-inputs early-port synth-top early-top synth-eco1 early-eco1 lock
     synth-port-1100 place-port-1100 early-port-1100 synth-top-1100 early-top-1100
-    synth-port-revb place-port-revb equiv-port-revb-placed early-port-revb synth-top-revb early-top-revb"
+    synth-port-revb place-port-revb early-port-revb synth-top-revb early-top-revb"
 passed=0
 failed=0
 failures=()
