@@ -353,5 +353,5 @@ released RTL and in CI after release 1.4, which the RTL mends answer.
      - medium
      - CI proves the placed partition, the last netlist of its flow, against
        the RTL.
-     - CI steps ``equiv-port-placed`` and ``equiv-port-revb-placed``; make
-       target ``equiv-port-placed-fails``
+     - CI step ``equiv-port-placed``; make target
+       ``equiv-port-placed-fails``

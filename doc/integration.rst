@@ -8,7 +8,10 @@ Release 1.2 hands off the top with functional ECO 1, which adds the register
 1100, the same block with ``clk_core`` at 909 ps, in the same outline and with
 the same pins (see *Speed grade 1100* below). Revision B of the 1.0 GHz part
 takes the place of release 1.2's views, with the same function, outline and
-pins at less power and area (see *Revision B* below).
+pins at less power and area (see *Revision B* below). Release 1.5 rebuilds
+the grade and revision B from RTL with three mends that release 1.2 lacks
+(specification, *RTL mends*); only the register port's behaviour across a
+reset without its clock concerns integration (see *Resets*).
 Chip integration places the top as one hard macro, with its south edge
 against the PHY strip and its north edge facing the export block. The die is
 362.88 x 239.76 um. Signals use M1 to M7, and M8 and M9 carry only the top's
@@ -247,25 +250,25 @@ levels equal release 1.2's in size and in every pin's shapes). The chip takes
 either grade's views. Only ``clk_core`` changes, to 909 ps, and the port
 budgets in ns are those of release 1.2 (*Digest matching table: interface*,
 *Speed grade 1100*). The figures below are the grade's, from its layouts of
-the release run ``release9``.
+the release run ``release11``.
 
 =============  =========================  =========================
 Clock pin      SS insertion and skew      FF insertion and skew
 =============  =========================  =========================
-``clk_core``   390.6 ps, 44.4 ps          252.3 ps, 31.2 ps
-``rx_clk_N``   at most 201.2 ps, 12.6 ps  at most 127.1 ps, 8.9 ps
-``reg_clk``    143.3 ps, 4.5 ps           88.0 ps, 4.5 ps
+``clk_core``   353.2 ps, 44.4 ps          228.1 ps, 34.2 ps
+``rx_clk_N``   at most 202.3 ps, 12.2 ps  at most 127.9 ps, 7.6 ps
+``reg_clk``    144.6 ps, 5.1 ps           88.8 ps, 5.2 ps
 =============  =========================  =========================
 
 The export block's registers must see ``clk_core`` at the latency of the
 grade's clock report (*Clock report of dmt_top_1100*), within the 100 ps
 skew limit, since the result stream's 450 ps and ``res_ready``'s 400 ps are
-referred to it. The grade uses more SLVT cells (3.1% of the partition's
-cells and 7.7% of the top's, against 2.4% and 1.6%), so its leakage and its
-power are higher: 106.9 mW in the workload run at 0.909 ns and the typical
-corner, with each partition at its own run's 6.93 mW (102.2 mW and 6.58 mW
-in release 1.2). The static IR drop is 0.91% on VDD and 0.93% on VSS at the
-top and 0.214% and 0.202% in the partition, within the shares of 2% and 1%.
+referred to it. The grade uses more SLVT cells (2.8% of the partition's
+cells and 7.2% of the top's, against 2.4% and 1.6%), so its leakage and its
+power are higher: 107.1 mW in the workload run at 0.909 ns and the typical
+corner, with each partition at its own run's 6.96 mW (102.2 mW and 6.58 mW
+in release 1.2). The static IR drop is 0.69% on VDD and 0.70% on VSS at the
+top and 0.214% and 0.212% in the partition, within the shares of 2% and 1%.
 The top's power and IR drop are estimates, as in release 1.2.
 
 The grade's scan chains have the lengths of release 1.2's but for the top's
@@ -281,7 +284,7 @@ with the same pins on the same layers and positions. The LEF abstracts of
 both levels equal release 1.2's in size and in every pin, so the chip takes
 revision B's views in place of release 1.2's with no other change. The
 function, registers, clocks, modes and port budgets are release 1.2's, with
-``clk_core`` at 1.0 ns. The revision draws less power, has a smaller cell
+``clk_core`` at 1.0 ns and the RTL mends (see *Resets*). The revision draws less power, has a smaller cell
 area and carries spare cells in the base layers of both levels, so that a
 later fix can be made in metal alone.
 
@@ -333,11 +336,10 @@ SDC with numbers               -                               ``LEVEL.MODE.CORN
 spare cells                    -                               -                               ``LEVEL.spares.list``
 =============================  ==============================  ==============================  ==============================
 
-The views come from the release run ``release10``: ``make signoff`` and
-``make handoff`` from a clean checkout of the release 1.4 commit (record in
-*Release 1.4*), in which release 1.2's three final DEFs equal those of
-``release8`` (commit ``e0d2127``) and the grade's those of ``release9``
-(commit ``9550031``), apart from the DEF header. Every folder keeps release
+The views come from the release run ``release11``: ``make signoff`` and
+``make handoff`` from a clean checkout of the release 1.5 commit (record in
+*Release 1.5*), in which release 1.2's three final DEFs equal those of
+``release8`` (commit ``e0d2127``), apart from the DEF header. Every folder keeps release
 1.2's file names (``dmt_top.gds``, ``dmt_port_SS.lib`` and so on), so the
 chip's scripts take any of them. The top's views in the release folder are
 those of the ECO'd top, whose name stays ``dmt_top``.
@@ -350,7 +352,8 @@ finds every worst and every port's slack within 1 ps. At the top the plain
 timer cannot tell partitions from registers, so a lane clock's reference is
 the partition's lane clock pin (4.6 to 6.4 ps of arrival at SS), where the
 sign-off environment, which reads the layout, finds no reference (0 ps); on
-``dmt_top_1100`` that moved the worst setup slack at SS by 0.17 ps.
+``dmt_top_1100`` of ``release9`` that moved the worst setup slack at SS by
+0.17 ps.
 
 The Liberty views and the timing of the top rest in part on the SRAM's
 typical view, so their SRAM arcs are estimates.

@@ -875,7 +875,7 @@ Speed grade 1100
 ----------------
 
 Speed grade 1100 runs ``clk_core`` at 909 ps (1.1 GHz) at both levels, with
-release 1.2's function, in the same outlines and with the same pins, so chip
+release 1.2's function and the RTL mends, in the same outlines and with the same pins, so chip
 integration can take the views of either grade. Release 1.2 stays as
 released, and the full sign-off build still rebuilds it with its recorded
 figures.
@@ -1012,8 +1012,8 @@ Revision B is the next base-layer revision of the 1.0 GHz part. It keeps
 release 1.2's function, outlines and pins at less power and area, so chip
 integration can take its views in place of the release's with no other
 change. It also carries spare cells in the base layers of both levels, so
-that a later fix to the part can be made in metal alone. Release 1.2 and
-speed grade 1100 stay as released and can still be built.
+that a later fix to the part can be made in metal alone. Release 1.2 stays
+as released and can still be built.
 
 The revision has two configurations, ``dmt_port_revb`` and ``dmt_top_revb``,
 with ``clk_core`` at 1.0 ns. As in the grade, both levels are built through
@@ -1091,8 +1091,7 @@ Clock gates
   Synthesis of revision B infers an integrated clock gate
   (``ICGx1_ASAP7_75t_R``) for registers with an enable, in place of the
   multiplexer that holds their value. Release 1.2 and the grade keep
-  ``ICG*`` on their lists of cells not to use, so their netlists do not
-  change. Revision B's synthesis has a list of its own, which frees this gate
+  ``ICG*`` on their lists of cells not to use, so they infer no clock gate. Revision B's synthesis has a list of its own, which frees this gate
   alone.
 
   Synthesis keeps an enable as a multiplexer where the register's clock
@@ -1176,11 +1175,13 @@ Sign-off
   - the floorplan rules and the abstracts against release 1.2's
   - the spare-cell check
 
-  Release 1.4 is the commit at which one ``make signoff`` from a clean
-  checkout gives SIGNOFF PASS for ``dmt_port_revb`` and ``dmt_top_revb``,
-  whose figures it records, and for ``dmt_port_1100`` and ``dmt_top_1100``,
-  whose figures it compares with the record, and at which the project's
-  checks of revision B and of the grade all pass. Revision B supersedes
+  A release is the commit at which one ``make signoff`` from a clean
+  checkout gives SIGNOFF PASS for ``dmt_port_revb``, ``dmt_top_revb``,
+  ``dmt_port_1100`` and ``dmt_top_1100`` and at which the project's checks
+  of revision B and of the grade all pass. A run whose RTL or layout scripts
+  change a configuration's layout records that configuration's figures
+  (release 1.5 all four, with the RTL mends), and otherwise compares them
+  with the record. Revision B supersedes
   release 1.2 as the 1.0 GHz part, so the release run shows release 1.2
   unchanged through its layouts instead of signing it off again. Its three
   configurations are signed off by ``make signoff-1.2``, outside the release
@@ -1194,9 +1195,10 @@ Sign-off
 
 Released layouts
   The release run rebuilds release 1.2's three final DEFs and compares each
-  with the committed digest of ``release8``'s, and the grade's two with those
-  of ``release9``. A digest is the SHA-256 of the DEF after its leading
-  comment lines, since a rebuild repeats the released DEF apart from that
-  header. The five digests are generated from those two runs and committed
-  with the run records, so a clean checkout on another machine has them. A
-  missing DEF or digest fails the comparison as a difference does.
+  with the committed digest of ``release8``'s. A digest is the SHA-256 of the
+  DEF after its leading comment lines, since a rebuild repeats the released
+  DEF apart from that header. The digests are generated from the release
+  runs and committed with the run records, so a clean checkout on another
+  machine has them. A missing DEF or digest fails the comparison as a
+  difference does. The grade's two digests of ``release9`` stay in the file
+  but are not compared, since the RTL mends change the grade's layouts.

@@ -63,6 +63,14 @@ release10, port_1100          8328c24   port, final      +62.2 ps     0         
 release10, top_1100           8328c24   top, final       +60.2 ps     0          +17.7 ps   -         0    SIGNOFF PASS
 release10, top_revb           43106ac   top, final       +68.3 ps     0          +14.7 ps   -         0    SIGNOFF OPEN
 ci16 (CI)                     b41d8f8   all, CI          -            -          -          -         -    26 of 26, 693 s
+dev1, port_revb (mends)       71465d5   port, final      +62.2 ps     0          +11.6 ps   -         -    area goal
+dev1, top_revb (mends)        71465d5   top, final       +65.1 ps     0          +13.5 ps   -         0    record, goals
+dev1, top_1100 (mends)        71465d5   top, final       +54.2 ps     0          +17.6 ps   -         -    chain 32 fixed
+ci17 (CI)                     27f8c88   all, CI          -            -          -          -         -    27 of 28, 1,824 s
+release11, port_1100          27f8c88   port, final      +52.7 ps     0          +5.5 ps    -         -    SIGNOFF PASS
+release11, port_revb          27f8c88   port, final      +62.2 ps     0          +11.6 ps   -         -    SIGNOFF OPEN
+release11, top_1100           27f8c88   top, final       +59.9 ps     0          +13.9 ps   -         0    SIGNOFF PASS
+release11, top_revb           27f8c88   top, final       +65.1 ps     0          +13.5 ps   -         0    SIGNOFF OPEN
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -85,3 +93,5 @@ Records:
 * *Revision B: breakdown of release 1.2*
 * *Revision B: trials*
 * *Release 1.4*
+* *RTL mends: late aging sweep, stray markers, register handshake*
+* *Release 1.5*

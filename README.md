@@ -8,53 +8,55 @@ descrambles and frames each link into CRC-checked 192-bit records. The top
 (`dmt_top`) hashes every record into a two-choice cuckoo table of 4,096 entries in
 eight 256x256 SRAMs, emits a 128-bit delay record when a second tap sees a held
 digest, and reports entries that outlive the aging window as loss. It is built in
-ASAP7 in two speed grades: the 1.0 GHz part, whose revision B (release 1.4) follows
+ASAP7 in two speed grades: the 1.0 GHz part, whose revision B (release 1.5) follows
 release 1.2, and speed grade 1100 with the core clock at 1.1 GHz (909 ps).
 
 Release 1.2 adds one register, `PORT_ENABLE`, which takes a port out of matching
 without resetting its lanes or the table. It was made as a functional ECO on release
 1.1's routed top (`eco/`, `flow/dmt_top_eco1/`), and the partition is unchanged.
-Speed grade 1100 (`grade/`, configurations `dmt_port_1100` and `dmt_top_1100`) has
-release 1.2's function in the same outlines and with the same pins: the partition is
-the frozen RTL and the top the ECO's patched RTL, each synthesized and laid out
-against 909 ps. Revision B (`revb/`, configurations `dmt_port_revb` and
-`dmt_top_revb`) is the next base-layer revision of the 1.0 GHz part: release 1.2's
-function, outlines and pins, with clock gates inferred in synthesis, spare cell
-groups in the base layers of both levels, and layout settings for less power and
-area. Chip integration takes its views in place of release 1.2's.
+Revision B (`revb/`, configurations `dmt_port_revb` and `dmt_top_revb`) is the next
+base-layer revision of the 1.0 GHz part: release 1.2's function, outlines and pins,
+with clock gates inferred in synthesis, spare cell groups in the base layers of both
+levels, and layout settings for less power and area. Chip integration takes its
+views in place of release 1.2's. Speed grade 1100 (`grade/`, configurations
+`dmt_port_1100` and `dmt_top_1100`) has the same function in the same outlines and
+with the same pins, synthesized and laid out against 909 ps. Both are built at both
+levels from a copy of the frozen RTL with the ECO's patch and a second patch of RTL
+mends (`eco/mends.patch`): a late aging sweep keeps every slot until it has caught
+up, a marker away from its expected place no longer drops alignment, and the
+register handshake holds across a reset of either side whose clock is stopped.
+Release 1.2 keeps those three faults (specification, *RTL mends*).
 
 ![Routed top of revision B: four partitions along the south edge, eight SRAMs in facing pairs along the north edge, table logic and spare groups between](doc/images/dmt_top_revb_final.png)
 
-The picture is revision B's routed top from the release run `release10`; its
+The picture is revision B's routed top from the release run `release11`; its
 partition is `doc/images/dmt_port_revb_final.png`, release 1.2's top
 `doc/images/dmt_top_final.png` and the grade's layouts
 `doc/images/dmt_top_1100_final.png` and `doc/images/dmt_port_1100_final.png`. The
 specification is `doc/plan.rst` (the grade in its section *Speed grade 1100*,
-revision B in *Revision B*), the ports and registers are in `doc/interface.rst`, the
-review of the plan is in `doc/design_review.rst`, and chip integration is described
-in `doc/integration.rst`, with the generated clock reports and Gray bus lists of
-each part (`doc/clock_report.rst`, `doc/gray_buses.rst` and their `_1100` and
-`_revb` companions).
+revision B in *Revision B*, the mends in *RTL mends*), the ports and registers are
+in `doc/interface.rst`, the review of the plan is in `doc/design_review.rst`, and
+chip integration is described in `doc/integration.rst`, with the generated clock
+reports and Gray bus lists of each part (`doc/clock_report.rst`,
+`doc/gray_buses.rst` and their `_1100` and `_revb` companions).
 
-**Release 1.4 is commit `43106ac`.** `make signoff` ran on a clean checkout of
-commit `8328c24` with an empty `build/` (run `release10`, record *Release 1.4* in
-`runs/`, 7,727 s on a shared machine) and exited with 2 on two faults of revision B's
-own checks; commit `43106ac` fixed them, and revision B's top was rebuilt from
-placement, signed off and checked in the same folder, so release 1.4 is not one clean
-`make signoff`. It gave SIGNOFF OPEN for
-revision B's `dmt_port_revb` (26 checks passed) and `dmt_top_revb` (27),
-which it recorded: every check passes but the cell-area goal of each level, which
-stands in `signoff/pending` after the trials of the record *Revision B: trials*,
-and the top is open too because its partition is. It gave SIGNOFF PASS for the
-grade's `dmt_port_1100` (28) and `dmt_top_1100` (30), each comparing its
-figures with the record. It rebuilt release 1.2's three final DEFs and the grade's
-two and found them equal to the digests of `release8` and `release9`
-(`runs/def_digests.txt`), and every own check of revision B and the grade passed.
-Release 1.2 stays as released in `release8` (commit `e0d2127`), signed off again by
-`make signoff-1.2`; release 1.3 (commit `9550031`, run `release9`) signed off both
-grades. The RTL is frozen at commit `5e5a83d`. Every figure below comes from
-`release10` unless another run is named; later commits add the records, the
-recorded figures and the documents.
+**Release 1.5 is commit `27f8c88`.** `make signoff` ran on a clean checkout of it
+with an empty `build/` (run `release11`, record *Release 1.5* in `runs/`, 8,353 s
+beside a CI run) and recorded the figures of all four configurations, whose layouts
+the mends change. It gave SIGNOFF PASS for the grade's `dmt_port_1100` (27 checks
+passed) and `dmt_top_1100` (29), and SIGNOFF OPEN for revision B's `dmt_port_revb`
+(26) and `dmt_top_revb` (27): every check passes but the cell-area goal of each level,
+which stands in `signoff/pending`, and the top is open too because its partition
+is. It rebuilt release 1.2's three final DEFs and found them equal to the digests
+of `release8` (`runs/def_digests.txt`), and every own check of revision B and the
+grade passed. Release 1.2 stays as released in `release8` (commit `e0d2127`),
+signed off again by `make signoff-1.2`; release 1.3 (commit `9550031`, run
+`release9`) and release 1.4 (commit `43106ac`, run `release10`) are the grade and
+revision B before the mends. The RTL is frozen at commit `5e5a83d`. Every figure
+below comes from `release11` unless another run is named; later commits add the
+records, the recorded figures and the documents. No ECO or metal-change script
+became unneeded: functional ECO 1's scripts still rebuild release 1.2 in every
+release run, and revision B and the grade are laid out anew.
 
 ## Targets and results
 
@@ -65,32 +67,30 @@ recorded figures and the documents.
 | Line rate per ns, bench at 0.909 ns | at least 0.83 records per ns | - | - | 0.8324 per ns (0.7567 per cycle) | `make bench-1100` |
 | Burst records per core cycle | at least 1.0 | 1.0000 | 1.0000 | 1.0000 (also at 0.909 ns) | bench `burst` |
 | Lookup latency, input register to output register | at most 7 cycles | 6 | 6 | 6 (also at 0.909 ns) | bench `latency` |
-| Partition timing, both modes, SS, TT and FF, extracted | no negative slack; revision B's goal +20 ps setup | +66.7 ps setup, +4.4 ps hold | +63.3 ps setup, +12.9 ps hold | +62.2 ps setup, +5.5 ps hold | partition sign-off runs |
-| Top timing, both modes, SS, TT and FF, extracted | no negative slack; revision B's goal +20 ps setup | ECO'd top +58.2 ps setup, +18.2 ps hold | +68.3 ps setup, +14.7 ps hold | +60.2 ps setup, +17.7 ps hold | top sign-off runs |
-| Flat timing across the hierarchy, func, SS and FF | no negative slack; revision B at least +20 ps setup at SS | ECO'd top +44.1 ps setup SS, +5.2 ps hold FF | +62.2 ps setup SS (margin 20 ps), +13.4 ps hold FF | +53.6 ps setup SS, +5.7 ps hold FF | `make checks-eco1`, `checks-revb`, `checks-1100` |
-| Flat timing across the hierarchy, shift, SS and FF | no negative slack | +608.5 ps setup; hold +32.6 ps SS, +5.2 ps FF | +610.9 ps setup; hold +38.4 ps SS, +13.4 ps FF | +607.4 ps setup; hold +31.2 ps SS, +5.7 ps FF | same |
-| clk_core insertion, pin to any flop or SRAM pin | at most 595 ps | 356.4 ps SS, 227.2 ps FF | 380.0 ps SS, 249.2 ps FF | 390.6 ps SS, 252.3 ps FF | own clock check, *Clock report* |
-| clk_core skew across the hierarchy | at most 100 ps | 56.1 ps SS, 36.2 ps FF | 54.7 ps SS, 34.9 ps FF | 44.4 ps SS, 31.2 ps FF | same |
-| Each rx_clk insertion and skew | at most 350 ps and 80 ps | at most 195.1 ps and 17.0 ps (SS) | at most 208.0 ps and 19.3 ps (SS) | at most 201.2 ps and 12.6 ps (SS) | same |
-| Gray pointer buses (32): source to synchronizer, bit skew | at most 800 ps and 300 ps | worst 157.9 ps and 86.5 ps (SS) | worst 155.5 ps and 69.1 ps (SS) | worst 159.0 ps and 73.1 ps (SS) | `make check-gray`, *Gray pointer buses* |
-| Buffer storage into the core side | at most 1.0 ns | worst 580.3 ps (SS) | worst 576.8 ps (SS) | worst 552.2 ps (SS) | same |
-| SLVT share of cells | at most 25% | 2.4% partition, 1.6% ECO'd top | 3.7% partition, 1.6% top | 3.1% partition, 7.7% top | own SLVT check |
-| Static IR drop | 1% partition, 2% top | partition 0.199%; ECO'd top 0.70% VDD, 0.95% VSS (estimates) | partition 0.207% VDD, 0.195% VSS; top 0.54% VDD, 0.54% VSS (estimates) | partition 0.214% VDD, 0.202% VSS; top 0.91% VDD, 0.93% VSS (estimates) | sign-off runs |
-| Partition power, workload at TT | revision B at most 6.05 mW | 6.58 mW: clock 1.69, flops 3.51, logic 1.39 | 5.19 mW: clock 1.83, flops 2.32, logic 1.05 | 6.93 mW at 0.909 ns: clock 1.82, flops 3.76, logic 1.36 | sign-off runs, `make breakdown` |
-| Top power, workload at TT | revision B at most 98.8 mW, own cells at most 11.2 | 102.2 mW: own cells 12.45 (clock 2.92, flops 5.26, logic 4.27), SRAMs 23.4 Liberty + 40.0 added, partitions 26.3 | 97.1 mW: own cells 12.91 (clock 3.15, flops 5.34, logic 4.42), SRAMs 23.4 Liberty + 40.0 added, partitions 20.8 (4 x 5.19) | 106.9 mW at 0.909 ns: own cells 13.64 (clock 3.37, flops 5.70, logic 4.57), SRAMs 25.6 + 40.0, partitions 27.7 | same |
-| Cell area | revision B at most 5,100 and 6,400 um2 | 5,307.4 and 6,663.0 um2 | 5,171.1 and 6,986.4 um2 (missed, `signoff/pending`) | 5,298.3 and 6,715.6 um2 (no target) | sign-off figures |
+| Partition timing, both modes, SS, TT and FF, extracted | no negative slack; revision B's goal +20 ps setup | +66.7 ps setup, +4.4 ps hold | +62.2 ps setup, +11.6 ps hold | +52.7 ps setup, +5.5 ps hold | partition sign-off runs |
+| Top timing, both modes, SS, TT and FF, extracted | no negative slack; revision B's goal +20 ps setup | ECO'd top +58.2 ps setup, +18.2 ps hold | +65.1 ps setup, +13.5 ps hold | +59.9 ps setup, +13.9 ps hold | top sign-off runs |
+| Flat timing across the hierarchy, func, SS and FF | no negative slack; revision B at least +20 ps setup at SS | ECO'd top +44.1 ps setup SS, +5.2 ps hold FF | +58.9 ps setup SS (margin 20 ps), +13.9 ps hold FF | +46.6 ps setup SS, +5.5 ps hold FF | `make checks-eco1`, `checks-revb`, `checks-1100` |
+| Flat timing across the hierarchy, shift, SS and FF | no negative slack | +608.5 ps setup; hold +32.6 ps SS, +5.2 ps FF | +606.9 ps setup; hold +38.6 ps SS, +12.6 ps FF | +605.4 ps setup; hold +33.8 ps SS, +5.5 ps FF | same |
+| clk_core insertion, pin to any flop or SRAM pin | at most 595 ps | 356.4 ps SS, 227.2 ps FF | 400.0 ps SS, 260.1 ps FF | 353.2 ps SS, 228.1 ps FF | own clock check, *Clock report* |
+| clk_core skew across the hierarchy | at most 100 ps | 56.1 ps SS, 36.2 ps FF | 46.2 ps SS, 35.2 ps FF | 44.4 ps SS, 34.2 ps FF | same |
+| Each rx_clk insertion and skew | at most 350 ps and 80 ps | at most 195.1 ps and 17.0 ps (SS) | at most 205.4 ps and 19.9 ps (SS) | at most 202.3 ps and 12.2 ps (SS) | same |
+| Gray pointer buses (32): source to synchronizer, bit skew | at most 800 ps and 300 ps | worst 157.9 ps and 86.5 ps (SS) | worst 159.7 ps and 89.3 ps (SS) | worst 160.8 ps and 73.0 ps (SS) | `make check-gray`, *Gray pointer buses* |
+| Buffer storage into the core side | at most 1.0 ns | worst 580.3 ps (SS) | worst 573.0 ps (SS) | worst 513.6 ps (SS) | same |
+| SLVT share of cells | at most 25% | 2.4% partition, 1.6% ECO'd top | 3.7% partition, 1.4% top | 2.8% partition, 7.2% top | own SLVT check |
+| Static IR drop | 1% partition, 2% top | partition 0.199%; ECO'd top 0.70% VDD, 0.95% VSS (estimates) | partition 0.167% VDD, 0.178% VSS; top 0.54% VDD, 0.58% VSS (estimates) | partition 0.214% VDD, 0.212% VSS; top 0.69% VDD, 0.70% VSS (estimates) | sign-off runs |
+| Partition power, workload at TT | revision B at most 6.05 mW | 6.58 mW: clock 1.69, flops 3.51, logic 1.39 | 5.19 mW: clock 1.83, flops 2.31, logic 1.04 | 6.96 mW at 0.909 ns: clock 1.83, flops 3.76, logic 1.37 | sign-off runs, `make breakdown` |
+| Top power, workload at TT | revision B at most 98.8 mW, own cells at most 11.2 | 102.2 mW: own cells 12.45 (clock 2.92, flops 5.26, logic 4.27), SRAMs 23.4 Liberty + 40.0 added, partitions 26.3 | 97.0 mW: own cells 12.78 (clock 3.03, flops 5.34, logic 4.42), SRAMs 23.4 Liberty + 40.0 added, partitions 20.7 (4 x 5.19) | 107.1 mW at 0.909 ns: own cells 13.69 (clock 3.27, flops 5.70, logic 4.73), SRAMs 25.5 + 40.0, partitions 27.8 (4 x 6.96) | same |
+| Cell area | revision B at most 5,100 and 6,400 um2 | 5,307.4 and 6,663.0 um2 | 5,172.9 and 7,005.4 um2 (missed, `signoff/pending`) | 5,304.3 and 6,708.4 um2 (no target) | sign-off figures |
 | Die area, fixed at RTL freeze | at most 7,745.0 and 87,004.2 um2 | 7,744.9 and 87,004.1 um2 | 7,744.9 and 87,004.1 um2 | 7,744.9 and 87,004.1 um2 | sign-off goals |
 | Abstracts | equal to release 1.2's in size and pins | - | same size, 432 and 840 pins with the same shapes as release 1.2's | same size, 432 and 840 pins with the same shapes | `make check-lef-revb`, `check-lef-1100` |
 | Spare cells | groups on a grid of at most 20 um, clock of the flops around them | - | 25 groups (35.4 um2) in the partition, 96 (135.8 um2) at the top; every logic cell within 10.7 and 12.4 um of one; spare flops on clk_core (13 and 96) and the lane clocks (12) | - | `make check-spares-revb` |
 | Hand-off SDCs with numbers, timed alone | worst and every port's slack within 1 ps of the project's level timing | - | equal at both levels, both modes, SS, TT and FF (difference 0.00 ps) | equal at both levels, both modes, SS, TT and FF (difference 0.00 ps) | `make check-handoff-sdc-revb`, `-1100` |
-| Cells, 4 partitions and the top | about 113,000 placed; plan from synthesis 126,516 | placed 4 x 26,421 + 38,649 = 144,333 | placed 4 x 25,221 + 43,822 = 144,706 | placed 4 x 26,530 + 39,700 = 145,820 | own SLVT check |
-| Scan: every flop on a chain, each chain shifts | all 37 chains | 9,287 top and 9,323 partition flops on chains | 9,383 top and 9,348 partition flops on chains, spare flops included | 9,287 and 9,323 | own scan check |
+| Cells, 4 partitions and the top | about 113,000 placed; plan from synthesis 126,516 | placed 4 x 26,421 + 38,649 = 144,333 | placed 4 x 25,262 + 44,323 = 145,371 | placed 4 x 26,301 + 39,942 = 145,146 | own SLVT check |
+| Scan: every flop on a chain, each chain shifts | all 37 chains | 9,287 top and 9,323 partition flops on chains | 9,383 top flops on chains, spare flops included, and every partition flop | 9,287 top flops and every partition flop | own scan check |
 | No unknown control output after reset | none | none in 2,000 cycles, RTL and final netlists | none in 2,000 cycles, RTL and final netlists | same | own reset check |
 
-Release 1.2's figures are those of `release8`, repeated by `release9`, and the
-grade's those of `release9`, with which `release10`'s runs of the grade compared
-their figures (record check) while its final DEFs repeated `release9`'s. Revision B's
-come from `release10`. Power is each sign-off run's on the workload at TT, in the
+Release 1.2's figures are those of `release8`, repeated by `release9`. Revision B's
+and the grade's come from `release11`, which recorded them in `runs/signoff.csv`. Power is each sign-off run's on the workload at TT, in the
 parts of `make breakdown` (record *Revision B: breakdown of release 1.2*): the clock
 network, flops and logic of the level's own cells, and at a top the SRAMs, each at
 its Liberty power plus the 5 mW per macro that the limits add (so the SRAM share is
@@ -102,24 +102,31 @@ um2); the arithmetic is in the Floorplan section of the specification.
 
 Closed:
 - Specification, interface, review table (R1 to R15, E1 and E2 for the ECO, G1 to G4
-  for the grade, B1 to B5 for revision B), Murphi models of the table's operations
-  and pipeline, and a reference model. The specification's section *Revision B*
-  gives the recovery targets (the top's power composed from its parts), the clock
-  gates, the hold and repair levers and the spare-cell plan.
-- Full RTL of both levels, frozen at commit `5e5a83d` with the outline. Neither the
-  grade nor revision B changes the RTL.
-- Revision B (record *Revision B: trials*): synthesis infers 271 clock gates for
-  1,605 partition register bits and 9 for 49 top bits, once the clocks are defined
-  again at the scan clock muxes' outputs for synthesis alone; their test enables are
-  put on `scan_en`, and equivalence with the synthesis's hints proves them as
-  enables. The partition draws 5.19 mW against release 1.2's 6.58 mW (target 6.05);
-  its flops' power fell from 3.51 to 2.32 mW. Spare groups (25 and 96) sit on a 20 um
-  grid in both levels, each spare flop on the clock of the flops around it and on a
-  chain of that domain. Revision B's abstracts equal release 1.2's, and every own
-  check passes on its final layouts, flat setup at SS with the 20 ps margin included.
-- The grade signs off again in `release10`, compared with the record, and release
-  1.2's and the grade's final DEFs equal the committed digests of `release8` and
-  `release9` (`make check-def-digests`, seen to fail on a cell moved one site).
+  for the grade, B1 to B5 for revision B, M1 to M4 for the RTL mends and CI's
+  equivalence), Murphi models of the table's operations and pipeline, and a
+  reference model. The specification's section *Revision B* gives the recovery
+  targets (the top's power composed from its parts), the clock gates, the hold and
+  repair levers and the spare-cell plan, and *RTL mends* what release 1.2 keeps.
+- Full RTL of both levels, frozen at commit `5e5a83d` with the outline.
+- RTL mends (record *RTL mends*): a late aging sweep now takes every slot until it
+  has caught up (in the bench's late window 0 lookups, against 281 to 310 without the
+  mend), a marker away from its expected place is one lane error and one CRC error
+  instead of an alignment loss and about ten lost records, and the register handshake
+  performs no access without a request or twice and acknowledges none while the core
+  side is in reset, whichever clock is stopped. Each case is a phase of the sign-off
+  runs `aging`, `lanes` and `resets` and a run of its own; all six fail on the ECO's
+  copy (`make bench-mended-fails`) and pass on the mended one (`make bench-mended`),
+  and the grade's bench passes all twelve runs at 0.909 ns.
+- Revision B (records *Revision B: trials* and *Release 1.5*): synthesis infers 271
+  clock gates for 1,605 partition register bits and 9 for 49 top bits; their test
+  enables are put on `scan_en`. The partition draws 5.19 mW against release 1.2's
+  6.58 mW (target 6.05). Spare groups (25 and 96) sit on a 20 um grid in both levels,
+  each spare flop on the clock of the flops around it and on a chain of that domain.
+  Revision B's abstracts equal release 1.2's, and every own check passes on its final
+  layouts, flat setup at SS with the 20 ps margin included.
+- The grade signs off in `release11` with the mends, and release 1.2's three final
+  DEFs equal the committed digests of `release8` (`make check-def-digests`, seen to
+  fail on a cell moved one site).
 - Hand-off: `make handoff` writes release 1.2's views in `build/handoff`, the grade's
   in `grade_1100/` and revision B's in `revb/` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, the top's scan chains in shift order, and for the grade and
@@ -133,46 +140,64 @@ Closed:
   grade's bench at 0.909 ns; each passes, and each was seen to fail on a bad input
   (`make check-scripts-fails`, `check-lef-1100-fails`, `bench-1100-fails`,
   `check-spares-fails`, `check-handoff-sdc-fails`, `check-def-digests-fails`,
-  `breakdown-fails`).
-- CI (`make ci`) runs five groups side by side and adds revision B's synthesis,
-  partition placement and early sign-off: run `ci16` passed 26 of 26 steps in 693 s
-  on commit `b41d8f8` on the idle machine, and `ci15` in 1,428 s on commit `8328c24`
-  beside the release run.
+  `breakdown-fails`, `bench-mended-fails`, `equiv-port-placed-fails`).
+- CI (`make ci`) proves the placed partition, the last netlist of its flow, against
+  the RTL (11 s in `make equiv-port-placed`) and runs the mended copy's function
+  checks and whole bench. CI_FIGURES
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
-- Revision B's cell areas miss their targets: the partition 5,171.1 um2 against
-  5,100 (flops 3,405 um2, spares 35.4 um2; best trial 5,158.0) and the top
-  6,986.4 um2 against 6,400 (gating reaches 49 bits, spares add 135.8 um2, and
-  the router's hold repair pads 1,100 to 1,400 endpoints that meet hold narrowly;
-  best trial 6,881.8, which left 0.9 ps of flat setup on a lane reset). Both stand in
-  `signoff/pending`, so both revision B configurations are SIGNOFF OPEN, the top
-  also through its partition. The top's own cells draw 12.91 mW against the 11.2 mW aimed at (12.79 mW in the development run): their flops have almost no enables to gate, and spares and hold cells add, though the top meets its 98.8 mW goal at 97.1 mW through the partitions (listed in `signoff/pending`).
-- Release 1.4 did not come from one `make signoff`: the clean run of commit
-  `8328c24` found two faults in revision B's own checks (four top spare flops on
-  `reg_clk`, and the floorplan rule reading revision B's smaller netlist), and
-  commit `43106ac` fixed them; revision B's top was then rebuilt from placement and
-  signed off, and its checks run, in the same folder (record *Release 1.4*). That
-  pull also dated release 1.2's top placement script anew, and the hand-off was made
-  with `make -o` on release 1.2's top, whose final DEF had already been found equal
-  to its digest.
+- Revision B's cell areas miss their targets: the partition 5,172.9 um2 against
+  5,100 (flops 3,405 um2, spares 35.4 um2; best trial 5,158.0 before the mends) and
+  the top 7,005.4 um2 against 6,400 (gating reaches 49 bits, spares add 135.8 um2,
+  and the router's hold repair pads endpoints that meet hold narrowly; best trial
+  6,881.8 before the mends, which left 0.9 ps of flat setup on a lane reset). Both
+  stand in `signoff/pending`, so both revision B configurations are SIGNOFF OPEN,
+  the top also through its partition. The top's own cells draw 12.78 mW against the
+  11.2 mW aimed at: their flops have almost no enables to gate, and spares and hold
+  cells add, though the top meets its 98.8 mW goal at 97.0 mW through the partitions
+  (listed in `signoff/pending`).
+- eqcheck gives no proof for revision B's partition against the mended RTL: the
+  synthesized netlist (`make equiv-port-revb`, with the synthesis's hints) and the
+  placed one (`make equiv-port-revb-placed`) both end `INCONCLUSIVE` after 7 to 9
+  minutes, and after 13 minutes with the resets named, finding no partner for the
+  inferred clock gates (and the spare flops). Before the mends `equiv-port-revb`
+  passed. The sign-off command's `rtl` check (the synthesized netlist against the
+  RTL, all but 96 CRC compare points proved and those simulated), its `equiv` check
+  (final netlist against synthesized) and its gate-level runs of the bench pass on
+  both revision B levels; CI proves only release 1.2's placed partition.
+- With the mends' phases the sign-off bench's twelve runs take 44 to 47 s together,
+  over the 40 s that the command advises for its gate-level runs and mutants (a note,
+  not a failure).
+- The power-up case of the register handshake (a request flag that powers up set)
+  cannot fail in the RTL simulation without the mend, since from all ones the held
+  request names an unmapped address and from random starts an RW register about once
+  in 2,000; a second case reaches the same state by stopping the clocks and fails.
+  From all-ones and random starts `reg_ack` reads 1 until `reg_clk` first runs, since
+  its flop is cleared on that clock; the run prints this and does not fail on it.
+- The late-sweep case counts lookups from 2,800 cycles after the tick, not from the
+  cycle at which the sweep becomes late (about 2,300 at 1.0 ns), and assumes ticks
+  4,096 cycles apart after the first one found; stray markers replace idle blocks
+  only, while the port is aligned.
 - At the top, the hand-off SDCs take a lane clock's reference at the partition's
   lane clock pin (4.6 to 6.4 ps at SS), where the sign-off environment, which reads
-  the layout, finds none; on `dmt_top_1100` that moved the worst setup slack at SS
-  by 0.17 ps.
-- The one surviving mutant, the CRC error counter's saturation (18), acts only after
-  2^32 - 1 errors; the bench cannot preset a counter. It is within the bar and stays
-  unchecked. Only one of the 30 mutants drawn on the patched RTL fell in the ECO's
-  logic; three hand-made faulty copies of the grant gating failed the `port_enable`
-  run and are not kept.
-- Placed cells are 144,333 (release 1.2), 144,706 (revision B) and 145,820 (grade) against the first
-  estimate of about 113,000 and the corrected plan of 126,516 (`signoff/pending`).
-- Under a saturating load the aging sweep does not finish inside its epoch: lookups
-  take every slot until the sweep is late, and aging steps then issue in four cycles
-  of five (each holds two of the eight result places for five cycles), so about 1,690
-  of the 2,048 steps issue and a bucket is visited every 1.21 epochs (run
-  `aging-load`). The specification says a sweep must end within its epoch and gives
-  reports within `WINDOW` + 1 to `WINDOW` + 2 epochs; under saturation they can be up
-  to about 0.2 epochs later. The RTL is frozen, so this is listed, not changed.
+  the layout, finds none; on `dmt_top_1100` in `release9` that moved the worst setup
+  slack at SS by 0.17 ps.
+- Surviving mutants: at the top the CRC error counter's saturation (18), which acts
+  only after 2^32 - 1 errors and which the bench cannot preset; in the partitions of
+  revision B and the grade the lane clock mux's scan input (14), the framer's fill
+  reset value (95), a bit of the lane valid count's reset value (96) and the marker
+  lock's head-marker condition in hunt (106), the same as at the partition's first
+  sign-off, each within the bars and without a better test.
+- Placed cells are 144,333 (release 1.2), 145,371 (revision B) and 145,146 (grade)
+  against the first estimate of about 113,000 and the corrected plan of 126,516
+  (`signoff/pending`).
+- Under a saturating load the aging sweep does not finish inside its epoch: aging
+  steps issue in four cycles of five once it is late, so about 1,690 of the 2,048
+  steps issue and a bucket is visited every 1.21 epochs on average, and a row entry
+  can be reported up to one epoch later than `WINDOW` + 2 (specification, *Aging*).
+  With each digest seen twice from one port at `WINDOW` 0 (`make aging-load
+  AGING_LOAD_ARGS=+load=pairs`) reports came at most 0.57 epochs late at 1.0 ns and
+  0.69 at 1.5 ns on the mended RTL, against 0.69 and 0.96 on release 1.2's.
 - The `port_enable` run's own guard stops the run when `reg_clk` and `clk_core` rise
   within 20 ps of each other. At 909 ps the register clock drifts through every phase
   of the core clock, so at 0.909 ns the run passes at its default seed (at 1 fs
@@ -191,12 +216,15 @@ Open (listed in `signoff/pending` where the sign-off command sees them):
 
 The test command is `make ci` (what `.ci/run` calls). It runs five groups side by
 side: the sign-off command's function checks (bench, coverage and mutants at the
-released top and on the ECO's patched copy, then the partition's bench); the
-reference model's self-test, synthesis and equivalence of the partition, its flow
-through global placement with the floorplan check and its bad inputs, and its early
-sign-off; synthesis and early sign-off of the released and the ECO'd top; and for
-speed grade 1100 the lock check, synthesis of both levels, the partition's placement
-and early sign-off of both levels; and the same for revision B.
+released top and on the ECO's patched copy, then on the mended copy that revision B
+and the grade are built from, beside the partition's bench and the mended copy's
+whole run list, `make bench-mended`); the reference model's self-test, synthesis of
+the partition, its flow through global placement, the equivalence of the placed
+netlist (the last of that flow) with the RTL, the floorplan check and its bad
+inputs, and its early sign-off; synthesis and early sign-off of the released and the
+ECO'd top; for speed grade 1100 the lock check, synthesis of both levels, the
+partition's placement and early sign-off of both levels; and the same for revision
+B.
 
 | Command | What it does |
 |---|---|
@@ -204,25 +232,28 @@ and early sign-off of both levels; and the same for revision B.
 | `make model` | the two Murphi models and the reference model (outside CI; needs the Debian package rumur) |
 | `make bench`, `make sim` | all testbench runs in Verilator, or in the simulator |
 | `make synth-port synth-top`, `make equiv-port equiv-top` | synthesis and equivalence |
+| `make equiv-port-placed` | the placed partition proved equal to the RTL; `make equiv-port-placed-fails` runs the job on a netlist with a broken scan flop, where it must fail (about eight minutes); `make equiv-port-revb-placed` does the same for revision B, where it ends without a proof |
 | `make place-port`, `make final-port`, `make views-port` | the partition to placement, to GDS, and its views for the top |
 | `make place-top`, `make final-top` | the top to placement, and to GDS through the repair stage |
 | `make eco1-tree`, `make synth-eco1` | the copy of the frozen tree with `eco/port_enable.patch` applied, and its synthesis, the ECO's reference netlist |
+| `make mended-tree` | the copy with `eco/port_enable.patch` and `eco/mends.patch` applied, from which revision B and the grade are built |
+| `make bench-mended`, `make bench-mended-fails` | the mended copy's whole run list (the twelve sign-off runs, `skew_limit`, `skew_beyond` and each mend's case alone) on the mended RTL, and the runs with a mend's case on the ECO's copy, where each must fail |
 | `make eco1`, `make final-eco1`, `make views-eco1` | functional ECO 1 on the released top's final database: the edit, then repair, fill and the final views |
 | `make checks` | the project's own checks (SLVT share, unknown outputs after reset, Gray buses, clock trees, flat timing, scan shift) |
 | `make checks-eco1`, `make check-floorplan-eco1` | the own checks and the floorplan rules on the ECO'd top; the Gray buses lie in the unchanged partition and are checked once, by `make checks` |
 | `make check-scripts-fails` | each own check on its bad input, where it must fail |
-| `make g1100-tree`, `make synth-port-1100 synth-top-1100` | speed grade 1100: the copy of the frozen tree with the ECO's patch and the grade's own (`grade/`), and synthesis of both levels against 909 ps |
+| `make g1100-tree`, `make synth-port-1100 synth-top-1100` | speed grade 1100: the copy of the frozen tree with the ECO's patch, the RTL mends and the grade's own (`grade/`), and synthesis of both levels against 909 ps |
 | `make final-port-1100`, `make views-port-1100`, `make final-top-1100`, `make views-top-1100` | the grade's levels to GDS and their views, with the level scripts and the grade's settings (`flow/dmt_port_1100`, `flow/dmt_top_1100`) |
 | `make checks-1100`, `make check-floorplan-1100`, `make check-lef-1100`, `make bench-1100` | the own checks on the grade's layouts, its abstracts against the release's, and all twelve bench runs at 0.909 ns |
 | `make timing-classes-1100` | failing setup endpoints by class under the grade's constraints, for any build (`CLASS_BUILD`, `CLASS_PORT`, `CLASS_TOP`) |
-| `make aging-load` | the lookup load that the table carries at each `EPOCH_CYCLES` |
+| `make aging-load` | the lookup load that the mended table carries at each `EPOCH_CYCLES`; `AGING_LOAD_ARGS=+load=pairs` (with `AGING_LOAD_PERIOD`) runs every digest twice from one port at `WINDOW` 0, and `AGING_LOAD_DESIGN=designs/dmt_top.json` the frozen RTL |
 | `make synth-port-revb synth-top-revb`, `make equiv-port-revb equiv-top-revb` | revision B's synthesis with inferred clock gates (count in `clock_gates.txt`), and equivalence with the synthesis's hints |
 | `make final-port-revb`, `make views-port-revb`, `make final-top-revb`, `make views-top-revb` | revision B's levels to GDS and their views, with the level scripts and revision B's settings (`flow/dmt_port_revb`, `flow/dmt_top_revb`) |
 | `make checks-revb`, `check-floorplan-revb`, `check-lef-revb`, `check-spares-revb` | the own checks on revision B's layouts (flat setup at SS held to 20 ps), its abstracts against release 1.2's, and the spare cells with their list |
 | `make check-handoff-sdc-revb`, `check-handoff-sdc-1100` | the hand-off SDCs with numbers of each level, timed alone against the project's level timing |
 | `make breakdown` | cells, area and power of a build's partition and top by class, unit and group (`BREAKDOWN_BUILD`, `BREAKDOWN_PORT`, `BREAKDOWN_TOP`) |
-| `make check-def-digests` | release 1.2's and the grade's final DEFs against `runs/def_digests.txt` |
-| `make signoff` | revision B and the grade from a clean checkout to GDS, the sign-off command on `dmt_port_revb`, `dmt_top_revb`, `dmt_port_1100` and `dmt_top_1100`, every own check of both, and release 1.2's three layouts rebuilt and compared with their digests; `REVB_SIGNOFF_FLAGS=--record` makes revision B's runs write their figures into `runs/signoff.csv` instead of comparing with it, and the grade's runs compare theirs. A clean run took 5,240 s on the idle machine (release 1.3's content) to 14,006 s on a loaded one (`release9`); `release10` took 7,727 s before its fix |
+| `make check-def-digests` | release 1.2's three final DEFs against `runs/def_digests.txt` |
+| `make signoff` | revision B and the grade from a clean checkout to GDS, the sign-off command on `dmt_port_revb`, `dmt_top_revb`, `dmt_port_1100` and `dmt_top_1100`, every own check of both, and release 1.2's three layouts rebuilt and compared with their digests; `REVB_SIGNOFF_FLAGS=--record` and `GRADE_SIGNOFF_FLAGS=--record` make those runs write their figures into `runs/signoff.csv` instead of comparing with it. A clean run took 5,240 s on the idle machine (release 1.3's content) to 14,006 s on a loaded one (`release9`); `release11` took 8,353 s beside a CI run |
 | `make signoff-1.2` | release 1.2's three configurations signed off again |
 | `make handoff` | the views of release 1.2, the grade and revision B in `build/handoff`, `grade_1100/` and `revb/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the top's scan chains, the SDCs (with numbers for the grade and revision B) and revision B's spare lists; fails on a missing view |
 | `make docs` | the clock reports and Gray bus lists of release 1.2, the grade and revision B in `doc/`, generated from the final layouts |
@@ -240,7 +271,7 @@ says which tool runs each step. `build/` may be a link to a cache folder.
 | `model/` | Murphi models, the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock, routing, repair and view scripts by level, the ECO's stages in `flow/dmt_top_eco1/`, and the grade's settings |
-| `eco/` | functional ECO 1: the RTL and bench patch and its make include |
+| `eco/` | functional ECO 1's RTL and bench patch, the RTL mends with their bench cases (`mends.patch`), and their make include |
 | `grade/` | speed grade 1100: the grade's bench patch and make includes |
 | `revb/` | revision B's make include |
 | `tests/` | bad inputs of the own checks, test vectors, and the aging load harness |
