@@ -71,6 +71,7 @@ release11, port_1100          27f8c88   port, final      +52.7 ps     0         
 release11, port_revb          27f8c88   port, final      +62.2 ps     0          +11.6 ps   -         -    SIGNOFF OPEN
 release11, top_1100           27f8c88   top, final       +59.9 ps     0          +13.9 ps   -         0    SIGNOFF PASS
 release11, top_revb           27f8c88   top, final       +65.1 ps     0          +13.5 ps   -         0    SIGNOFF OPEN
+ci18 (CI)                     2a543c0   all, CI          -            -          -          -         -    28 of 28, 1,149 s
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:

@@ -143,7 +143,10 @@ Closed:
   `breakdown-fails`, `bench-mended-fails`, `equiv-port-placed-fails`).
 - CI (`make ci`) proves the placed partition, the last netlist of its flow, against
   the RTL (11 s in `make equiv-port-placed`) and runs the mended copy's function
-  checks and whole bench. CI_FIGURES
+  checks and whole bench. Run `ci18` passed 28 of 28 steps in 1,149 s on commit
+  `2a543c0`, beside the generation of the documents; `ci17` (commit `27f8c88`,
+  beside the release run) passed 27 of 28 and failed the step of revision B's
+  placed partition, which CI no longer runs.
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
 - Revision B's cell areas miss their targets: the partition 5,172.9 um2 against
