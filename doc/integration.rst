@@ -133,8 +133,9 @@ Resets
 Each clock domain has its own active-low reset, asserted asynchronously and
 released synchronously inside the block. The domains may be reset in any
 order, alone or together. The minimum lengths below hold with the clocks
-that the reset clears running. A reset asserted without its clock takes
-effect at once but is released only after that clock runs.
+that the reset clears running. A reset asserted without its clock is
+released only after that clock runs, and the outputs it clears keep their
+value until that clock's first edge (specification, *Resets*).
 
 =================  ========  ==================================================================
 Reset              Minimum   Clears
@@ -157,7 +158,7 @@ behind it is in reset.
 
 In revision B and the grade this holds for the register port whichever of
 ``reg_clk`` and ``clk_core`` is stopped during a reset: no access is performed
-without a request or twice, and ``reg_ack`` stays low until the core side is
+without a request or twice, and ``reg_ack`` does not rise until the core side is
 out of reset. Release 1.2 lacks the handshake's interlock (specification,
 *RTL mends*), so there both clocks must run through a reset of either domain.
 

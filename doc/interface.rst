@@ -212,7 +212,9 @@ Result stream held low                                     issue stops; nothing 
 Counter event with a clearing write                        counted once, before or after the clear
 Register write during the clearing sweep                   performed; the sweep touches only the SRAMs
 Register request during ``core_rst_n``                     waits, and completes after the reset ends
-``reg_rst_n`` during a request                             the request is abandoned with ``reg_ack`` low
+``reg_rst_n`` during a request                             an access not yet performed is abandoned;
+                                                           ``reg_ack`` is low from the first ``reg_clk``
+                                                           edge of the reset
 Lane reset during traffic                                  only that port stops and then realigns; a record
                                                            in flight in its framer is lost, records already in
                                                            its record FIFO are delivered

@@ -573,7 +573,8 @@ Write queue and forwarding
   per bank, beside the bank. An aging step that changes nothing writes
   nothing.
   A burst whose lookups all read one T1 bank and one T2 bank fills the write
-  queue after twelve images, and lookups then issue two in four cycles.
+  queue after twelve images, and lookups then issue at least two in four
+  cycles (two in four when every image goes to one bank).
   Reads never wait. An image stays visible until the SRAM edge that writes it.
   In the decide cycle the operation's registered 11-bit bank and row
   addresses are compared with the decide register and every queue entry. A
@@ -673,8 +674,11 @@ reset, and neither side acts on them. A lane whose clock has
 stopped stays in reset on the write side, since its reset is asserted without
 a clock, and is marked down by the watchdog. No port accepts a transfer while
 the logic behind it is in reset: ``rec_valid``, ``res_valid`` and ``reg_ack``
-stay low, credits are not returned, and a register request waits until the
-core side is out of reset.
+are low from the first edge of their clock in reset, credits are not returned,
+and a register request waits until the core side is out of reset. Up to
+that edge, so while a clock is stopped and at power-up until it first runs,
+they keep their value, and a receiver must not take them as valid or as an
+acknowledge at or before it.
 
 Scan
 ----

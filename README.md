@@ -175,8 +175,8 @@ Open (listed in `signoff/pending` where the sign-off command sees them):
   cannot fail in the RTL simulation without the mend, since from all ones the held
   request names an unmapped address and from random starts an RW register about once
   in 2,000; a second case reaches the same state by stopping the clocks and fails.
-  From all-ones and random starts `reg_ack` reads 1 until `reg_clk` first runs, since
-  its flop is cleared on that clock; the run prints this and does not fail on it.
+  From all-ones and random starts `reg_ack` reads 1 until `reg_clk` first runs, as the
+  specification's *Resets* allows; the run prints this and does not fail on it.
 - The late-sweep case counts lookups from 2,800 cycles after the tick, not from the
   cycle at which the sweep becomes late (about 2,300 at 1.0 ns), and assumes ticks
   4,096 cycles apart after the first one found; stray markers replace idle blocks
