@@ -20,7 +20,7 @@ TOP_ENV = NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) RESUL
 
 -include tools/pnr.mk
 
-COMMON_TCL = flow/common/platform.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/report.tcl
+COMMON_TCL = flow/common/platform.tcl flow/common/timing.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/report.tcl
 PORT_SETTINGS = flow/dmt_port/config.mk flow/dmt_port/setup.tcl $(COMMON_TCL) $(GRADE_CONFIG_dmt_port)
 TOP_SETTINGS = flow/dmt_top/config.mk flow/dmt_top/setup.tcl $(COMMON_TCL) $(GRADE_CONFIG_dmt_top)
 

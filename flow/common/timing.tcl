@@ -48,3 +48,38 @@ proc report_stage_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   report_design_area >> $report
 }
+
+# Repair to the stage margins. HOLD_MISSED_ONLY stops the hold repair from
+# padding ends that already meet the margin, and SETUP_FEW_CELLS keeps the
+# setup repair to the cells of failing paths; without them the repair sizes
+# and pads the whole block for slack it does not need.
+proc setup_repair_options {} {
+  if {[info exists ::env(SETUP_FEW_CELLS)] && $::env(SETUP_FEW_CELLS)} {
+    return {-few_cells}
+  }
+  return {}
+}
+
+proc hold_repair_options {} {
+  if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)} {
+    return {-hold_missed_only}
+  }
+  return {}
+}
+
+proc repair_stage_setup {} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}[setup_repair_options]
+}
+
+proc repair_stage_hold {} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
+}
+
+# cluster drivers of the clock tree, where a level names its own
+proc sink_buffer_options {} {
+  if {![info exists ::env(CTS_SINK_BUFFER)]} {
+    return {}
+  }
+  unset_dont_use $::env(CTS_SINK_BUFFER)
+  return [list -sink_clustering_buffer $::env(CTS_SINK_BUFFER)]
+}

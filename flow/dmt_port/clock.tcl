@@ -17,7 +17,8 @@ set_wire_rc -clock -layer M5
 
 unset_dont_use $::env(CTS_BUFFERS)
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  {*}[sink_buffer_options]
 report_cts -out_file $::env(RESULTS_DIR)/reports/cts.rpt
 foreach port $::env(CLOCK_PORTS) {
   trim_port_buffers $port
@@ -42,8 +43,8 @@ report_stage_timing clock_built
 
 # repair at both corners
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_stage_setup
+repair_stage_hold
 detailed_placement
 check_placement -verbose
 global_connect

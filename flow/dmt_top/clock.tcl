@@ -21,7 +21,8 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 unset_dont_use $::env(CTS_BUFFERS)
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  {*}[sink_buffer_options]
 report_cts -out_file $::env(RESULTS_DIR)/reports/cts.rpt
 
 # Each lane clock runs straight up into the partition pin above its port, so
@@ -54,8 +55,8 @@ report_clock_arrivals clock_built clk_core
 
 # repair at both corners
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_stage_setup
+repair_stage_hold
 detailed_placement
 check_placement -verbose
 global_connect

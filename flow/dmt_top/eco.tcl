@@ -20,8 +20,8 @@ report_stage_timing eco_before
 # resized and moved cells are legalized, and only their nets are routed again.
 set before [layout_state]
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}[setup_repair_options]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[hold_repair_options]
 detailed_placement
 unroute_touched_nets $before
 global_route -end_incremental

@@ -24,8 +24,8 @@ unset_case_analysis [get_ports $::env(MODE_PORTS)]
 repair_design -slew_margin $::env(MODE_SLEW_MARGIN)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_stage_setup
+repair_stage_hold
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -16,3 +16,10 @@ export ECO_HOLD_MARGIN = 5
 
 # the tree's clock gates in the smallest SLVT size
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
+
+# Area recovery. The repairs after the tree and on the routed top size and
+# buffer failing paths only, and pad no end that already meets the hold
+# margin. Timing-driven placement keeps its buffers, which the lane resets
+# need across the hierarchy (record "Revision B: area recovery").
+export SETUP_FEW_CELLS = 1
+export HOLD_MISSED_ONLY = 1
