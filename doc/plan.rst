@@ -1129,10 +1129,15 @@ Hold and repair
   other ``xp`` cells. The hold margin of the repair on the routed top is
   5 ps, as in the earlier stages, instead of the release's 10 ps, and the
   tree's clock gates take the smallest SLVT gate. Setup repair keeps its
-  20 ps margin. Timing-driven placement keeps the buffers that it puts in:
-  the top's lane resets are timed only across the hierarchy, and without
-  those buffers a lane reset of the far partition kept under 1 ps of flat
-  setup slack (record *Revision B: trials*).
+  20 ps margin but changes only the cells of failing paths, and hold repair
+  pads no end that already meets its margin, at every stage of both levels.
+  The partition's tree drives its sink clusters with BUFx6f in place of
+  BUFx12, and its timing-driven placement keeps none of the buffers that it
+  puts in early against long estimated wires (record *Revision B: area
+  recovery*). The top's placement keeps them: its lane resets are timed
+  only across the hierarchy, and without those buffers a lane reset of the
+  far partition kept under 1 ps of flat setup slack (record *Revision B:
+  trials*), and repair of failing paths alone left the top 33 ps short.
 
 Spare cells
   Spare groups are placed in the base layers of both levels after the first

@@ -10,9 +10,10 @@ export SPARE_PITCH = 20
 # three or four buffers' delay in one cell.
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-# hold on the routed top aims at the 5 ps of the earlier stages, not the
-# release's 10 ps; the flat check judges hold across the boundary
-export ECO_HOLD_MARGIN = 5
+# Hold on the routed top aims at the release's 10 ps. Without padding, 5 ps
+# in the flow left an SRAM write-data pin 0.4 ps short at sign-off, where the
+# SRAM's typical-only view times it otherwise (record "Release 1.6").
+export ECO_HOLD_MARGIN = 10
 
 # the tree's clock gates in the smallest SLVT size
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
