@@ -42,7 +42,7 @@ ci9 (CI)                      5d56271   all, CI          -            -         
 first909, partition (909 ps)   4e6ca4d   port, final      -30.0 ps     -1.38 ns   -          -         -    release8 layout
 first909, ECO'd top (909 ps)   4e6ca4d   top, final       -46.9 ps     -1.46 ns   -          -         -    release8 layout
 first909, flat (909 ps)        4e6ca4d   flat, final      -46.9 ps     -6.83 ns   -          -         -    504 endpoints
-grade 1100 trial 1, partition  5151aa2   port, routed     +39.4 ps     0          +6.0 ps    -         0    26,530 cells
+grade 1100 trial 1, port       5151aa2   port, routed     +39.4 ps     0          +6.0 ps    -         0    26,530 cells
 grade 1100 trial 1, top        5151aa2   top, repaired    +55.6 ps     0          +19.8 ps   -         0    39,700 cells
 dev port_1100 (sign-off)       5151aa2   port, final      +62.2 ps     0          +5.5 ps    -         -    27 pass, record
 release9, partition           9550031   port, final      +66.7 ps     0          +4.4 ps    -         -    SIGNOFF PASS
