@@ -4,7 +4,7 @@ KIT_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "supply0", "supply1", "tri", "wand", "wor",
                 "tri0", "tri1"}
 IGNORED = {"parameter", "localparam", "timeunit", "timeprecision"}
-INSTANCE = re.compile(r"^(\\\S+|[A-Za-z_]\w*)\s*(#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w\[\]]*)\s*\((.*)\)$", re.S)
+INSTANCE = re.compile(r"^(\\\S+|[A-Za-z_]\w*)\s*(#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*)\)$", re.S)
 RANGE = re.compile(r"\[\s*(-?\d+)\s*:\s*(-?\d+)\s*\]")
 CONSTANT = re.compile(r"^(\d*)'[sS]?([bBhHdDoO])([0-9a-fA-FxXzZ_]+)$")
 

@@ -129,10 +129,13 @@ def read_netlist(path):
         cell, name, body = match.groups()
         if not LIBRARY_CELL.search(cell) and cell not in BLOCKS:
             raise NetlistError(f"{where}: unknown cell {cell}")
-        pins = read_connections(body, where)
+        # a spare cell's output, and a spare tie cell altogether, stays open
+        # until an ECO uses it
+        spare = name.lstrip("\\").startswith("spare_")
+        pins = {} if spare and not body.strip() else read_connections(body, where)
         if LIBRARY_CELL.search(cell):
             unknown = set(pins) - OUTPUT_PINS - INPUT_PINS
-            if unknown or not set(pins) & OUTPUT_PINS:
+            if unknown or not (set(pins) & OUTPUT_PINS or spare):
                 raise NetlistError(f"{where}: pins of {cell} not known: {', '.join(sorted(pins))}")
         name = name.lstrip("\\")
         if name in instances:
