@@ -118,3 +118,14 @@ and its other synthesized cells, spare groups included, 2,644.7, so 6,400 um2
 leaves 331 um2 for the clock tree (109 um2 of BUFx12), the clock gates and
 every buffer of placement, repair and hold. T1 spends 601 um2 there. The
 top's row in ``signoff/pending`` stays, with the figure of the release run.
+
+Synthesis effort
+----------------
+
+The trial ``synth-effort`` (commit ``845c16b`` with the top's synthesis at
+``-effort high`` and then ``max``, on release run ``release13``'s inputs)
+asked whether synthesis leaves area to take. Both builds rated 0.0% worse
+than the default effort, which stood (``FLOW-047``), and the netlist came out
+byte for byte the same; at every effort synthesis meets the top's clock with
+0 ps to spare by its layout estimate and has already traded the rest for
+area. The effort setting was not committed.

@@ -72,6 +72,19 @@ release11, port_revb          27f8c88   port, final      +62.2 ps     0         
 release11, top_1100           27f8c88   top, final       +59.9 ps     0          +13.9 ps   -         0    SIGNOFF PASS
 release11, top_revb           27f8c88   top, final       +65.1 ps     0          +13.5 ps   -         0    SIGNOFF OPEN
 ci18 (CI)                     2a543c0   all, CI          -            -          -          -         -    28 of 28, 1,149 s
+revb port trials A to F       c47828a   port, final      +31.5 ps     0          +5.2 ps    -         -    5,059.4 um2 (E)
+dev2, port_revb (sign-off)    5fe98ca   port, final      +45.0 ps     0          +4.6 ps    -         -    goals, record
+revb top trials T1 to T6      5fe98ca   top, final       +53.5 ps     0          +5.5 ps    -         -    6,670.4 um2 (T1)
+ci20 (CI)                     6ab2452   all, CI          -            -          -          -         -    28 of 28, 1,770 s
+release12, port_1100          6ab2452   port, final      +52.7 ps     0          +5.5 ps    -         -    SIGNOFF PASS
+release12, port_revb          6ab2452   port, final      +45.0 ps     0          +4.6 ps    -         -    SIGNOFF PASS
+release12, top_1100           6ab2452   top, final       +59.9 ps     0          +13.9 ps   -         0    SIGNOFF PASS
+release12, top_revb           6ab2452   top, final       +62.6 ps     0          -0.4 ps    -         0    SIGNOFF FAIL
+release13, port_1100          d45ffb4   port, final      +52.7 ps     0          +5.5 ps    -         -    SIGNOFF PASS
+release13, port_revb          d45ffb4   port, final      +45.0 ps     0          +4.6 ps    -         -    SIGNOFF PASS
+release13, top_1100           d45ffb4   top, final       +59.9 ps     0          +13.9 ps   -         0    SIGNOFF PASS
+release13, top_revb           d45ffb4   top, final       +62.6 ps     0          +5.1 ps    -         0    SIGNOFF OPEN
+synth-effort, top_revb        845c16b   top, synthesis   -79 ps       -          -          -         -    30,559 cells, same
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -96,3 +109,5 @@ Records:
 * *Release 1.4*
 * *RTL mends: late aging sweep, stray markers, register handshake*
 * *Release 1.5*
+* *Revision B: area recovery*
+* *Release 1.6*

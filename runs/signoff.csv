@@ -59,19 +59,19 @@ dmt_port_revb,bench_stray_markers,8
 dmt_port_revb,bench_stray_records_lost,8
 dmt_port_revb,bench_sustained_records_per_cycle,0.8323
 dmt_port_revb,bench_table_fill_entries,1009
-dmt_port_revb,cell_area_um2,5172.85
+dmt_port_revb,cell_area_um2,5059.41
 dmt_port_revb,core_area_um2,7369.32
 dmt_port_revb,die_area_um2,7744.9
 dmt_port_revb,excepted_endpoints,812
 dmt_port_revb,exceptions,24
-dmt_port_revb,hold_slack_ns,0.011566
+dmt_port_revb,hold_slack_ns,0.004557
 dmt_port_revb,max_delays_ns,1.8
 dmt_port_revb,period_ns,1
-dmt_port_revb,power_mw,5.18554
-dmt_port_revb,setup_slack_ns,0.062159
+dmt_port_revb,power_mw,5.0353
+dmt_port_revb,setup_slack_ns,0.045049
 dmt_port_revb,synth_cells,21796
 dmt_port_revb,timed_endpoints,38382
-dmt_port_revb,wire_length_um,161569
+dmt_port_revb,wire_length_um,162333
 dmt_top,bench_burst_records_per_cycle,1
 dmt_top,bench_cycles,25949
 dmt_top,bench_lookup_latency_cycles,6
@@ -150,16 +150,16 @@ dmt_top_revb,bench_stray_markers,8
 dmt_top_revb,bench_stray_records_lost,8
 dmt_top_revb,bench_sustained_records_per_cycle,0.8323
 dmt_top_revb,bench_table_fill_entries,1009
-dmt_top_revb,cell_area_um2,7005.37
+dmt_top_revb,cell_area_um2,6675.09
 dmt_top_revb,core_area_um2,51890.8
 dmt_top_revb,die_area_um2,87004.1
 dmt_top_revb,excepted_endpoints,307
 dmt_top_revb,exceptions,24
-dmt_top_revb,hold_slack_ns,0.013478
+dmt_top_revb,hold_slack_ns,0.005084
 dmt_top_revb,max_delays_ns,1
 dmt_top_revb,period_ns,1
-dmt_top_revb,power_mw,96.9563
-dmt_top_revb,setup_slack_ns,0.065085
+dmt_top_revb,power_mw,96.315
+dmt_top_revb,setup_slack_ns,0.062566
 dmt_top_revb,synth_cells,30547
 dmt_top_revb,timed_endpoints,42204
-dmt_top_revb,wire_length_um,929931
+dmt_top_revb,wire_length_um,940048
