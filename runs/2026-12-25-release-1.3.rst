@@ -76,9 +76,9 @@ Speed grade 1100 beside release 1.2
 =============================  =====================  =====================  =====================  =====================
 Figure                         ``dmt_port``           ``dmt_port_1100``      ``dmt_top_eco1``       ``dmt_top_1100``
 =============================  =====================  =====================  =====================  =====================
-verdict                        SIGNOFF PASS, 28       SIGNOFF PASS, 27       SIGNOFF PASS, 31            SIGNOFF PASS, 29
+verdict                        SIGNOFF PASS, 28       SIGNOFF PASS, 27       SIGNOFF PASS, 31       SIGNOFF PASS, 29
 ``clk_core`` period            1.0 ns                 0.909 ns               1.0 ns                 0.909 ns
-setup, func, SS                +66.7 ps               +62.2 ps               +58.2 ps              +60.2 ps
+setup, func, SS                +66.7 ps               +62.2 ps               +58.2 ps               +60.2 ps
 hold, FF                       +4.4 ps                +5.5 ps                +18.2 ps               +17.7 ps
 synthesized cells              22,995                 22,987                 30,516 (release)       30,769
 placed cells                   26,421                 26,530                 38,649                 39,700

@@ -62,27 +62,27 @@ is the CRC error counter's saturation (18).
 Before and after the mends
 --------------------------
 
-==========================  ============  ============  ============  ============
-Figure                      B, 1.4        B, 1.5        1100, 1.3     1100, 1.5
-==========================  ============  ============  ============  ============
-partition power             5.19 mW       5.19 mW       6.93 mW       6.96 mW
-partition cell area         5,171.1 um2   5,172.9 um2   5,298.3 um2   5,304.3 um2
-partition setup, hold       +63.3, +12.9  +62.2, +11.6  +62.2, +5.5   +52.7, +5.5
-top power                   97.1 mW       97.0 mW       106.9 mW      107.1 mW
-top own cells               12.91 mW      12.78 mW      13.64 mW      13.69 mW
-top cell area               6,986.4 um2   7,005.4 um2   6,715.6 um2   6,708.4 um2
-top setup, hold (ps)        +68.3, +14.7  +65.1, +13.5  +60.2, +17.7  +59.9, +13.9
-flat func SS setup, FF hold +62.2, +13.4  +58.9, +13.9  +53.6, +5.7   +46.6, +5.5
-flat shift setup            +610.9        +606.9        +607.4        +605.4
-clk_core SS insertion, skew 380.0, 54.7   400.0, 46.2   390.6, 44.4   353.2, 44.4
-lane clocks SS, at most     208.0, 19.3   205.4, 19.9   201.2, 12.6   202.3, 12.2
-Gray buses SS, worst        155.5, 69.1   159.7, 89.3   159.0, 73.1   160.8, 73.0
-buffer storage SS           576.8         573.0         552.2         513.6
-SLVT share                  3.7%, 1.6%    3.7%, 1.4%    3.1%, 7.7%    2.8%, 7.2%
-IR drop top, VDD and VSS    0.54%, 0.54%  0.54%, 0.58%  0.91%, 0.93%  0.69%, 0.70%
-placed cells                4 x 25,221    4 x 25,262    4 x 26,530    4 x 26,301
-                            + 43,822      + 44,323      + 39,700      + 39,942
-==========================  ============  ============  ============  ============
+============================  ============  ============  ============  ============
+Figure                        B, 1.4        B, 1.5        1100, 1.3     1100, 1.5
+============================  ============  ============  ============  ============
+partition power               5.19 mW       5.19 mW       6.93 mW       6.96 mW
+partition cell area           5,171.1 um2   5,172.9 um2   5,298.3 um2   5,304.3 um2
+partition setup, hold         +63.3, +12.9  +62.2, +11.6  +62.2, +5.5   +52.7, +5.5
+top power                     97.1 mW       97.0 mW       106.9 mW      107.1 mW
+top own cells                 12.91 mW      12.78 mW      13.64 mW      13.69 mW
+top cell area                 6,986.4 um2   7,005.4 um2   6,715.6 um2   6,708.4 um2
+top setup, hold (ps)          +68.3, +14.7  +65.1, +13.5  +60.2, +17.7  +59.9, +13.9
+flat func SS setup, FF hold   +62.2, +13.4  +58.9, +13.9  +53.6, +5.7   +46.6, +5.5
+flat shift setup              +610.9        +606.9        +607.4        +605.4
+clk_core SS insertion, skew   380.0, 54.7   400.0, 46.2   390.6, 44.4   353.2, 44.4
+lane clocks SS, at most       208.0, 19.3   205.4, 19.9   201.2, 12.6   202.3, 12.2
+Gray buses SS, worst          155.5, 69.1   159.7, 89.3   159.0, 73.1   160.8, 73.0
+buffer storage SS             576.8         573.0         552.2         513.6
+SLVT share                    3.7%, 1.6%    3.7%, 1.4%    3.1%, 7.7%    2.8%, 7.2%
+IR drop top, VDD and VSS      0.54%, 0.54%  0.54%, 0.58%  0.91%, 0.93%  0.69%, 0.70%
+placed cells                  4 x 25,221    4 x 25,262    4 x 26,530    4 x 26,301
+                              + 43,822      + 44,323      + 39,700      + 39,942
+============================  ============  ============  ============  ============
 
 Revision B 1.4 is ``release10``, the grade 1.3 is ``release9``; timing,
 clock and Gray figures are in ps. The mends add one reset synchronizer and a

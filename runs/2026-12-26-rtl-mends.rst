@@ -51,23 +51,23 @@ on the ECO's copy, where each must fail, and ``make bench-mended`` runs the
 mended copy's whole list on the mended RTL (both at commit ``27f8c88``, on a
 loaded machine).
 
-===============  ==================================================  ======================================
-Run              ECO's copy (no mends)                               Mended
-===============  ==================================================  ======================================
-``aging_late``   FAIL: 300 and 265 lookups while the sweep was       PASS: 0 and 0; 1,928 per epoch
-                 late; 2,326 in an epoch, against 1,984 at most
-``aging``        FAIL, same phase: 281 and 310; 2,323                PASS: 0 and 0; 1,938
-``stray_marker`` FAIL: 8 alignment losses, 73 records lost,          PASS: 0 losses, 8 lane errors, 8 CRC
-                 20 CRC errors for 8 stray markers                   errors, 8 records lost
-``lanes``        FAIL, same phase: 8 losses, 72 records lost         PASS: as ``stray_marker``
-``reg_resets``   FAIL, 6 errors: a write held across a reset         PASS
-                 without clocks performed (``PORT_ENABLE`` 0x0),
-                 a ``LOOKUPS`` clear performed again three times,
-                 ``reg_ack`` 21.0 ns after a request while the core
-                 side was in reset, that write never performed
-                 (``WINDOW`` 0x10, 0x2D written)
-``resets``       FAIL, 5 errors, the last four of the above          PASS
-===============  ==================================================  ======================================
+=================  ==================================================  ======================================
+Run                ECO's copy (no mends)                               Mended
+=================  ==================================================  ======================================
+``aging_late``     FAIL: 300 and 265 lookups while the sweep was       PASS: 0 and 0; 1,928 per epoch
+                   late; 2,326 in an epoch, against 1,984 at most
+``aging``          FAIL, same phase: 281 and 310; 2,323                PASS: 0 and 0; 1,938
+``stray_marker``   FAIL: 8 alignment losses, 73 records lost,          PASS: 0 losses, 8 lane errors, 8 CRC
+                   20 CRC errors for 8 stray markers                   errors, 8 records lost
+``lanes``          FAIL, same phase: 8 losses, 72 records lost         PASS: as ``stray_marker``
+``reg_resets``     FAIL, 6 errors: a write held across a reset         PASS
+                   without clocks performed (``PORT_ENABLE`` 0x0),
+                   a ``LOOKUPS`` clear performed again three times,
+                   ``reg_ack`` 21.0 ns after a request while the core
+                   side was in reset, that write never performed
+                   (``WINDOW`` 0x10, 0x2D written)
+``resets``         FAIL, 5 errors, the last four of the above          PASS
+=================  ==================================================  ======================================
 
 How the cases decide:
 

@@ -172,6 +172,8 @@ Not run or not met
   ``signoff/pending``); its own cells draw 12.71 mW against the 11.2 mW aimed
   at (also listed there).
 - eqcheck gives no proof for revision B's partition against the mended RTL
-  (record *RTL mends*); it was not run again on release 1.6's partition. The
-  sign-off command's ``rtl``, ``equiv`` and gate-level bench checks pass.
+  (record *RTL mends*): ``make equiv-port-revb`` on ``release13``'s
+  synthesized partition ended ``INCONCLUSIVE`` again after 7 minutes, having
+  found no relation between the registers. The sign-off command's ``rtl``,
+  ``equiv`` and gate-level bench checks pass.
 - ``make signoff-1.2`` was not run; release 1.2's DEFs equal ``release8``'s.
