@@ -8,10 +8,11 @@ Release 1.2 hands off the top with functional ECO 1, which adds the register
 1100, the same block with ``clk_core`` at 909 ps, in the same outline and with
 the same pins (see *Speed grade 1100* below). Revision B of the 1.0 GHz part
 takes the place of release 1.2's views, with the same function, outline and
-pins at less power and area (see *Revision B* below). Release 1.5 rebuilds
-the grade and revision B from RTL with three mends that release 1.2 lacks
-(specification, *RTL mends*); only the register port's behaviour across a
-reset without its clock concerns integration (see *Resets*).
+pins at less power and area (see *Revision B* below). Since release 1.5
+the grade and revision B are built from RTL with three mends that release 1.2
+lacks (specification, *RTL mends*); only the register port's behaviour across
+a reset without its clock concerns integration (see *Resets*). Release 1.6
+lays out revision B again with less area; its views replace release 1.5's.
 Chip integration places the top as one hard macro, with its south edge
 against the PHY strip and its north edge facing the export block. The die is
 362.88 x 239.76 um. Signals use M1 to M7, and M8 and M9 carry only the top's
@@ -337,9 +338,9 @@ SDC with numbers               -                               ``LEVEL.MODE.CORN
 spare cells                    -                               -                               ``LEVEL.spares.list``
 =============================  ==============================  ==============================  ==============================
 
-The views come from the release run ``release11``: ``make signoff`` and
-``make handoff`` from a clean checkout of the release 1.5 commit (record in
-*Release 1.5*), in which release 1.2's three final DEFs equal those of
+The views come from the release run ``release13``: ``make signoff`` and
+``make handoff`` from a clean checkout of the release 1.6 commit (record in
+*Release 1.6*), in which release 1.2's three final DEFs equal those of
 ``release8`` (commit ``e0d2127``), apart from the DEF header. Every folder keeps release
 1.2's file names (``dmt_top.gds``, ``dmt_port_SS.lib`` and so on), so the
 chip's scripts take any of them. The top's views in the release folder are

@@ -1189,7 +1189,7 @@ Sign-off
   ``dmt_port_1100`` and ``dmt_top_1100`` and at which the project's checks
   of revision B and of the grade all pass. A run whose RTL or layout scripts
   change a configuration's layout records that configuration's figures
-  (release 1.5 all four, with the RTL mends), and otherwise compares them
+  (release 1.5 all four, with the RTL mends; release 1.6 revision B's, with its area recovery), and otherwise compares them
   with the record. Revision B supersedes
   release 1.2 as the 1.0 GHz part, so the release run shows release 1.2
   unchanged through its layouts instead of signing it off again. Its three

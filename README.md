@@ -8,7 +8,7 @@ descrambles and frames each link into CRC-checked 192-bit records. The top
 (`dmt_top`) hashes every record into a two-choice cuckoo table of 4,096 entries in
 eight 256x256 SRAMs, emits a 128-bit delay record when a second tap sees a held
 digest, and reports entries that outlive the aging window as loss. It is built in
-ASAP7 in two speed grades: the 1.0 GHz part, whose revision B (release 1.5) follows
+ASAP7 in two speed grades: the 1.0 GHz part, whose revision B (release 1.6) follows
 release 1.2, and speed grade 1100 with the core clock at 1.1 GHz (909 ps).
 
 Release 1.2 adds one register, `PORT_ENABLE`, which takes a port out of matching
@@ -29,10 +29,11 @@ Release 1.2 keeps those three faults (specification, *RTL mends*).
 
 ![Routed top of revision B: four partitions along the south edge, eight SRAMs in facing pairs along the north edge, table logic and spare groups between](doc/images/dmt_top_revb_final.png)
 
-The picture is revision B's routed top from the release run `release11`; its
-partition is `doc/images/dmt_port_revb_final.png`, release 1.2's top
+The picture is revision B's routed top from the release run `release13`; its
+partition is `doc/images/dmt_port_revb_final.png` (same run), release 1.2's top
 `doc/images/dmt_top_final.png` and the grade's layouts
-`doc/images/dmt_top_1100_final.png` and `doc/images/dmt_port_1100_final.png`. The
+`doc/images/dmt_top_1100_final.png` and `doc/images/dmt_port_1100_final.png`
+(`release11`). The
 specification is `doc/plan.rst` (the grade in its section *Speed grade 1100*,
 revision B in *Revision B*, the mends in *RTL mends*), the ports and registers are
 in `doc/interface.rst`, the review of the plan is in `doc/design_review.rst`, and
@@ -40,23 +41,27 @@ chip integration is described in `doc/integration.rst`, with the generated clock
 reports and Gray bus lists of each part (`doc/clock_report.rst`,
 `doc/gray_buses.rst` and their `_1100` and `_revb` companions).
 
-**Release 1.5 is commit `27f8c88`.** `make signoff` ran on a clean checkout of it
-with an empty `build/` (run `release11`, record *Release 1.5* in `runs/`, 8,353 s
-beside a CI run) and recorded the figures of all four configurations, whose layouts
-the mends change. It gave SIGNOFF PASS for the grade's `dmt_port_1100` (27 checks
-passed) and `dmt_top_1100` (29), and SIGNOFF OPEN for revision B's `dmt_port_revb`
-(26) and `dmt_top_revb` (27): every check passes but the cell-area goal of each level,
-which stands in `signoff/pending`, and the top is open too because its partition
-is. It rebuilt release 1.2's three final DEFs and found them equal to the digests
-of `release8` (`runs/def_digests.txt`), and every own check of revision B and the
-grade passed. Release 1.2 stays as released in `release8` (commit `e0d2127`),
-signed off again by `make signoff-1.2`; release 1.3 (commit `9550031`, run
-`release9`) and release 1.4 (commit `43106ac`, run `release10`) are the grade and
-revision B before the mends. The RTL is frozen at commit `5e5a83d`. Every figure
-below comes from `release11` unless another run is named; later commits add the
-records, the recorded figures and the documents. No ECO or metal-change script
-became unneeded: functional ECO 1's scripts still rebuild release 1.2 in every
-release run, and revision B and the grade are laid out anew.
+**Release 1.6 is commit `d45ffb4`.** `make signoff` ran on a clean checkout of it
+with an empty `build/` (run `release13`, record *Release 1.6* in `runs/`, 6,495 s)
+and recorded revision B's figures, whose layouts the area recovery changes (record
+*Revision B: area recovery*). It gave SIGNOFF PASS for revision B's partition
+`dmt_port_revb` (27 checks passed) and for the grade's `dmt_port_1100` (28) and
+`dmt_top_1100` (30), whose figures equal those recorded by `release11`, and SIGNOFF
+OPEN for revision B's top `dmt_top_revb` (28 passed): every check passes but its
+cell-area goal, which stands in `signoff/pending`. It rebuilt release 1.2's three
+final DEFs and found them equal to the digests of `release8` (`runs/def_digests.txt`),
+and every own check of revision B and the grade passed. The first try at release
+1.6, `release12` (commit `6ab2452`), failed revision B's top on hold by 0.355 ps at
+one SRAM write-data pin at FF, which commit `d3d35b7` mended. Release 1.2 stays as
+released in `release8` (commit `e0d2127`), signed off again by `make signoff-1.2`;
+release 1.3 (commit `9550031`, run `release9`), release 1.4 (commit `43106ac`, run
+`release10`) and release 1.5 (commit `27f8c88`, run `release11`, with the RTL
+mends) came before. The RTL is frozen at commit `5e5a83d`. Revision B's figures
+below come from `release13` and the grade's from `release11`, which `release13`
+repeated, unless another run is named; later commits add the records, the recorded
+figures and the documents. No ECO or metal-change script became unneeded:
+functional ECO 1's scripts still rebuild release 1.2 in every release run, and
+revision B and the grade are laid out anew.
 
 ## Targets and results
 
@@ -67,31 +72,32 @@ release run, and revision B and the grade are laid out anew.
 | Line rate per ns, bench at 0.909 ns | at least 0.83 records per ns | - | - | 0.8324 per ns (0.7567 per cycle) | `make bench-1100` |
 | Burst records per core cycle | at least 1.0 | 1.0000 | 1.0000 | 1.0000 (also at 0.909 ns) | bench `burst` |
 | Lookup latency, input register to output register | at most 7 cycles | 6 | 6 | 6 (also at 0.909 ns) | bench `latency` |
-| Partition timing, both modes, SS, TT and FF, extracted | no negative slack; revision B's goal +20 ps setup | +66.7 ps setup, +4.4 ps hold | +62.2 ps setup, +11.6 ps hold | +52.7 ps setup, +5.5 ps hold | partition sign-off runs |
-| Top timing, both modes, SS, TT and FF, extracted | no negative slack; revision B's goal +20 ps setup | ECO'd top +58.2 ps setup, +18.2 ps hold | +65.1 ps setup, +13.5 ps hold | +59.9 ps setup, +13.9 ps hold | top sign-off runs |
-| Flat timing across the hierarchy, func, SS and FF | no negative slack; revision B at least +20 ps setup at SS | ECO'd top +44.1 ps setup SS, +5.2 ps hold FF | +58.9 ps setup SS (margin 20 ps), +13.9 ps hold FF | +46.6 ps setup SS, +5.5 ps hold FF | `make checks-eco1`, `checks-revb`, `checks-1100` |
-| Flat timing across the hierarchy, shift, SS and FF | no negative slack | +608.5 ps setup; hold +32.6 ps SS, +5.2 ps FF | +606.9 ps setup; hold +38.6 ps SS, +12.6 ps FF | +605.4 ps setup; hold +33.8 ps SS, +5.5 ps FF | same |
-| clk_core insertion, pin to any flop or SRAM pin | at most 595 ps | 356.4 ps SS, 227.2 ps FF | 400.0 ps SS, 260.1 ps FF | 353.2 ps SS, 228.1 ps FF | own clock check, *Clock report* |
-| clk_core skew across the hierarchy | at most 100 ps | 56.1 ps SS, 36.2 ps FF | 46.2 ps SS, 35.2 ps FF | 44.4 ps SS, 34.2 ps FF | same |
-| Each rx_clk insertion and skew | at most 350 ps and 80 ps | at most 195.1 ps and 17.0 ps (SS) | at most 205.4 ps and 19.9 ps (SS) | at most 202.3 ps and 12.2 ps (SS) | same |
-| Gray pointer buses (32): source to synchronizer, bit skew | at most 800 ps and 300 ps | worst 157.9 ps and 86.5 ps (SS) | worst 159.7 ps and 89.3 ps (SS) | worst 160.8 ps and 73.0 ps (SS) | `make check-gray`, *Gray pointer buses* |
-| Buffer storage into the core side | at most 1.0 ns | worst 580.3 ps (SS) | worst 573.0 ps (SS) | worst 513.6 ps (SS) | same |
-| SLVT share of cells | at most 25% | 2.4% partition, 1.6% ECO'd top | 3.7% partition, 1.4% top | 2.8% partition, 7.2% top | own SLVT check |
-| Static IR drop | 1% partition, 2% top | partition 0.199%; ECO'd top 0.70% VDD, 0.95% VSS (estimates) | partition 0.167% VDD, 0.178% VSS; top 0.54% VDD, 0.58% VSS (estimates) | partition 0.214% VDD, 0.212% VSS; top 0.69% VDD, 0.70% VSS (estimates) | sign-off runs |
-| Partition power, workload at TT | revision B at most 6.05 mW | 6.58 mW: clock 1.69, flops 3.51, logic 1.39 | 5.19 mW: clock 1.83, flops 2.31, logic 1.04 | 6.96 mW at 0.909 ns: clock 1.83, flops 3.76, logic 1.37 | sign-off runs, `make breakdown` |
-| Top power, workload at TT | revision B at most 98.8 mW, own cells at most 11.2 | 102.2 mW: own cells 12.45 (clock 2.92, flops 5.26, logic 4.27), SRAMs 23.4 Liberty + 40.0 added, partitions 26.3 | 97.0 mW: own cells 12.78 (clock 3.03, flops 5.34, logic 4.42), SRAMs 23.4 Liberty + 40.0 added, partitions 20.7 (4 x 5.19) | 107.1 mW at 0.909 ns: own cells 13.69 (clock 3.27, flops 5.70, logic 4.73), SRAMs 25.5 + 40.0, partitions 27.8 (4 x 6.96) | same |
-| Cell area | revision B at most 5,100 and 6,400 um2 | 5,307.4 and 6,663.0 um2 | 5,172.9 and 7,005.4 um2 (missed, `signoff/pending`) | 5,304.3 and 6,708.4 um2 (no target) | sign-off figures |
+| Partition timing, both modes, SS, TT and FF, extracted | no negative slack; revision B's goal +20 ps setup | +66.7 ps setup, +4.4 ps hold | +45.0 ps setup, +4.6 ps hold | +52.7 ps setup, +5.5 ps hold | partition sign-off runs |
+| Top timing, both modes, SS, TT and FF, extracted | no negative slack; revision B's goal +20 ps setup | ECO'd top +58.2 ps setup, +18.2 ps hold | +62.6 ps setup, +5.1 ps hold | +59.9 ps setup, +13.9 ps hold | top sign-off runs |
+| Flat timing across the hierarchy, func, SS and FF | no negative slack; revision B at least +20 ps setup at SS | ECO'd top +44.1 ps setup SS, +5.2 ps hold FF | +39.0 ps setup SS (margin 20 ps), +5.2 ps hold FF | +46.6 ps setup SS, +5.5 ps hold FF | `make checks-eco1`, `checks-revb`, `checks-1100` |
+| Flat timing across the hierarchy, shift, SS and FF | no negative slack | +608.5 ps setup; hold +32.6 ps SS, +5.2 ps FF | +606.2 ps setup; hold +29.0 ps SS, +5.2 ps FF | +605.4 ps setup; hold +33.8 ps SS, +5.5 ps FF | same |
+| clk_core insertion, pin to any flop or SRAM pin | at most 595 ps | 356.4 ps SS, 227.2 ps FF | 397.5 ps SS, 260.8 ps FF | 353.2 ps SS, 228.1 ps FF | own clock check, *Clock report* |
+| clk_core skew across the hierarchy | at most 100 ps | 56.1 ps SS, 36.2 ps FF | 40.3 ps SS, 31.1 ps FF | 44.4 ps SS, 34.2 ps FF | same |
+| Each rx_clk insertion and skew | at most 350 ps and 80 ps | at most 195.1 ps and 17.0 ps (SS) | at most 198.5 ps and 26.3 ps (SS) | at most 202.3 ps and 12.2 ps (SS) | same |
+| Gray pointer buses (32): source to synchronizer, bit skew | at most 800 ps and 300 ps | worst 157.9 ps and 86.5 ps (SS) | worst 159.1 ps and 86.3 ps (SS) | worst 160.8 ps and 73.0 ps (SS) | `make check-gray`, *Gray pointer buses* |
+| Buffer storage into the core side | at most 1.0 ns | worst 580.3 ps (SS) | worst 631.3 ps (SS) | worst 513.6 ps (SS) | same |
+| SLVT share of cells | at most 25% | 2.4% partition, 1.6% ECO'd top | 4.8% partition, 2.3% top | 2.8% partition, 7.2% top | own SLVT check |
+| Static IR drop | 1% partition, 2% top | partition 0.199%; ECO'd top 0.70% VDD, 0.95% VSS (estimates) | partition 0.265% VDD, 0.291% VSS; top 0.54% VDD, 0.54% VSS (estimates) | partition 0.214% VDD, 0.212% VSS; top 0.69% VDD, 0.70% VSS (estimates) | sign-off runs |
+| Partition power, workload at TT | revision B at most 6.05 mW | 6.58 mW: clock 1.69, flops 3.51, logic 1.39 | 5.04 mW: clock 1.72, flops 2.31, logic 1.01 | 6.96 mW at 0.909 ns: clock 1.83, flops 3.76, logic 1.37 | sign-off runs, `make breakdown` |
+| Top power, workload at TT | revision B at most 98.8 mW, own cells at most 11.2 | 102.2 mW: own cells 12.45 (clock 2.92, flops 5.26, logic 4.27), SRAMs 23.4 Liberty + 40.0 added, partitions 26.3 | 96.3 mW: own cells 12.71 (clock 3.03, flops 5.25, logic 4.44), SRAMs 23.5 Liberty + 40.0 added, partitions 20.1 (4 x 5.04) | 107.1 mW at 0.909 ns: own cells 13.69 (clock 3.27, flops 5.70, logic 4.73), SRAMs 25.5 + 40.0, partitions 27.8 (4 x 6.96) | same |
+| Cell area | revision B at most 5,100 and 6,400 um2 | 5,307.4 and 6,663.0 um2 | 5,059.4 um2 (met) and 6,675.1 um2 (missed, `signoff/pending`) | 5,304.3 and 6,708.4 um2 (no target) | sign-off figures |
 | Die area, fixed at RTL freeze | at most 7,745.0 and 87,004.2 um2 | 7,744.9 and 87,004.1 um2 | 7,744.9 and 87,004.1 um2 | 7,744.9 and 87,004.1 um2 | sign-off goals |
 | Abstracts | equal to release 1.2's in size and pins | - | same size, 432 and 840 pins with the same shapes as release 1.2's | same size, 432 and 840 pins with the same shapes | `make check-lef-revb`, `check-lef-1100` |
-| Spare cells | groups on a grid of at most 20 um, clock of the flops around them | - | 25 groups (35.4 um2) in the partition, 96 (135.8 um2) at the top; every logic cell within 10.7 and 12.4 um of one; spare flops on clk_core (13 and 96) and the lane clocks (12) | - | `make check-spares-revb` |
+| Spare cells | groups on a grid of at most 20 um, clock of the flops around them | - | 25 groups (35.4 um2) in the partition, 96 (135.8 um2) at the top; every point of the rows within 11.0 and 12.6 um of one; spare flops on clk_core (13 and 96) and the lane clocks (12) | - | `make check-spares-revb` |
 | Hand-off SDCs with numbers, timed alone | worst and every port's slack within 1 ps of the project's level timing | - | equal at both levels, both modes, SS, TT and FF (difference 0.00 ps) | equal at both levels, both modes, SS, TT and FF (difference 0.00 ps) | `make check-handoff-sdc-revb`, `-1100` |
-| Cells, 4 partitions and the top | about 113,000 placed; plan from synthesis 126,516 | placed 4 x 26,421 + 38,649 = 144,333 | placed 4 x 25,262 + 44,323 = 145,371 | placed 4 x 26,301 + 39,942 = 145,146 | own SLVT check |
-| Scan: every flop on a chain, each chain shifts | all 37 chains | 9,287 top and 9,323 partition flops on chains | 9,383 top flops on chains, spare flops included, and every partition flop | 9,287 top flops and every partition flop | own scan check |
+| Cells, 4 partitions and the top | about 113,000 placed; plan from synthesis 126,516 | placed 4 x 26,421 + 38,649 = 144,333 | placed 4 x 24,016 + 39,116 = 135,180 | placed 4 x 26,301 + 39,942 = 145,146 | own SLVT check |
+| Scan: every flop on a chain, each chain shifts | all 37 chains | 9,287 top and 9,323 partition flops on chains | 9,383 top and 9,348 partition flops on chains, spare flops included | 9,287 top flops and every partition flop | own scan check |
 | No unknown control output after reset | none | none in 2,000 cycles, RTL and final netlists | none in 2,000 cycles, RTL and final netlists | same | own reset check |
 
 Release 1.2's figures are those of `release8`, repeated by `release9`. Revision B's
-and the grade's come from `release11`, which recorded them in `runs/signoff.csv`. Power is each sign-off run's on the workload at TT, in the
-parts of `make breakdown` (record *Revision B: breakdown of release 1.2*): the clock
+come from `release13` and the grade's from `release11`; each run recorded them in
+`runs/signoff.csv`, and `release13` compared the grade's and found them equal. Power is each sign-off run's on the workload at TT, in the
+parts of `make breakdown` (records *Revision B: breakdown of release 1.2* and *Release 1.6*): the clock
 network, flops and logic of the level's own cells, and at a top the SRAMs, each at
 its Liberty power plus the 5 mW per macro that the limits add (so the SRAM share is
 an overestimate), and the partitions, each at its own run's power. The outline,
@@ -117,14 +123,19 @@ Closed:
   runs `aging`, `lanes` and `resets` and a run of its own; all six fail on the ECO's
   copy (`make bench-mended-fails`) and pass on the mended one (`make bench-mended`),
   and the grade's bench passes all twelve runs at 0.909 ns.
-- Revision B (records *Revision B: trials* and *Release 1.5*): synthesis infers 271
-  clock gates for 1,605 partition register bits and 9 for 49 top bits; their test
-  enables are put on `scan_en`. The partition draws 5.19 mW against release 1.2's
-  6.58 mW (target 6.05). Spare groups (25 and 96) sit on a 20 um grid in both levels,
+- Revision B (records *Revision B: trials*, *Revision B: area recovery* and
+  *Release 1.6*): synthesis infers 271 clock gates for 1,605 partition register
+  bits and 9 for 49 top bits; their test enables are put on `scan_en`. The
+  partition signs off in `release13` (SIGNOFF PASS): it draws 5.04 mW against
+  release 1.2's 6.58 mW (target 6.05) and takes 5,059.4 um2 of cells (target
+  5,100), with +45.0 ps of setup slack (goal +20). Repair changes only the cells
+  of failing paths and pads no end that meets hold, and the partition keeps none
+  of the buffers of timing-driven placement. Spare groups (25 and 96) sit on a 20 um grid in both levels,
   each spare flop on the clock of the flops around it and on a chain of that domain.
   Revision B's abstracts equal release 1.2's, and every own check passes on its final
   layouts, flat setup at SS with the 20 ps margin included.
-- The grade signs off in `release11` with the mends, and release 1.2's three final
+- The grade signs off in `release11` with the mends and again in `release13`, and
+  release 1.2's three final
   DEFs equal the committed digests of `release8` (`make check-def-digests`, seen to
   fail on a cell moved one site).
 - Hand-off: `make handoff` writes release 1.2's views in `build/handoff`, the grade's
@@ -149,16 +160,15 @@ Closed:
   placed partition, which CI no longer runs.
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
-- Revision B's cell areas miss their targets: the partition 5,172.9 um2 against
-  5,100 (flops 3,405 um2, spares 35.4 um2; best trial 5,158.0 before the mends) and
-  the top 7,005.4 um2 against 6,400 (gating reaches 49 bits, spares add 135.8 um2,
-  and the router's hold repair pads endpoints that meet hold narrowly; best trial
-  6,881.8 before the mends, which left 0.9 ps of flat setup on a lane reset). Both
-  stand in `signoff/pending`, so both revision B configurations are SIGNOFF OPEN,
-  the top also through its partition. The top's own cells draw 12.78 mW against the
-  11.2 mW aimed at: their flops have almost no enables to gate, and spares and hold
-  cells add, though the top meets its 98.8 mW goal at 97.0 mW through the partitions
-  (listed in `signoff/pending`).
+- Revision B's top misses its cell-area target: 6,675.1 um2 against 6,400 in
+  `release13` (flops 3,389.6 um2, other synthesized cells 2,492.3, spares 135.8,
+  clock tree 111.0, buffers kept from timing-driven placement 366.0). Without those
+  buffers the top missed setup by 33.2 ps at 6,466.6 um2 (trial T2), and synthesis
+  meets the clock with nothing to spare at every effort (trial `synth-effort`). The
+  row stands in `signoff/pending`, so `dmt_top_revb` is SIGNOFF OPEN. The top's own
+  cells draw 12.71 mW against the 11.2 mW aimed at: their flops have almost no
+  enables to gate, and spares and placement buffers add, though the top meets its
+  98.8 mW goal at 96.3 mW through the partitions (listed in `signoff/pending`).
 - eqcheck gives no proof for revision B's partition against the mended RTL: the
   synthesized netlist (`make equiv-port-revb`, with the synthesis's hints) and the
   placed one (`make equiv-port-revb-placed`) both end `INCONCLUSIVE` after 7 to 9
@@ -191,7 +201,7 @@ Open (listed in `signoff/pending` where the sign-off command sees them):
   reset value (95), a bit of the lane valid count's reset value (96) and the marker
   lock's head-marker condition in hunt (106), the same as at the partition's first
   sign-off, each within the bars and without a better test.
-- Placed cells are 144,333 (release 1.2), 145,371 (revision B) and 145,146 (grade)
+- Placed cells are 144,333 (release 1.2), 135,180 (revision B) and 145,146 (grade)
   against the first estimate of about 113,000 and the corrected plan of 126,516
   (`signoff/pending`).
 - Under a saturating load the aging sweep does not finish inside its epoch: aging
@@ -256,7 +266,7 @@ B.
 | `make check-handoff-sdc-revb`, `check-handoff-sdc-1100` | the hand-off SDCs with numbers of each level, timed alone against the project's level timing |
 | `make breakdown` | cells, area and power of a build's partition and top by class, unit and group (`BREAKDOWN_BUILD`, `BREAKDOWN_PORT`, `BREAKDOWN_TOP`) |
 | `make check-def-digests` | release 1.2's three final DEFs against `runs/def_digests.txt` |
-| `make signoff` | revision B and the grade from a clean checkout to GDS, the sign-off command on `dmt_port_revb`, `dmt_top_revb`, `dmt_port_1100` and `dmt_top_1100`, every own check of both, and release 1.2's three layouts rebuilt and compared with their digests; `REVB_SIGNOFF_FLAGS=--record` and `GRADE_SIGNOFF_FLAGS=--record` make those runs write their figures into `runs/signoff.csv` instead of comparing with it. A clean run took 5,240 s on the idle machine (release 1.3's content) to 14,006 s on a loaded one (`release9`); `release11` took 8,353 s beside a CI run |
+| `make signoff` | revision B and the grade from a clean checkout to GDS, the sign-off command on `dmt_port_revb`, `dmt_top_revb`, `dmt_port_1100` and `dmt_top_1100`, every own check of both, and release 1.2's three layouts rebuilt and compared with their digests; `REVB_SIGNOFF_FLAGS=--record` and `GRADE_SIGNOFF_FLAGS=--record` make those runs write their figures into `runs/signoff.csv` instead of comparing with it. A clean run took 5,240 s on the idle machine (release 1.3's content) to 14,006 s on a loaded one (`release9`); `release11` took 8,353 s beside a CI run, and `release13` 6,495 s |
 | `make signoff-1.2` | release 1.2's three configurations signed off again |
 | `make handoff` | the views of release 1.2, the grade and revision B in `build/handoff`, `grade_1100/` and `revb/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the top's scan chains, the SDCs (with numbers for the grade and revision B) and revision B's spare lists; fails on a missing view |
 | `make docs` | the clock reports and Gray bus lists of release 1.2, the grade and revision B in `doc/`, generated from the final layouts |
