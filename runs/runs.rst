@@ -85,6 +85,7 @@ release13, port_revb          d45ffb4   port, final      +45.0 ps     0         
 release13, top_1100           d45ffb4   top, final       +59.9 ps     0          +13.9 ps   -         0    SIGNOFF PASS
 release13, top_revb           d45ffb4   top, final       +62.6 ps     0          +5.1 ps    -         0    SIGNOFF OPEN
 synth-effort, top_revb        845c16b   top, synthesis   -79 ps       -          -          -         -    30,559 cells, same
+ci21 (CI)                     18ba2c5   all, CI          -            -          -          -         -    28 of 28, 949 s
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:

@@ -154,10 +154,8 @@ Closed:
   `breakdown-fails`, `bench-mended-fails`, `equiv-port-placed-fails`).
 - CI (`make ci`) proves the placed partition, the last netlist of its flow, against
   the RTL (11 s in `make equiv-port-placed`) and runs the mended copy's function
-  checks and whole bench. Run `ci18` passed 28 of 28 steps in 1,149 s on commit
-  `2a543c0`, beside the generation of the documents; `ci17` (commit `27f8c88`,
-  beside the release run) passed 27 of 28 and failed the step of revision B's
-  placed partition, which CI no longer runs.
+  checks and whole bench. Run `ci21` passed 28 of 28 steps in 949 s on commit
+  `18ba2c5`, with an empty home folder, on the idle machine.
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
 - Revision B's top misses its cell-area target: 6,675.1 um2 against 6,400 in
