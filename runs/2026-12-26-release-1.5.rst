@@ -123,7 +123,7 @@ Not run or not met
 ------------------
 
 - Revision B's cell-area goals stay open at both levels (``signoff/pending``).
-- eqcheck gives no proof for revision B's partition against the mended RTL,
+- The equivalence checker gives no proof for revision B's partition against the mended RTL,
   synthesized or placed (record *RTL mends*); the sign-off command's ``rtl``,
   ``equiv`` and gate-level bench checks pass.
 - ``make signoff-1.2`` was not run; release 1.2's DEFs equal ``release8``'s.

@@ -35,7 +35,7 @@ Partition trials
 
 Each trial ran the partition from the floorplan to the final layout with one
 change more than the row above it, in a folder of its own, at four threads
-(``laypnr`` at six threads gave the same figures for trial E). Slacks are the
+(the router at six threads gave the same figures for trial E). Slacks are the
 flow's final reports, setup at SS and hold at FF.
 
 ======================================================  =========  ========  =======
@@ -123,9 +123,9 @@ Synthesis effort
 ----------------
 
 The trial ``synth-effort`` (commit ``845c16b`` with the top's synthesis at
-``-effort high`` and then ``max``, on release run ``release13``'s inputs)
-asked whether synthesis leaves area to take. Both builds rated 0.0% worse
-than the default effort, which stood (``FLOW-047``), and the netlist came out
-byte for byte the same; at every effort synthesis meets the top's clock with
-0 ps to spare by its layout estimate and has already traded the rest for
-area. The effort setting was not committed.
+its two higher effort settings in turn, on release run ``release13``'s
+inputs) asked whether synthesis leaves area to take. Synthesis rated both
+builds 0.0% worse than the default effort and kept the default build, and the
+netlist came out byte for byte the same; at every effort synthesis meets the
+top's clock with 0 ps to spare by its layout estimate and has already traded
+the rest for area. The effort setting was not committed.

@@ -170,11 +170,11 @@ Equivalence of the placed partition
 ``make equiv-port-placed`` proved release 1.2's placed partition equal to
 the frozen RTL in 11 s (``EQUIVALENT``, with ``scan_mode`` and ``scan_en`` at
 0). ``make equiv-port-placed-fails`` swapped the first scan flop's data and
-scan inputs in a copy; eqcheck gave ``INCONCLUSIVE`` (exit 2) after about
+scan inputs in a copy; the equivalence checker gave ``INCONCLUSIVE`` (exit 2) after about
 eight minutes, which fails the job, and the target passed.
 
 The same job on revision B's placed partition (``make
-equiv-port-revb-placed``) ended ``INCONCLUSIVE`` after 7 minutes: eqcheck
+equiv-port-revb-placed``) ended ``INCONCLUSIVE`` after 7 minutes: the checker
 found no partner for the 271 inferred clock gates and 25 spare flops, and no
 relation between the registers. With the resets named and held for four
 cycles it ended the same way after 13 minutes. CI's first run with the step

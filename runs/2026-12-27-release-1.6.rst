@@ -171,7 +171,7 @@ Not run or not met
 - Revision B's top misses its cell-area goal (6,675.1 against 6,400 um2,
   ``signoff/pending``); its own cells draw 12.71 mW against the 11.2 mW aimed
   at (also listed there).
-- eqcheck gives no proof for revision B's partition against the mended RTL
+- The equivalence checker gives no proof for revision B's partition against the mended RTL
   (record *RTL mends*): ``make equiv-port-revb`` on ``release13``'s
   synthesized partition ended ``INCONCLUSIVE`` again after 7 minutes, having
   found no relation between the registers. The sign-off command's ``rtl``,

@@ -167,7 +167,7 @@ Open (listed in `signoff/pending` where the sign-off command sees them):
   cells draw 12.71 mW against the 11.2 mW aimed at: their flops have almost no
   enables to gate, and spares and placement buffers add, though the top meets its
   98.8 mW goal at 96.3 mW through the partitions (listed in `signoff/pending`).
-- eqcheck gives no proof for revision B's partition against the mended RTL: the
+- The equivalence checker gives no proof for revision B's partition against the mended RTL: the
   synthesized netlist (`make equiv-port-revb`, with the synthesis's hints) and the
   placed one (`make equiv-port-revb-placed`) both end `INCONCLUSIVE` after 7 to 9
   minutes, and after 13 minutes with the resets named, finding no partner for the
