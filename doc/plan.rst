@@ -307,8 +307,12 @@ Skew beyond the deskew range
   of whole blocks, the shifted lanes find their markers away from the expected
   place, lose marker lock at the fourth missing marker and regain it at the
   second marker after that, and the port aligns at the next marker row, at
-  most 7 marker periods after the shift. On an idle link the first block after
-  alignment descrambles from a cleared history and is counted as one lane
+  most 7 marker periods after the shift. At a depth below 12, where the skew
+  before the shift was beyond the tolerance, the lanes held for the shifted
+  lane's old marker place can overflow until that lane's fourth missing
+  marker, and then lose and regain marker lock in turn, so the port aligns at
+  most 11 marker periods after the shift. On an idle link the first block
+  after alignment descrambles from a cleared history and is counted as one lane
   error, as after any alignment. A skew of ``AM_SPACING`` - 7 blocks or more
   pairs a lane with the next marker row instead, with the repeated losses of
   alignment described above.
