@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD ?= build
+# the kit's platform files, where the open flow is installed on this machine
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 
 -include tools/tools.mk
