@@ -86,6 +86,8 @@ release13, top_1100           d45ffb4   top, final       +59.9 ps     0         
 release13, top_revb           d45ffb4   top, final       +62.6 ps     0          +5.1 ps    -         0    SIGNOFF OPEN
 synth-effort, top_revb        845c16b   top, synthesis   -79 ps       -          -          -         -    30,559 cells, same
 ci21 (CI)                     18ba2c5   all, CI          -            -          -          -         -    28 of 28, 949 s
+ci23 (CI)                     99b006a   all, CI          -            -          -          -         -    8 of 28, 915 s
+ci24 (CI)                     8ef6954   all, CI          -            -          -          -         -    28 of 28, 986 s
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -112,3 +114,10 @@ Records:
 * *Release 1.5*
 * *Revision B: area recovery*
 * *Release 1.6*
+
+CI runs ``ci23`` and ``ci24`` ran ``.ci/run`` in a fresh clone under
+``env -i`` with a system ``PATH`` and ``HOME`` set to an absent folder.
+``ci23`` failed every synthesis, placement and early sign-off step, since
+without ``FLOW_HOME`` the kit's platform files were not found; from
+``8ef6954`` on the Makefile gives ``FLOW_HOME`` a default, and ``ci24``
+passed.

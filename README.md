@@ -154,8 +154,8 @@ Closed:
   `breakdown-fails`, `bench-mended-fails`, `equiv-port-placed-fails`).
 - CI (`make ci`) proves the placed partition, the last netlist of its flow, against
   the RTL (11 s in `make equiv-port-placed`) and runs the mended copy's function
-  checks and whole bench. Run `ci21` passed 28 of 28 steps in 949 s on commit
-  `18ba2c5`, with an empty home folder, on the idle machine.
+  checks and whole bench. Run `ci24` passed 28 of 28 steps in 986 s on commit
+  `8ef6954`, in a bare environment with no home folder, on the idle machine.
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
 - Revision B's top misses its cell-area target: 6,675.1 um2 against 6,400 in
@@ -270,7 +270,7 @@ B.
 | `make docs` | the clock reports and Gray bus lists of release 1.2, the grade and revision B in `doc/`, generated from the final layouts |
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform of the
-flow scripts in `$FLOW_HOME`, and the tools named in `tools/README.rst`, which also
+flow scripts in `$FLOW_HOME` (`/opt/orfs/flow` where the environment does not set it), and the tools named in `tools/README.rst`, which also
 says which tool runs each step. `build/` may be a link to a cache folder.
 
 ## Repository
