@@ -94,7 +94,8 @@
       "+test=lanes",
       "+test=registers",
       "+test=repeat",
-      "+test=lane_margins"
+      "+test=lane_margins",
+      "+test=lock_rules"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,

@@ -877,7 +877,14 @@ acknowledged while the core side is in reset. The mended behaviour is the one
 that *Aging*, *Alignment, deskew and reorder* and *Resets* state. The patch
 also adds a case of each fault to the bench runs ``aging``, ``lanes`` and
 ``resets``, each of which fails on release 1.2's RTL, and runs each case alone
-(``aging_late``, ``stray_marker`` and ``reg_resets``).
+(``aging_late``, ``stray_marker`` and ``reg_resets``). A third patch, to the
+bench alone, adds the run ``lock_rules``, which the partition's sign-off bench
+of both configurations includes. With six markers missing, two good ones and
+eight missing, every lane must show marker lock between the second good
+marker and the fourth missing one after it (*Alignment, deskew and reorder*).
+With one invalid header in every 64 blocks of every lane, after a lane reset,
+no lane may take block lock, since 63 valid headers in a row are one short of
+it (*Gearbox and block lock*).
 
 Speed grade 1100
 ----------------

@@ -19,10 +19,11 @@ $(ECO1_TREE)/tree.sha: flow-inputs
 
 # RTL mends after the ECO: the late aging sweep goes first, a marker away from
 # its place is an ordinary block, and the register handshake trusts neither
-# side's flags across a reset without a clock. Revision B and the grade are
-# built from this copy; release 1.2 keeps the ECO's.
+# side's flags across a reset without a clock. The last patch adds the bench
+# run of the lock rules (block lock and marker lock). Revision B and the
+# grade are built from this copy; release 1.2 keeps the ECO's.
 MENDED_TREE = $(BUILD)/mended
-MENDED_PATCHES = $(ECO1_PATCH) eco/mends.patch
+MENDED_PATCHES = $(ECO1_PATCH) eco/mends.patch eco/lock_rules.patch
 
 .PHONY: mended-tree
 mended-tree: $(MENDED_TREE)/tree.sha

@@ -3,7 +3,7 @@
 # the grade's tree is a copy with the ECO's patch, the RTL mends and then the
 # grade's own.
 G1100_TREE = $(BUILD)/g1100
-G1100_PATCHES = eco/port_enable.patch eco/mends.patch $(sort $(wildcard grade/*.patch))
+G1100_PATCHES = eco/port_enable.patch eco/mends.patch eco/lock_rules.patch $(sort $(wildcard grade/*.patch))
 
 .PHONY: g1100-tree
 g1100-tree: $(G1100_TREE)/tree.sha
