@@ -200,7 +200,8 @@ The CRC-32 is the Ethernet CRC (reflected polynomial 0xEDB88320, initial value
 
 Record delineation
   The framer keeps the last three words. In the hunt state it checks the CRC
-  at every word. A good CRC sets the word phase, and a second good CRC three
+  at every word, from the third word received after a reset, so no word from
+  before a reset is checked. A good CRC sets the word phase, and a second good CRC three
   words later takes the framer to the sync state, where it checks only at the
   record boundary. Until that second check no word is checked, and a bad CRC
   there returns the framer to hunt without a count. Records are delivered in
@@ -884,7 +885,10 @@ eight missing, every lane must show marker lock between the second good
 marker and the fourth missing one after it (*Alignment, deskew and reorder*).
 With one invalid header in every 64 blocks of every lane, after a lane reset,
 no lane may take block lock, since 63 valid headers in a row are one short of
-it (*Gearbox and block lock*).
+it (*Gearbox and block lock*). After a lane reset on an idle link, the first
+record's digest is chosen so that the two words kept from the last record
+before the reset and that digest form a good record; the port must deliver
+the three records after it and count one CRC error (*Record delineation*).
 
 Speed grade 1100
 ----------------

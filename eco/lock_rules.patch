@@ -60,13 +60,14 @@ index f820db8..28becac 100644
        lane_end_bits[l].delete();
 diff --git a/tb/dmt_tb_locks.svh b/tb/dmt_tb_locks.svh
 new file mode 100644
-index 0000000..2ff31a8
+index 0000000..9537720
 --- /dev/null
 +++ b/tb/dmt_tb_locks.svh
-@@ -0,0 +1,71 @@
-+  // The lock rules of the specification (Gearbox and block lock; Alignment): block lock takes 64 valid headers in
-+  // a row, and a lane out of marker lock takes it again at the second marker that names its transmit lane, then
-+  // keeps it through three missing markers and loses it at the fourth.
+@@ -0,0 +1,116 @@
++  // The lock rules of the specification (Gearbox and block lock; Alignment; Record delineation): block lock takes
++  // 64 valid headers in a row; a lane out of marker lock takes it again at the second marker that names its
++  // transmit lane, then keeps it through three missing markers and loses it at the fourth; and a framer restarted
++  // by a reset checks no CRC until it holds three words received after the reset.
 +
 +  // the lock bits of every lane (PORT_STATUS from first_bit, four a port) polled over a stretch: ever_locked has
 +  // a 1 for a lane seen in lock at any poll, relocked for a lane seen out of lock and then in lock again
@@ -134,6 +135,50 @@ index 0000000..2ff31a8
 +      bad_header_every[l] = 0;
 +    wait_aligned(4'hF, 8000.0);
 +    note("block lock short of 64 valid headers done");
++
++    framer_restart(0);
++  endtask
++
++  // The last record before a lane reset stays in the framer's word registers. After the port realigns on an idle
++  // link, the first record's digest is chosen so that the two words kept from before the reset and that digest
++  // form a good record. A framer that checked those words would take them for the word phase and lose the second
++  // record after the reset; one that waits for three new words takes the first record for the phase, counts it in
++  // CRC_ERRORS and delivers the second and every later one
++  task automatic framer_restart(input int p);
++    logic [31:0] records0;
++    logic [31:0] records1;
++    logic [31:0] crc_errors0;
++    logic [31:0] crc_errors1;
++    logic [31:0] low;
++    logic [31:0] pick;
++    logic [63:0] kept_raw;
++    logic [63:0] kept_crc_word;
++    int last;
++    prime_ports(1 << p);
++    last = send_first(p, 0);
++    wait_links_empty(2000.0);
++    #(300.0);
++    low = {16'(sights[last].len), 2'b00, 6'(sights[last].seg), 2'b00, 6'(sights[last].tap)};
++    kept_raw = sights[last].raw;
++    kept_crc_word = {record_crc(sights[last].digest, kept_raw, low), low};
++
++    pulse_rx_reset(16'h0001 << (4 * p), 20.0);
++    #(300.0);
++    wait_aligned(1 << p, 8000.0);
++    reg_read(port_addr(p, R_RECORDS), records0);
++    reg_read(port_addr(p, R_CRC_ERRORS), crc_errors0);
++    pick = 32'(rand64());
++    void'(send_record(p, {record_crc(kept_raw, kept_crc_word, pick), pick}, 62, 0, 64, rand64(), F_MUST_VANISH));
++    for (int k = 0; k < 3; k++)
++      void'(send_first(p, 0));
++    wait_links_empty(2000.0);
++    #(300.0);
++    reg_read(port_addr(p, R_RECORDS), records1);
++    reg_read(port_addr(p, R_CRC_ERRORS), crc_errors1);
++    if (records1 - records0 != 32'd3 || crc_errors1 - crc_errors0 != 32'd1)
++      fail($sformatf("after a lane reset port %0d delivered %0d of the last three records and counted %0d CRC errors (3 and 1 expected)",
++                     p, records1 - records0, crc_errors1 - crc_errors0));
++    note("framer restart done");
 +  endtask
 diff --git a/tb/dmt_tb_runs.svh b/tb/dmt_tb_runs.svh
 index 4fd8272..eb2abb5 100644
