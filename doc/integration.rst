@@ -13,6 +13,7 @@ the grade and revision B are built from RTL with three mends that release 1.2
 lacks (specification, *RTL mends*); only the register port's behaviour across
 a reset without its clock concerns integration (see *Resets*). Release 1.6
 lays out revision B again with less area; its views replace release 1.5's.
+Release 1.7 adds a bench run and changes no view.
 Chip integration places the top as one hard macro, with its south edge
 against the PHY strip and its north edge facing the export block. The die is
 362.88 x 239.76 um. Signals use M1 to M7, and M8 and M9 carry only the top's
@@ -338,9 +339,10 @@ SDC with numbers               -                               ``LEVEL.MODE.CORN
 spare cells                    -                               -                               ``LEVEL.spares.list``
 =============================  ==============================  ==============================  ==============================
 
-The views come from the release run ``release13``: ``make signoff`` and
-``make handoff`` from a clean checkout of the release 1.6 commit (record in
-*Release 1.6*), in which release 1.2's three final DEFs equal those of
+The views come from the release run ``release14``: ``make signoff`` and
+``make handoff`` from a clean checkout of the release 1.7 commit (record in
+*Release 1.7*), whose recorded figures equal those of ``release13`` (release
+1.6), and in which release 1.2's three final DEFs equal those of
 ``release8`` (commit ``e0d2127``), apart from the DEF header. Every folder keeps release
 1.2's file names (``dmt_top.gds``, ``dmt_port_SS.lib`` and so on), so the
 chip's scripts take any of them. The top's views in the release folder are

@@ -88,6 +88,16 @@ synth-effort, top_revb        845c16b   top, synthesis   -79 ps       -         
 ci21 (CI)                     18ba2c5   all, CI          -            -          -          -         -    28 of 28, 949 s
 ci23 (CI)                     99b006a   all, CI          -            -          -          -         -    8 of 28, 915 s
 ci24 (CI)                     8ef6954   all, CI          -            -          -          -         -    28 of 28, 986 s
+ci25 (CI)                     7f9c2d1   all, CI          -            -          -          -         -    28 of 28, 1,075 s
+mutants-before, port_revb     7f9c2d1   port, RTL        -            -          -          -         -    mutants 29/30, 17/20
+locks1, port_revb             1b70450   port, RTL        -            -          -          -         -    mutants 29/30, 19/20
+locks1, port_1100             1b70450   port, RTL        -            -          -          -         -    mutants 29/30, 19/20
+locks2, port_revb             8749478   port, RTL        -            -          -          -         -    mutants 29/30, 20/20
+locks2, port_1100             8749478   port, RTL        -            -          -          -         -    mutants 29/30, 20/20
+release14, port_1100          8749478   port, final      +52.7 ps     0          +5.5 ps    -         -    SIGNOFF PASS
+release14, port_revb          8749478   port, final      +45.0 ps     0          +4.6 ps    -         -    SIGNOFF PASS
+release14, top_1100           8749478   top, final       +59.9 ps     0          +13.9 ps   -         0    SIGNOFF PASS
+release14, top_revb           8749478   top, final       +62.6 ps     0          +5.1 ps    -         0    SIGNOFF OPEN
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -114,10 +124,12 @@ Records:
 * *Release 1.5*
 * *Revision B: area recovery*
 * *Release 1.6*
+* *Bench: lock rules*
+* *Release 1.7*
 
 CI runs ``ci23`` and ``ci24`` ran ``.ci/run`` in a fresh clone under
 ``env -i`` with a system ``PATH`` and ``HOME`` set to an absent folder.
 ``ci23`` failed every synthesis, placement and early sign-off step, since
 without ``FLOW_HOME`` the kit's platform files were not found; from
 ``8ef6954`` on the Makefile gives ``FLOW_HOME`` a default, and ``ci24``
-passed.
+passed, as did ``ci25`` on ``7f9c2d1`` beside a sign-off mutants run.

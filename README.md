@@ -41,7 +41,14 @@ chip integration is described in `doc/integration.rst`, with the generated clock
 reports and Gray bus lists of each part (`doc/clock_report.rst`,
 `doc/gray_buses.rst` and their `_1100` and `_revb` companions).
 
-**Release 1.6 is commit `d45ffb4`.** `make signoff` ran on a clean checkout of it
+**Release 1.7 is commit `8749478`.** It is release 1.6 with the bench run
+`lock_rules` in both partitions' sign-off bench (record *Bench: lock rules*) and
+two sentences of the specification; no RTL, constraint or layout script changed.
+`make signoff` ran on a clean checkout of it with an empty `build/` on a new machine
+(run `release14`, record *Release 1.7*, 7,613 s) and gave the same results as
+release 1.6, to the last digit of every recorded figure.
+
+Release 1.6 is commit `d45ffb4`. `make signoff` ran on a clean checkout of it
 with an empty `build/` (run `release13`, record *Release 1.6* in `runs/`, 6,495 s)
 and recorded revision B's figures, whose layouts the area recovery changes (record
 *Revision B: area recovery*). It gave SIGNOFF PASS for revision B's partition
@@ -58,7 +65,7 @@ release 1.3 (commit `9550031`, run `release9`), release 1.4 (commit `43106ac`, r
 `release10`) and release 1.5 (commit `27f8c88`, run `release11`, with the RTL
 mends) came before. The RTL is frozen at commit `5e5a83d`. Revision B's figures
 below come from `release13` and the grade's from `release11`, which `release13`
-repeated, unless another run is named; later commits add the records, the recorded
+and `release14` repeated, unless another run is named; later commits add the records, the recorded
 figures and the documents. No ECO or metal-change script became unneeded:
 functional ECO 1's scripts still rebuild release 1.2 in every release run, and
 revision B and the grade are laid out anew.
@@ -123,6 +130,12 @@ Closed:
   runs `aging`, `lanes` and `resets` and a run of its own; all six fail on the ECO's
   copy (`make bench-mended-fails`) and pass on the mended one (`make bench-mended`),
   and the grade's bench passes all twelve runs at 0.909 ns.
+- Bench run `lock_rules` (record *Bench: lock rules*): marker lock at the second good
+  marker, no block lock with one invalid header in every 64 blocks, and a framer
+  restarted by a lane reset that checks no word from before it. In the sign-off
+  bench of `dmt_port_revb` and `dmt_port_1100` it catches mutants 95, 96 and 106,
+  which had survived since the partition's first sign-off (run `release14`: 29 of 30
+  caught, 20 of 20 in control logic).
 - Revision B (records *Revision B: trials*, *Revision B: area recovery* and
   *Release 1.6*): synthesis infers 271 clock gates for 1,605 partition register
   bits and 9 for 49 top bits; their test enables are put on `scan_en`. The
@@ -171,13 +184,15 @@ Open (listed in `signoff/pending` where the sign-off command sees them):
   synthesized netlist (`make equiv-port-revb`, with the synthesis's hints) and the
   placed one (`make equiv-port-revb-placed`) both end `INCONCLUSIVE` after 7 to 9
   minutes, and after 13 minutes with the resets named, finding no partner for the
-  inferred clock gates (and the spare flops). Before the mends `equiv-port-revb`
+  inferred clock gates (and the spare flops); rerun at `8749478` it ended the same
+  after 10 minutes, its open goals false only in states that its register relation
+  allows and no run reaches (tool notes). Before the mends `equiv-port-revb`
   passed. The sign-off command's `rtl` check (the synthesized netlist against the
   RTL, all but 96 CRC compare points proved and those simulated), its `equiv` check
   (final netlist against synthesized) and its gate-level runs of the bench pass on
   both revision B levels; CI proves only release 1.2's placed partition.
-- With the mends' phases the sign-off bench's twelve runs take 44 to 47 s together,
-  over the 40 s that the command advises for its gate-level runs and mutants (a note,
+- With the mends' phases the sign-off bench's twelve runs (the top's, and the
+  partition's with `lock_rules`) take 44 to 47 s together, over the 40 s that the command advises for its gate-level runs and mutants (a note,
   not a failure).
 - The power-up case of the register handshake (a request flag that powers up set)
   cannot fail in the RTL simulation without the mend, since from all ones the held
@@ -195,10 +210,12 @@ Open (listed in `signoff/pending` where the sign-off command sees them):
   slack at SS by 0.17 ps.
 - Surviving mutants: at the top the CRC error counter's saturation (18), which acts
   only after 2^32 - 1 errors and which the bench cannot preset; in the partitions of
-  revision B and the grade the lane clock mux's scan input (14), the framer's fill
-  reset value (95), a bit of the lane valid count's reset value (96) and the marker
-  lock's head-marker condition in hunt (106), the same as at the partition's first
-  sign-off, each within the bars and without a better test.
+  revision B and the grade the lane clock mux's scan input (14), which acts only in
+  scan mode, which no run looks at (29 of 30 caught, 20 of 20 in control logic, run
+  `locks2`). The bench run `lock_rules` (record *Bench: lock rules*) catches the
+  three others that had survived since the partition's first sign-off (95, 96 and
+  106); release 1.2's partition keeps its bench, so its survivors stay 14, 95, 96 and
+  106. Each survivor is within the bars and has no better test.
 - Placed cells are 144,333 (release 1.2), 135,180 (revision B) and 145,146 (grade)
   against the first estimate of about 113,000 and the corrected plan of 126,516
   (`signoff/pending`).
@@ -248,7 +265,7 @@ B.
 | `make place-top`, `make final-top` | the top to placement, and to GDS through the repair stage |
 | `make eco1-tree`, `make synth-eco1` | the copy of the frozen tree with `eco/port_enable.patch` applied, and its synthesis, the ECO's reference netlist |
 | `make mended-tree` | the copy with `eco/port_enable.patch` and `eco/mends.patch` applied, from which revision B and the grade are built |
-| `make bench-mended`, `make bench-mended-fails` | the mended copy's whole run list (the twelve sign-off runs, `skew_limit`, `skew_beyond` and each mend's case alone) on the mended RTL, and the runs with a mend's case on the ECO's copy, where each must fail |
+| `make bench-mended`, `make bench-mended-fails` | the mended copy's whole run list (the top's twelve sign-off runs, the partition's `lock_rules`, `skew_limit`, `skew_beyond` and each mend's case alone) on the mended RTL, and the runs with a mend's case on the ECO's copy, where each must fail |
 | `make eco1`, `make final-eco1`, `make views-eco1` | functional ECO 1 on the released top's final database: the edit, then repair, fill and the final views |
 | `make checks` | the project's own checks (SLVT share, unknown outputs after reset, Gray buses, clock trees, flat timing, scan shift) |
 | `make checks-eco1`, `make check-floorplan-eco1` | the own checks and the floorplan rules on the ECO'd top; the Gray buses lie in the unchanged partition and are checked once, by `make checks` |
@@ -264,7 +281,7 @@ B.
 | `make check-handoff-sdc-revb`, `check-handoff-sdc-1100` | the hand-off SDCs with numbers of each level, timed alone against the project's level timing |
 | `make breakdown` | cells, area and power of a build's partition and top by class, unit and group (`BREAKDOWN_BUILD`, `BREAKDOWN_PORT`, `BREAKDOWN_TOP`) |
 | `make check-def-digests` | release 1.2's three final DEFs against `runs/def_digests.txt` |
-| `make signoff` | revision B and the grade from a clean checkout to GDS, the sign-off command on `dmt_port_revb`, `dmt_top_revb`, `dmt_port_1100` and `dmt_top_1100`, every own check of both, and release 1.2's three layouts rebuilt and compared with their digests; `REVB_SIGNOFF_FLAGS=--record` and `GRADE_SIGNOFF_FLAGS=--record` make those runs write their figures into `runs/signoff.csv` instead of comparing with it. A clean run took 5,240 s on the idle machine (release 1.3's content) to 14,006 s on a loaded one (`release9`); `release11` took 8,353 s beside a CI run, and `release13` 6,495 s |
+| `make signoff` | revision B and the grade from a clean checkout to GDS, the sign-off command on `dmt_port_revb`, `dmt_top_revb`, `dmt_port_1100` and `dmt_top_1100`, every own check of both, and release 1.2's three layouts rebuilt and compared with their digests; `REVB_SIGNOFF_FLAGS=--record` and `GRADE_SIGNOFF_FLAGS=--record` make those runs write their figures into `runs/signoff.csv` instead of comparing with it. A clean run took 5,240 s on the idle machine (release 1.3's content) to 14,006 s on a loaded one (`release9`); `release11` took 8,353 s beside a CI run, `release13` 6,495 s and `release14` 7,613 s |
 | `make signoff-1.2` | release 1.2's three configurations signed off again |
 | `make handoff` | the views of release 1.2, the grade and revision B in `build/handoff`, `grade_1100/` and `revb/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the top's scan chains, the SDCs (with numbers for the grade and revision B) and revision B's spare lists; fails on a missing view |
 | `make docs` | the clock reports and Gray bus lists of release 1.2, the grade and revision B in `doc/`, generated from the final layouts |
