@@ -98,6 +98,7 @@ release14, port_1100          8749478   port, final      +52.7 ps     0         
 release14, port_revb          8749478   port, final      +45.0 ps     0          +4.6 ps    -         -    SIGNOFF PASS
 release14, top_1100           8749478   top, final       +59.9 ps     0          +13.9 ps   -         0    SIGNOFF PASS
 release14, top_revb           8749478   top, final       +62.6 ps     0          +5.1 ps    -         0    SIGNOFF OPEN
+ci26 (CI)                     4cbec20   all, CI          -            -          -          -         -    28 of 28, 1,017 s
 ============================  ========  ===============  ===========  =========  =========  ========  ===  ============
 
 Records:
@@ -132,4 +133,5 @@ CI runs ``ci23`` and ``ci24`` ran ``.ci/run`` in a fresh clone under
 ``ci23`` failed every synthesis, placement and early sign-off step, since
 without ``FLOW_HOME`` the kit's platform files were not found; from
 ``8ef6954`` on the Makefile gives ``FLOW_HOME`` a default, and ``ci24``
-passed, as did ``ci25`` on ``7f9c2d1`` beside a sign-off mutants run.
+passed, as did ``ci25`` on ``7f9c2d1`` beside a sign-off mutants run and
+``ci26`` on ``4cbec20``, whose mended run list includes ``lock_rules``.

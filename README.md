@@ -167,8 +167,8 @@ Closed:
   `breakdown-fails`, `bench-mended-fails`, `equiv-port-placed-fails`).
 - CI (`make ci`) proves the placed partition, the last netlist of its flow, against
   the RTL (11 s in `make equiv-port-placed`) and runs the mended copy's function
-  checks and whole bench. Run `ci24` passed 28 of 28 steps in 986 s on commit
-  `8ef6954`, in a bare environment with no home folder, on the idle machine.
+  checks and whole bench. Run `ci26` passed 28 of 28 steps in 1,017 s on commit
+  `4cbec20`, in a bare environment with no home folder, on the idle machine.
 
 Open (listed in `signoff/pending` where the sign-off command sees them):
 - Revision B's top misses its cell-area target: 6,675.1 um2 against 6,400 in
